@@ -282,8 +282,7 @@ the matching bit of ``ERROR``, discards the packet up to and including its
    * - window refused
      - 6
      - An A window arrives while a valid flag is clear, with a window number
-       w where 4w is at or above the A row count, or whose rows in the A row
-       pointers do not fit its count (see Windows).
+       w where 4w is at or above the A row count.
 
 Bit 7 of ``ERROR`` is set when a window is refused at compute start (see
 Windows). Error bits are sticky until ``CTRL.CLEAR_ERRORS`` is written or the
@@ -296,8 +295,8 @@ packet sets it. A flag is clear after a core reset.
 Order of packets
 ----------------
 
-Packets are taken in arrival order. A B or A row pointer packet, a B packet or
-an A window packet is held at its header (``s_axis_tready`` stays low) while
+Packets are taken in arrival order. An A or B row pointer packet, a B index or
+B value packet, or an A window packet is held at its header (``s_axis_tready`` stays low) while
 an earlier window has been accepted and has not finished computing. A window
 has finished computing when its last pair and its window-end token have left
 the dispatcher. The drain of that window may still be running.
@@ -395,8 +394,9 @@ cycle for every register but ``CTRL`` writes.
      - ``STATUS``
      - RO, core
      - 0
-     - Bit 0 busy (a window is loaded, computing or draining). Bits 7:4 the
-       valid flags of B pointers, B indexes, B values and A pointers. Bit 8
+     - Bit 0 busy (a window is loaded, computing or draining). Valid flags:
+       bit 4 B pointers, bit 5 B indexes, bit 6 B values, bit 7 A pointers.
+       Bit 8
        a window is loaded. Bit 9 a window computes. Bit 10 a window drains.
    * - 0x00C
      - ``ERROR``
@@ -422,7 +422,8 @@ cycle for every register but ``CTRL`` writes.
      - ``WINDOWS``
      - RO, core
      - 0
-     - Windows whose drain has ended.
+     - Windows whose drain has ended. A window refused at compute start is
+       not counted.
    * - 0x020 to 0x02C
      - ``STALL0`` to ``STALL3``
      - RO, core
@@ -442,8 +443,10 @@ snapshot registers read 0 until the next snapshot arrives.
 
 A ``CTRL`` write is not posted. It completes (``apb_pready`` high,
 ``apb_pslverr`` low) once the core has applied it. A read of ``CTRL`` returns
-the value last written on the APB side, or the reset value after an APB
-reset.
+the APB side's copy: the value of the last write that completed without
+error, or the reset value after an APB reset. A write that completes with
+``apb_pslverr`` leaves the copy unchanged. When the APB side acknowledges a
+core reset event, its copy returns to ``0x00000001``, as the core's does.
 
 Resets
 ------
@@ -454,8 +457,9 @@ Resets
   is emptied or cleared, ``ERROR`` and the counters are cleared and
   ``CTRL.ENABLE`` returns to 1 on the core side.
 - ``s_axis_tready`` and ``m_axis_tvalid`` fall while ``rst_n`` is low, without
-  waiting for a clock edge, and stay low until 24 cycles of ``clk`` after the
-  first rising edge at which ``rst_n`` is seen high. An open packet in either
+  waiting for a clock edge. After ``rst_n`` rises they stay low for at least
+  24 and at most 32 cycles of ``clk`` (``s_axis_tready`` rises at the end of
+  that time unless ``CTRL.ENABLE`` is 0). An open packet in either
   direction is abandoned. The router's stream ports must be reset with
   ``rst_n``.
 - After release, the first beat taken is a header only if it carries the

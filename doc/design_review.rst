@@ -1,0 +1,194 @@
+Caverna-SGE design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below comes with the case that fails,
+and the plan was fixed for each. No requirement was eased. A later
+review of the changed plan gave the second table.
+
+Bench runs are named by their plusarg (``+test=...``). The latency bench is
+``make latency``, which runs on the RTL and on the top netlist.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 33 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With the skewed feed, PE(i, j) finishes at t0 + i + j + 4. The
+       sums of one pair are ready over seven cycles while a holding register
+       keeps a sum for four. At one pair every four cycles the accumulate
+       step mixed pair n with pair n + 1. Pairs seven or more cycles apart
+       passed, and sparse tests hid it.
+     - high
+     - A deskew register for the PEs with i + j <= 2. All 16 sums are then
+       valid together at t0 + 10. ``idle`` covers the deskew stage.
+     - ``+test=hazards`` (back-to-back pairs at full rate to different slots
+       and to one slot, at each tile)
+   * - DR-2
+     - "Credits back and tiles idle" is true at the start of a window and
+       during a long run of empty B rows. The drain started, cleared the
+       written map, and later pairs landed in stale slots.
+     - high
+     - The merge issues a window-end token that follows the pairs through
+       the dispatcher. The drain waits for it, for empty address queues, for
+       every credit and for ``idle`` seen after the last credit.
+     - ``+test=hazards`` (a window whose first pair comes late, and one with
+       more than 100 empty B rows between two pairs)
+   * - DR-3
+     - A reset of one clock domain alone made the toggle handshake fire. A
+       core reset replayed the old control word, an APB reset sent the
+       default word to a running job, and a write just before a core reset
+       completed without error and was lost.
+     - high
+     - Each side takes its phase from the synchronized copy of the other on
+       its own reset. ``CTRL`` writes are not posted, and a write that meets
+       a core reset ends with ``apb_pslverr``. The second review replaced the
+       toggle by a level handshake (DR-13, DR-15).
+     - ``+test=apb_reset``, ``+test=core_reset`` (each reset with a control
+       write and a snapshot in flight, and an access in the first cycle
+       after it)
+   * - DR-4
+     - Row headers were sent at once while blocks arrive 10 cycles after
+       their command. A header landed among the previous row's data and
+       ``tlast`` was misplaced.
+     - high
+     - Headers take a slot in the drain schedule, pass a delay line of the
+       same length and count in the egress room check.
+     - ``+test=hazards`` (back-to-back rows with blocks in all four tiles,
+       compared beat by beat)
+   * - DR-5
+     - Reading both partial-tile macros at once and sending the second half
+       a cycle later gave it k + 3 cycles, 6 for tile 3, over the limit of
+       5.
+     - high
+     - The rows 2-3 macro is read one cycle after the rows 0-1 macro, and
+       each half takes k + 2.
+     - ``make latency`` (both halves, each tile, RTL and top netlist)
+   * - DR-6
+     - Counting from a window's last input beat to its first output beat
+       also counted the previous window's drain. A balanced stream read about
+       0.8 while all tiles were busy.
+     - medium
+     - Count from the later of the window's last input beat and the previous
+       window's last output beat, over balanced windows of at least 2,048
+       pairs.
+     - ``+test=workload`` (``busy_pairs_per_cycle`` and ``macs_per_tile``,
+       held by the specification's goal)
+   * - DR-7
+     - Beats were written as they arrived. A truncated or overlong B packet
+       had already replaced part of B, and an overlong one wrapped
+       its address.
+     - medium
+     - A valid flag for each resident structure, cleared by its header and
+       set by a clean ``tlast``. Writes stop at the declared length. Windows
+       are refused while a flag is clear.
+     - ``+test=malformed`` (truncated and overlong packets, a bad pointer,
+       then a clean reload and a correct window)
+   * - DR-8
+     - A core reset split stream packets. An egress packet lost its
+       ``tlast``, the ingress took the router's next payload beat as a
+       header, and a synchronously reset ``s_axis_tready`` took one beat as
+       reset fell.
+     - medium
+     - The stream ports are gated by the asynchronously asserted reset.
+       Headers carry a marker, and a beat without it is discarded to
+       ``tlast`` with an error. The router's stream ports must be reset with
+       ``rst_n``.
+     - ``+test=core_reset`` (reset mid-packet in each direction, then a
+       packet in the first cycle after release)
+   * - DR-9
+     - The partitions leave reset through a pipeline, and a tile could pop a
+       pair and return a credit after the top's counters were reset, which
+       left five credits for a four-deep FIFO.
+     - medium
+     - After release the top keeps its stream ports closed and its credit
+       counters in reset for 24 cycles, longer than the slowest reset
+       pipeline and the return path together.
+     - ``+test=core_reset`` (reset while pairs sit in the tile FIFOs, then a
+       full window checked against the model)
+   * - DR-10
+     - The egress FIFO, address queues, written map and bus registers are
+       about 6,500 flops, which a 12,000-cell estimate for the top cannot
+       hold.
+     - medium
+     - The egress FIFO is sized to its in-flight bound (14 entries). The
+       top's estimate is about 15,000 cells, and the outline follows from
+       measured area at freeze.
+     - first synthesis, with cells and area per unit in the synthesis run
+       record
+   * - none
+     - One reviewer charged the top's 450 ps of clock insertion to the 360
+       ps stream output budget.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers,
+       so insertion is not charged. The port registers must still arrive
+       within the sign-off window of each other.
+     - sign-off of ``sge_top`` (clocks and port budgets)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 33 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - How the specification settles it
+     - Covered by
+   * - DR-11
+     - A job's last window was accepted and waited for the previous drain.
+       The next job's B packets followed at once and overwrote B, and the
+       window computed with the wrong B.
+     - high
+     - The ingress holds any resident-structure or window packet at its
+       header while an accepted window has not finished computing
+       (*Caverna-SGE interface*, section *Order of packets*).
+     - ``+test=hazards``
+   * - DR-12
+     - The top's IR analysis saw each partition as an abstract. The
+       current drawn through the partition's M6 to M7 connections was missing
+       and the top's drop came out too low.
+     - medium
+     - The top's analysis loads each partition's M6 to M7 connections with
+       that partition's full power, logic and SRAMs, and fails if a
+       partition has no power assigned. The rule is stated in the plan,
+       section *Layers and power*, and is not yet built into the flow.
+     - sign-off of ``sge_top`` (power grid and IR drop)
+   * - DR-13
+     - An APB reset during a ``CTRL`` write turned the toggle back, and the
+       core took the change as a new write. A write reached the core that no
+       one had made.
+     - high
+     - A four-phase level handshake. Only a rising request acts,
+       ``presetn`` drives the request low, and a new request waits until
+       the acknowledge is low.
+     - ``+test=apb_reset``
+   * - DR-14
+     - After a discarded A window the top counted windows by itself. Later
+       windows used the wrong A row pointers and their output rows
+       carried the wrong row index.
+     - high
+     - The A window header carries the window number w. It selects the A
+       row pointers of rows 4w to 4w + 3 and forms the output row index
+       4w + r.
+     - ``+test=malformed``
+   * - DR-15
+     - A short core reset during an APB write could be missed by the
+       ``pclk`` side. The access then never completed and hung the bus, or
+       it completed without error although the core had lost the write.
+     - high
+     - The core holds a reset event until the APB side acknowledges it. A
+       pending access then completes with ``apb_pslverr``, which takes
+       priority over a normal acknowledge.
+     - ``+test=core_reset`` (a reset of about 2 ns during a pending
+       ``CTRL`` write)

@@ -1,0 +1,938 @@
+Caverna-SGE design plan
+=======================
+
+Caverna-SGE is a block-sparse INT8 matrix multiply engine in ASAP7. It
+computes C = A x B, where A and B arrive in block-CSR form with 4x4 INT8
+blocks, and it accumulates C in INT32. The core clock is 1.125 GHz (889 ps at
+SS, 0.63 V, 100 C). The accelerator carries 32 of these engines beside its
+dense tensor cores.
+
+This plan is the specification of the engine. Everything seen at the ports
+and registers, with all bit fields, is in *Caverna-SGE interface*, and we do
+not repeat it here.
+
+Computation
+-----------
+
+We compute C one block row at a time (Gustavson order) over a window of four
+A block rows. An A block (r, k) of the window and a B block (k, j) form a
+pair, and the pair adds A(r, k) x B(k, j) into the output block (r, j). Each
+B block row k is fetched once per window and serves all window rows that
+hold an A block in column k. A pair is 64 multiply-accumulates.
+
+The engine has two levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Job
+     - Macros
+   * - top
+     - ``sge_top``
+     - 1
+     - ingress, block values, dispatch, drain, egress, APB registers
+     - 6 x ``fakeram_256x128`` (A window 2, B 4)
+   * - merge partition
+     - ``sge_merge``
+     - ``u_merge``
+     - row pointers and indexes, coordinate matching, one pair per cycle
+     - 4 x ``fakeram7_256x32``
+   * - compute tile
+     - ``sge_tile``
+     - ``u_tile_0`` to ``u_tile_3``
+     - 4x4 systolic array, partial tiles of the output
+     - 4 x ``fakeram7_64x256`` each
+
+The parameter ``MACS_PER_TILE`` in ``sge_pkg`` is 16, which gives a 4x4
+array that takes a pair every four cycles. The value 8 is accepted. It gives a
+4x2 array that takes a pair every eight cycles. The engine then takes one
+pair in two cycles. Everything below assumes 16.
+
+Job phases
+----------
+
+A job runs in three phases:
+
+#. B is loaded once (row pointers, block-column indexes and values) and stays
+   resident.
+#. Each window of four A block rows is loaded as one packet and computed.
+#. Each computed window is drained as four output packets, one for each of
+   its rows, empty rows included.
+
+The drain of window w overlaps the load of window w + 1. The compute of
+window w + 1 waits until the drain of w has ended, because the partial tiles
+hold one window only.
+
+Packets are taken in arrival order. A packet that would change a resident
+structure or load a window is held at its header while an accepted window has
+not finished computing (*Caverna-SGE interface*, section *Order of packets*).
+The next job's B can therefore follow the last window of a job at once,
+without overwriting a B that a window still needs.
+
+Capacities
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+     - Held in
+   * - A block rows per job
+     - 256
+     - A row pointers (merge)
+   * - B block rows per job (K up to 1,024)
+     - 256
+     - B row pointers (merge)
+   * - B blocks per job
+     - 1,024
+     - B value macros (top), B indexes (merge)
+   * - B blocks in one B row
+     - 128
+     - B row pointer ``count``
+   * - Output block columns (N up to 512)
+     - 128
+     - 32 slots a window row in each tile
+   * - A blocks per window
+     - 512
+     - A value macros (top), A indexes (merge)
+   * - A blocks in one A row
+     - 256
+     - A row pointer ``count``
+   * - Output blocks per window
+     - 512
+     - 4 tiles x 128 slots
+
+Sums cannot overflow. An element of C sums four products for each A block
+of its row. An A row holds at most 256 blocks, which makes at most 1,024
+products. A product of two INT8 values is at most 2^14 in magnitude
+(-128 x -128), and the sum stays within 2^24, well inside INT32.
+Inside the array a PE sums the four products of one pair, at most 2^16 in
+magnitude, which fits an 18-bit signed register. Larger problems are split by
+the host.
+
+Packets
+-------
+
+The formats are given in *Caverna-SGE interface*, sections *Input packets*,
+*Checks on input packets* and *Output packets*. An input packet is a header
+beat (marker, kind, length, count and, for an A window, the window number)
+followed by its payload. Values travel two blocks a beat, indexes 32 a beat
+and row pointers eight a beat. An output packet is one C block row, with a
+header beat that holds the row index, the block count and a 128-bit bitmap of
+the written block columns, followed by two beats for each written block in
+ascending block column.
+
+Ingress
+-------
+
+The ingress parses the input stream, checks each packet and writes its
+payload.
+
+- Each stream input goes straight into a register, and ``s_axis_tready``
+  comes from a register through a skid buffer, because the router takes 360
+  ps of each cycle at these ports.
+- The header is checked for marker, kind, count range and a length that
+  matches the count. A malformed packet sets its ``ERROR`` bit and is
+  discarded up to its ``tlast``. After a core reset the first beat is taken
+  as a header only if it carries the marker.
+- Pointer and index beats are written into the merge macros through the
+  merge's ``wr_*`` port, one 32-bit word a cycle. Such a beat takes eight
+  cycles, and ``s_axis_tready`` stays low meanwhile.
+- A value beat is written in one cycle. A block a of the window goes to A
+  value macro a mod 2 at address a / 2, and a B block b to B value macro
+  b mod 4 at address b / 4. The two blocks of a beat therefore always go to
+  two different macros.
+- Writes stop at the declared length and never wrap. Index and pointer
+  ranges are checked as the beats pass.
+- Each resident structure (B pointers, B indexes, B values, A pointers) has a
+  valid flag. Its header clears the flag, and only a clean ``tlast`` sets it.
+- An A window is refused with ``ERROR`` bit 6 while a flag is clear or when
+  4w is at or above the A row count. The ingress keeps the B row count of the
+  last clean B pointer packet for the index check, and the A row count for
+  the merge.
+- The order rule of the previous section holds a header with
+  ``s_axis_tready`` low. ``CTRL.ENABLE`` acts at packet boundaries.
+
+A full window of 512 blocks is 16 index beats (128 cycles) and 256 value
+beats, about 400 cycles in all. It loads while the previous window drains.
+
+Merge partition
+---------------
+
+The merge holds the coordinate data in four macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+   * - ``u_a_pointers``
+     - A row pointers of the whole A, 256 words of ``start`` and ``count``
+   * - ``u_a_indexes``
+     - A block-column indexes k of the current window, 512 entries, four a
+       word
+   * - ``u_b_pointers``
+     - B row pointers, 256 words of ``start`` and ``count``
+   * - ``u_b_indexes``
+     - B block-column indexes j, 1,024 entries, four a word
+
+The top writes these macros only while the merge is not busy.
+
+Window start. On ``win_start`` the merge reads the A row pointers of rows 4w
+to 4w + 3, takes ``start`` of row 4w as the base and turns each row's start
+into a local start within the window. Rows at or above ``a_rows`` are empty.
+If a row's local start plus count exceeds ``win_count``, the merge issues the
+window-end token with ``pair_refused`` and no pair, and the top sets
+``ERROR`` bit 7.
+
+Cursors and min-finder. Four row cursors hold each row's position (its next
+A block address within the window), its end and its current k. The
+min-finder picks the smallest k among the rows that are not done, and the
+mask of the rows that share it.
+
+Walker. The walker reads the B row pointer of that k once and walks the B
+index words. For each B block b of the row, and for each row r in the mask,
+it issues one pair: A address (the cursor of row r), B address b, window row
+r and block column j (the B index of b). It then advances the cursors in the
+mask. While it issues one B row, it already looks up the next k. A B row
+that gives four or more pairs therefore keeps one pair a cycle. Shorter rows
+leave bubbles, which the utilization figure counts. An empty B row issues
+nothing, and a long run of them keeps the merge busy without a pair for many
+cycles.
+
+Token. After the window's last pair the merge issues the window-end token
+(``pair_end``), which follows the pairs through the dispatcher. ``busy`` is
+high from ``win_start`` to the token.
+
+Flow control. ``pair_ready`` is a register in the top, and the merge raises
+``pair_valid`` at an edge only if ``pair_ready`` was high before that edge.
+The top lowers ``pair_ready`` while any address queue has too little room
+for the pairs that may still be on their way. All merge outputs come from
+registers.
+
+The order of blocks inside an A row is free and repeated k values are
+allowed. Each A block of a row is processed once. Ascending k gives the most
+sharing of B rows.
+
+Dispatch
+--------
+
+The top owns the mapping from block columns to tiles:
+
+- tile = j mod 4 and local column = j / 4,
+- slot = {r, local column}, seven bits with the window row on top.
+
+Interleaving by the low bits of j spreads each B row over all four tiles.
+
+Pairs from the merge go into four address queues, one for each tile, eight
+deep. Each tile has a credit counter that starts at 4, the depth of its pair
+FIFO. A dispatched pair takes a credit, and the tile's credit pulse on the
+return bus gives it back.
+
+Each cycle the dispatcher picks, round robin, a tile with a queued pair and a
+credit. The pair's A and B addresses go to the value macros, which are read
+at edge 0, and the dispatch register takes both blocks at edge 1 together
+with valid, op (0 for a pair), tile, slot and ``first``. The dispatch register
+drives tile 0's dispatch input directly.
+
+The written map has one bit for each slot of each tile (512 bits). A pair
+whose bit is clear goes out with ``first`` and sets the bit, and the tile
+writes that product instead of adding it to data of an earlier window. The
+map gives the drain its bitmaps and counts, and it is cleared when the
+window's drain ends.
+
+The window-end token is held at the dispatcher until all address queues are
+empty. It has then left the dispatcher, and the window has finished
+computing.
+
+Credit loop. For tile 3 a credit comes back about 13 cycles after the pick
+that used it: the read and the dispatch register (2), the stations of tiles 0
+to 3 (4), the FIFO (1), the return stations of tiles 3 to 0 (4), the top's
+return register (1) and the counter (1). Four credits cover 16 cycles of the
+tile's work at one pair in four cycles, which keeps a steady stream going to
+each tile without a gap. The credit loop of each tile must stay within 16
+cycles.
+
+Compute tile
+------------
+
+Each tile holds three bus stations, a pair FIFO, the systolic array with its
+deskew stage, the accumulate pipeline, the drain delay line and four 64x256
+macros (``u_psum_0`` to ``u_psum_3``).
+
+Stations. The tile registers each bus once and drives it on from the
+register:
+
+- dispatch (268 bits) from west to east,
+- drain (257 bits) from east to west,
+- return (8 bits) from east to west, with the tile's credit pulse (bit
+  k) and idle flag (bit 4 + k) ORed in.
+
+The tile takes from its dispatch station the commands whose ``tile`` field
+equals ``tile_id``.
+
+Pair FIFO. Four deep. A credit pulse goes out when a pair leaves the FIFO for
+the array. Because credits start at the FIFO depth, it cannot overflow.
+
+Array. A 4x4 output-stationary array of INT8 multiply-accumulates takes a
+pair over four cycles. Row i of A enters from the west and column j of B from
+the north, skewed so that PE(i, j) sees A(i, c) and B(c, j) together at cycle
+t0 + i + j + c. Each PE sums its four products in 18 bits and hands the sum
+to a holding register when the next pair starts, at t0 + i + j + 4.
+
+Deskew. The PEs finish over seven cycles (t0 + 4 to t0 + 10), while a holding
+register keeps a sum for only four. The PEs with i + j <= 2 therefore have a
+second register. All 16 sums of one pair are then valid together at t0 + 10
+and are handed on as one.
+
+Accumulate. Slot s lives at address s mod 64 of the macro pair
+(``u_psum_0``, ``u_psum_1``) for s < 64 and (``u_psum_2``, ``u_psum_3``)
+otherwise. Macros 0 and 2 hold block rows 0-1 and macros 1 and 3 rows 2-3,
+eight INT32 a word in the layout of the output beats. The pipeline reads both
+macros of the pair, registers the read data (the macro access is 218 ps),
+adds the 16 sign-extended sums (or takes them alone when ``first``) and
+writes back. Read to write-back takes at most three cycles. Because a pair
+enters at most once in four cycles, a later pair to the same slot reads the
+written value, and no bypass is needed.
+
+Drain delay line. A drain command that reaches the station of tile k at edge
+s reads the rows 0-1 macro of its slot at edge s + 1 + 2(3 - k) and the rows
+2-3 macro one edge later. Each half enters the drain station one edge after
+its own read. Drain commands come two cycles apart and tile 0 waits six
+cycles. Its delay line therefore holds up to three commands.
+
+``idle`` is high while the FIFO, the array with its deskew stage and the
+accumulate pipeline are empty. The station, array and accumulate registers
+sit behind clock gates enabled by their valid bits.
+
+Drain and egress
+----------------
+
+A window's drain starts when all of these hold:
+
+- the window-end token has left the dispatcher,
+- all address queues are empty,
+- all credits are back,
+- each tile has reported ``idle`` after its last credit came back.
+
+Without the token, the other three can all be true while the merge still
+issues, at the start of a window or during a run of empty B rows.
+
+Schedule. For each of the four window rows the drain scheduler issues a
+header slot, then drain commands two cycles apart for the row's written
+blocks in ascending block column. Commands go out through the
+dispatch register with op 1. The tile delays make the time from the dispatch
+register to the top's drain register 10 cycles for the first half and 11 for
+the second, for all four tiles. The header passes a local delay line of the
+same 10 cycles. Beats therefore reach the drain register in issue order, a
+header never overtakes the previous row's blocks, and no two tiles drive the
+drain bus in one cycle.
+
+The drain ends when the last beat has reached the drain register. The written
+map is then cleared, and the next window may start computing.
+
+Egress FIFO. A header or a command is issued only if the egress FIFO has room
+for all beats in flight and for its own. The scheduler issues at most one
+beat a cycle, and a beat spends at most 12 cycles between its issue and the
+FIFO (11 to the drain register and one more). At most 12 beats are in flight,
+and a block adds two. The FIFO therefore needs at least 14 entries of 257
+bits to keep a ready sink at one beat a cycle. The output register that
+drives ``m_axis_*`` comes after the FIFO. The FIFO is the largest item in the
+top, about 3,600 flops.
+
+The drain is bounded by the output port at one beat a cycle. A window that
+writes all 512 output blocks takes about 1,030 cycles to drain, and the next
+window cannot compute meanwhile.
+
+APB registers and crossings
+---------------------------
+
+The register map is in *Caverna-SGE interface*, section *APB registers*. The
+APB slave, the ``CTRL`` copy and the snapshot copies are in the ``pclk``
+domain. The counters, the sticky ``ERROR`` bits and the control outputs are
+on the core side.
+
+Three handshakes cross between the clocks, each a four-phase level handshake
+through two-flop synchronizers (``sge_sync``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake
+     - Request from
+     - Carries
+     - Receiver
+   * - control
+     - ``pclk``, on a ``CTRL`` write
+     - the ``CTRL`` word
+     - applies it once on a rising request, then acknowledges
+   * - snapshot
+     - ``clk``
+     - ``STATUS``, ``ERROR`` and the counters, in hold registers
+     - copies them, then acknowledges
+   * - reset event
+     - ``clk``, set by a core reset
+     - the fact that the core was reset
+     - completes a pending access with ``apb_pslverr``, then acknowledges
+
+The rules:
+
+- Only a rising request acts. A falling request returns the acknowledge to
+  low and does nothing else.
+- A new control or snapshot request waits until its acknowledge is seen
+  low.
+- The sender keeps its data still while its request is high. The data paths
+  of each crossing are bounded in the constraints.
+- ``presetn`` drives the ``pclk`` side's requests and acknowledges low. The
+  core then lowers its control acknowledge, and an APB reset thus sends no
+  write to the core.
+- A core reset sets the reset-event request (its reset value is 1), and it
+  stays high until the ``pclk`` side has acknowledged it and a snapshot taken
+  after the reset has reached the ``pclk`` side. A core reset of any length,
+  even one shorter than a ``pclk`` cycle, is reported, and no read returns a
+  counter from before the reset.
+- While the event is pending, the core acts on no control request, and the
+  ``pclk`` side completes a pending ``CTRL`` write and any access to a
+  core-side register with ``apb_pslverr``. The event takes priority over a
+  normal acknowledge that arrives in the same cycle.
+- A control request that is already high when a core reset ends is never
+  applied. The reset event blocks it, and the event ends only after the
+  ``pclk`` side has dropped that request.
+
+A toggle handshake cannot tell the reset of one side from a transfer, which
+is why all three crossings use levels. A snapshot is at most about four
+``pclk`` cycles old when it is read. A ``CTRL`` write completes in about
+four ``pclk`` cycles.
+
+Buses and latencies
+-------------------
+
+Three buses run through the tiles. The fields and port names are in
+*Caverna-SGE interface*, sections *Partition ports* and *Bus timing*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Bits
+     - Stations
+   * - dispatch
+     - west to east
+     - 268
+     - top's dispatch register, then one in each tile
+   * - drain
+     - east to west
+     - 257
+     - one in each tile, then the top's drain register
+   * - return
+     - east to west
+     - 8
+     - one in each tile, then one top register
+
+No station can be added, and each segment must close within one cycle.
+
+The dispatch latency of tile k is 2 + k edges from the value-macro read to
+its station. The drain latency of tile k is k + 2 edges from its read of a
+partial-tile macro to the top's drain register, for both halves. The
+specification's limit is 5 for both, which tile 3 just meets. The table
+gives the edges of one pair and of one drain command for each tile, counted
+from the value-macro read at edge 0, with the dispatch register at edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Station
+     - Dispatch latency
+     - Drain wait
+     - Read rows 0-1
+     - Read rows 2-3
+     - Drain register, both halves
+     - Drain latency
+   * - 0
+     - 2
+     - 2
+     - 6
+     - 9
+     - 10
+     - 11, 12
+     - 2
+   * - 1
+     - 3
+     - 3
+     - 4
+     - 8
+     - 9
+     - 11, 12
+     - 3
+   * - 2
+     - 4
+     - 4
+     - 2
+     - 7
+     - 8
+     - 11, 12
+     - 4
+   * - 3
+     - 5
+     - 5
+     - 0
+     - 6
+     - 7
+     - 11, 12
+     - 5
+
+The latency bench checks both latencies cycle-exactly for each tile and both
+halves, on the RTL and on the top netlist.
+
+Resets
+------
+
+Each of ``rst_n`` and ``presetn`` is asserted asynchronously and released
+synchronously in its own domain by ``sge_reset_sync``. Core registers use a
+synchronous reset from a registered copy, because the ASAP7 scan flops have
+no asynchronous reset. What each reset does at the ports is stated in
+*Caverna-SGE interface*, section *Resets*.
+
+Core reset alone (``rst_n``):
+
+- The job is abandoned. All queues, FIFOs, written maps and valid flags are
+  emptied or cleared, with ``ERROR`` and the counters. The partial-tile
+  macros keep their contents, which the next window overwrites through
+  ``first``.
+- ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the asynchronously
+  asserted synchronizer output. They fall with ``rst_n`` and not a cycle
+  later. Open packets in both directions are abandoned, which is why the
+  router's stream ports must be reset with ``rst_n``.
+- The partitions take a registered synchronous reset through a pipeline along
+  the spine, one stage more for each tile further east. A tile can still pop
+  a pair and return a credit for a few cycles after the top's counters were
+  reset. The top therefore keeps its stream ports closed and its credit
+  counters in reset for ``RESET_GUARD_CYCLES`` (24) cycles after release. The
+  reset pipeline to tile 3 and the return path from it (five registers) must
+  together stay below these 24 cycles.
+- The APB side keeps its registers and sees the reset event.
+
+APB reset alone (``presetn``):
+
+- The APB registers return to their reset values, and the snapshot copies
+  read 0 until the next snapshot arrives. A running job keeps running with
+  the core's ``CTRL`` value.
+- An access in progress is abandoned. The next access may start in the first
+  ``pclk`` cycle after release, and a ``CTRL`` write then waits until the
+  control handshake is at rest.
+
+No port accepts a transfer while the logic behind it is in reset. The
+testbench applies each reset alone in mid-traffic and makes an access in the
+first cycle after each reset ends.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Drives
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - core, partitions, all macros
+     - 889 ps (1.125 GHz)
+     - 10 ns
+   * - ``pclk``
+     - APB registers and their synchronizers
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 10 ns
+
+The modes are set by two ports. In ``func`` both ``scan_en`` and
+``scan_mode`` are 0, and in ``shift`` both are 1. Setup uncertainty is 25 ps
+and hold uncertainty 8 ps in both modes, with 5% derates early and late on
+cells and nets. Setup is timed at SS and hold at SS and FF. LVT cells are
+free, and SLVT cells may be at most 35% of the cells.
+
+- ``clk`` enters at the west edge by the spine. The top's tree feeds the
+  top's flops, its macros and the partitions' clock pins, and it balances
+  against the partitions' insertion delay as their timing views give it.
+  Macro clock pins hang on the register tree, not on a separate tree, to
+  keep them in step with their flops.
+- ``pclk`` drives only the APB registers and their synchronizers. The only
+  paths between the clocks are the handshakes, whose data paths are bounded
+  and whose requests pass two-flop synchronizers.
+- Clock gates are ``ICGx*`` cells behind ``sge_clock_gate``, with SE on
+  ``scan_en``.
+- In ``scan_mode`` the reset synchronizers pass their input straight
+  through, which lets scan control the resets.
+
+Flat timing across both levels with extracted parasitics is the judge of
+all paths that cross a partition boundary.
+
+Scan
+----
+
+All flops except those of the reset synchronizers are scan flops. The flow
+swaps the flops after the floorplan and stitches the chains by location after
+a first global placement. There are 16 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Level
+     - Clock
+     - Flops a chain (estimate)
+   * - 2k + 1 : 2k, for tile k = 0 to 3
+     - ``u_tile_k``
+     - ``clk``
+     - 1,750
+   * - 9 : 8
+     - ``u_merge``
+     - ``clk``
+     - 900
+   * - 14 : 10
+     - top
+     - ``clk``
+     - 1,200
+   * - 15
+     - top
+     - ``pclk``
+     - 400
+
+A chain does not mix the clocks and does not end on the first stage of a
+synchronizer. The ASAP7 scan flop has only an inverting output. Each stage of
+a chain therefore inverts, and the shift test takes each chain's parity from
+the stitched netlist. A full load of the longest chain takes about 17.5 us
+at 100 MHz. The scan shift simulation flushes all 16 chains.
+
+Size estimates
+--------------
+
+These figures are estimates. Measured cell counts and areas at RTL freeze
+replace them, and the outline follows from those.
+
+We count about 0.11 um2 for a logic cell and 0.36 um2 for a scan flop, and
+we count macros as placed area. The top's own area is taken at the same 53%
+as the partitions. Starting placement at 53% leaves room for the cell area
+that timing repair and hold buffers add after the scan netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - Macro area (um2)
+     - Area at 53% (um2)
+   * - compute tile
+     - 23,000
+     - 3,500
+     - 3,405
+     - 6,224
+     - 18,170
+   * - merge partition
+     - 18,000
+     - 1,800
+     - 2,430
+     - 1,405
+     - 7,235
+   * - top, own logic
+     - 15,000
+     - 6,500
+     - 3,275
+     - 8,427
+     - 22,080
+
+The top's figure rose from 12,000 to about 15,000 cells after the plan review
+(DR-10), because its egress FIFO, address queues, written map and bus
+registers alone are about 6,500 flops. With it the engine has about 56,000
+unique cells and 125,000 placed (four tiles, the merge and the top), against
+53,000 and 122,000 with the first figure. The specification's cell limits are
+46,000 for a tile, 36,000 for the merge partition and 24,000 for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Power for IR analysis
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556
+     - 16 (4 a tile)
+     - 3 mW each
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1,404
+     - 6 (top)
+     - 2.5 mW each
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 351
+     - 4 (merge)
+     - 1 mW each
+
+The macro pins are on M4 along one edge, the west edge in R0.
+
+Floorplan
+---------
+
+The engine is a strip between the tensor-core cluster to the north and the
+shared scratchpad to the south. Their pitch fixes its height, and its length
+is about 4.5 times that. All signal pins are on the west edge, where the
+router and the APB bridge are. The north and south edges carry no pins,
+because the neighbours abut.
+
+Outline. The three levels need about 102,000 um2 at 53% (four tiles, the
+merge and the top's own area from the table above). That area alone is a
+4.5 : 1 strip of about 150 x 680 um. The four bus channels and the spine add
+about 16,000 um2 (12 um each, over the partition height and the length). At
+4.5 : 1 the strip becomes about 160 x 730 um. At a height of 150 um the
+same area would need about 790 um of length (5.2 : 1). The outline is set
+from measured area at RTL freeze, and the chip team gets the height then.
+
+With the 160 x 730 um estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (estimate)
+     - Derivation
+   * - spine
+     - 12 um high, full length
+     - south edge, at most 12 um
+   * - partition height
+     - 150 um
+     - strip height less the spine
+   * - compute tile
+     - 121 x 150 um
+     - 18,170 um2 at 150 um
+   * - tile pitch (one bus segment)
+     - 133 um
+     - tile width plus one channel
+   * - channels
+     - 12 um, four
+     - west end to tile 0, and between tiles
+   * - west end
+     - 196 x 150 um
+     - top's own area plus the merge, at 150 um
+   * - merge partition
+     - 134 x 54 um
+     - 7,235 um2 below the value macros
+
+Tiles. The tiles lie in a row from west to east, tile 0 nearest the west end.
+They share one LEF and lie in the same orientation (R0).
+
+- The four macros stand in two columns of two. The west column is mirrored
+  (MY) and the east column is in R0, and the pins of all four face the central
+  column, which holds the array, the accumulate pipeline and the stations.
+- The macro columns stand against the tile's west and east edges and reach
+  up to the north edge. This leaves no row narrower than 14 um beside a
+  macro, which would get no tap cells. The two macros of a column take 93.6
+  um of the 150 um height.
+- Each macro keeps a halo of about 5 um on its pin edge for hold buffers
+  (about five on each input at each corner) and about 1 um on its other
+  edges. The central column is then about 45 um wide.
+- The dispatch, drain and return pins sit on the west and east edges on M6,
+  at the same y on both edges. A tile's east pins then meet the next tile's
+  west pins across the channel on straight M6 wires. The 533 bus bits take
+  about 34 um of M6 tracks at a pitch of 64 nm, over the macro columns, which
+  block only M1 to M4.
+- Clock, reset, scan and ``tile_id`` pins sit on the south edge, next to the
+  spine. The north edge has no pins.
+
+West end. It holds the top's logic, the six value macros and the merge
+partition.
+
+- Ingress, APB and egress sit by the west pins.
+- The value macros stand in a row along the north edge, in three
+  back-to-back pairs (the western macro of a pair in R0 and the eastern one
+  in MY). The pins of each macro then face a logic channel, and each of the
+  two channels between pairs serves two macros. Six macros and four
+  channels of about 10 um make the row about 140 um long and 84 um high.
+- The merge partition lies below the value macros, with its pins on the
+  edges where the top's logic and the value macros meet it.
+- The dispatch and drain registers lie at the east side of the west end,
+  facing tile 0. A value-macro read crosses up to about 180 um of the west
+  end to reach the dispatch register in one cycle, which the bus plan
+  includes as a segment.
+
+Spine. A top-owned channel along the south edge carries the clock trunk, the
+reset pipeline and scan distribution to pins on each partition's south edge.
+Over a tile the top has only M7, which runs north to south. Nothing of the
+top crosses a tile except in the spine or through the tile's feedthroughs.
+
+Macros are placed only in R0, MY, MX or R180. The floorplan check holds the
+placed design to these rules: partition utilization, channel widths, pin
+sides, macro orientation, keep-outs, chains and routing layers.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Power grid
+   * - compute tile, merge partition
+     - M1 to M6
+     - rails and straps up to M6
+   * - top
+     - M1 to M7
+     - M7 straps, M8 and M9 mesh
+
+The partitions end their grid on M6 straps. The top's M7 straps run over each
+partition and are joined to its M6 straps, and the M8 and M9 mesh carries the
+power along the strip. The macros' M4 supply pins connect to the straps above
+them. The top is fed at points on its M9 straps that model the chip grid
+above it. Those points are stated with the top's grid in *Caverna-SGE
+integration notes*, section *Power*.
+
+Static IR drop must stay within 3% on each rail. The drops of the two levels
+add, and the budget is split between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - IR drop limit
+   * - each partition, from its M6 straps
+     - 1.0%
+   * - top, from its feed points to the partition connections
+     - 2.0%
+   * - engine, from the feed points to any cell
+     - 3.0%
+
+Each analysis adds the macro power of the table in *Size estimates* to the
+power of the workload run.
+
+The top's IR analysis must load the M6 to M7 connections of each partition
+with that partition's full power, logic and SRAMs, as the partition's
+sign-off run measured it. A partition counted as an abstract without power
+would hide its current from the top's grid. The top's run fails if any
+partition instance has no power assigned. This rule is not built into the
+flow yet.
+
+Partition port budgets
+----------------------
+
+A partition is closed alone against port budgets, and each budget is a
+share of the cycle of the path it belongs to. The numbers are set in the
+constraints of each level, and this section gives the method.
+
+- A bus segment runs from one station register to the next, across about one
+  tile pitch (133 um). The usable cycle is 889 ps less 25 ps of uncertainty.
+- The driving side gets the register's clock-to-output and its route to its
+  pin. The receiving side gets its route from its pin and the setup of its
+  register. The channel is shared equally. Each side's share of the usable
+  cycle is its share of the segment, by route length.
+- All four tiles share one abstract and one set of port constraints. The
+  tile-to-tile segment, where each side holds half a tile, sets the budget of
+  each tile port (about half the usable cycle on each side). The segments
+  between the west end and tile 0 give the top what the tile port leaves.
+- The return bus is budgeted like the drain bus. The merge's pair port and
+  write port come from registers on both sides and are budgeted the same
+  way, by route length within the west end.
+- The partitions' synchronous reset comes from a pipeline register in the
+  spine next to the partition's south edge. The partition gets most of the
+  cycle, because its reset fans out to all control registers. ``tile_id``
+  is a constant at the top and is budgeted like the reset.
+- Scan inputs and outputs are timed in ``shift`` at 10 ns. In ``func``
+  ``scan_en`` and ``scan_mode`` are held by case analysis.
+
+Budgets count from the partition's clock pin plus the insertion delay that
+its timing view states. Flat timing across both levels judges the
+segments, and the bus plan records the worst flat slack of each.
+
+Performance
+-----------
+
+The peak is one pair (64 MACs) a cycle while all four tiles are busy, which
+is 72 GMAC/s at 1.125 GHz. With ``MACS_PER_TILE`` = N the peak is N / 16
+pairs a cycle. The merge issues at most one pair a cycle, the dispatcher
+sends one, and each tile takes one in four cycles. The three rates match.
+
+The workload run measures the figures and prints them:
+
+- ``FIGURE busy_pairs_per_cycle X``. X is the pairs of the balanced windows,
+  where all tiles have work throughout, divided by their cycles. A window's
+  cycles run from the later of its last input beat and the previous window's
+  last output beat, to its first output beat, all seen at the ports.
+  Balanced windows carry at least 2,048 pairs each.
+- ``FIGURE macs_per_tile N``.
+- ``FIGURE utilization_pct U``. U is the MACs done over 4 x N x cycles for
+  the sparse windows with uneven pairing, with each window's cycles counted
+  as for X.
+
+The specification's goal is X x 16 / N of at least 0.97. Utilization has no
+bound. It shows what uneven pairing across the tiles and short B rows cost.
+
+A balanced window loses the fill at its start and the drain start at its end,
+which we estimate at 40 to 50 cycles. X should then be about 0.98 for a
+window of 2,048 pairs. The drain itself is left out of X, because the next
+window cannot compute while it runs (see *Drain and egress*). A whole job
+therefore runs well below the busy figure. A stream of balanced windows that
+each write all 512 blocks runs at about two thirds of the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - ``busy_pairs_per_cycle`` x 16 / ``macs_per_tile``
+     - at least 0.97
+     - not measured yet
+   * - ``utilization_pct``
+     - reported
+     - not measured yet
+
+Targets and checks
+------------------
+
+The sign-off command judges slack, electrical rules, layout, function and the
+specification's goals at each level. The project's own scripts cover the
+rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+   * - partition utilization at the start of placement
+     - 53%
+     - floorplan check
+   * - channel width between partitions
+     - at most 12 um
+     - floorplan check
+   * - pin sides and macro orientation
+     - as in *Floorplan*
+     - floorplan check
+   * - SLVT share
+     - at most 35% of cells
+     - synthesis and placement reports
+   * - scan chains
+     - 16, each flushed
+     - scan shift simulation
+   * - control outputs after reset
+     - none unknown
+     - four-state reset simulation
+   * - flat timing across both levels
+     - setup at SS, hold at SS and FF, both modes
+     - flat timing run
+   * - dispatch and drain latency
+     - 2 + k and k + 2 edges, at most 5
+     - latency bench, RTL and top netlist
+   * - busy throughput
+     - at least 0.97 of peak
+     - workload run
