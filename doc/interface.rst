@@ -437,8 +437,8 @@ them.
 The core-side registers (marked core) are read from a snapshot. The core
 captures ``STATUS``, ``ERROR`` and the counters into hold registers,
 raises a request, and keeps the hold registers still until the APB side has
-copied them and acknowledged. A new snapshot follows at once, so a read
-returns values at most about 4 ``pclk`` cycles old. After an APB reset the
+copied them and acknowledged. A new snapshot follows once the handshake is at
+rest, so a read returns values at most 12 ``pclk`` cycles old. After an APB reset the
 snapshot registers read 0 until the next snapshot arrives.
 
 A ``CTRL`` write is not posted. It completes (``apb_pready`` high,
@@ -464,12 +464,17 @@ Resets
   ``rst_n``.
 - After release, the first beat taken is a header only if it carries the
   marker. Otherwise it is discarded up to its ``tlast`` with ``ERROR`` bit 0.
-- The APB side keeps its registers. A ``CTRL`` write in progress, or any
-  access to a core-side register, that meets a core reset completes with
-  ``apb_pslverr`` high and has no effect. The core holds a reset event until
-  the APB side has acknowledged it, so a core reset of any length, even one
-  shorter than a ``pclk`` cycle, is reported. While the event is pending,
-  accesses to core-side registers complete with ``apb_pslverr``. Accesses to
+- The APB side keeps its registers. The core holds a reset event until the
+  APB side has acknowledged it and has received a snapshot taken after the
+  reset, so a core reset of any length, even one shorter than a ``pclk``
+  cycle, is reported. The APB side sees the event at most 3 ``pclk`` cycles
+  after ``rst_n`` falls, and it stays pending until at most 12 ``pclk``
+  cycles after ``rst_n`` rises. While it is pending, every access to a
+  core-side register completes with ``apb_pslverr`` and has no effect.
+  A ``CTRL`` write whose acknowledge has not been seen on the APB side when
+  the event is seen there completes with ``apb_pslverr``, and the core does
+  not apply it. A write acknowledged before that completes normally, and the
+  reset then returns the core's ``CTRL`` to its reset value. Accesses to
   ``ID`` always complete normally.
 
 ``presetn`` alone:
@@ -478,8 +483,8 @@ Resets
   The core keeps its ``CTRL`` value, so no control write reaches the core
   from an APB reset.
 - An access in progress is abandoned. The next access may start in the first
-  ``pclk`` cycle after ``presetn`` is released, and completes once the
-  control handshake has returned to rest (``CTRL`` writes only).
+  ``pclk`` cycle after ``presetn`` is released. It may take wait states, and a
+  ``CTRL`` write completes once the control handshake has returned to rest.
 
 Where requests meet
 -------------------
