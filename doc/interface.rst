@@ -313,8 +313,9 @@ Windows
 When an A window packet ends cleanly, the window is loaded. It starts
 computing once the previous window has drained. At compute start the merge
 partition reads the A row pointers of rows 4w to 4w + 3, takes ``start`` of
-row 4w as the base, and checks that every row r with ``4w + r`` below the A
-row count has ``start - base + count`` at most the window's count. Rows at or
+row 4w as the base, and checks every row r with ``4w + r`` below the A row
+count and a non-zero ``count``: its ``start`` must be at or above the base,
+and ``start - base + count`` at most the window's count. Rows at or
 above the A row count are empty. If the check fails, the window is refused
 with ``ERROR`` bit 7, computes nothing and sends no output.
 
