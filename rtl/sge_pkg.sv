@@ -1,4 +1,5 @@
 // Shared sizes and codes of the sparse GEMM engine.
+/* verilator lint_off UNUSEDPARAM */
 package sge_pkg;
 
   // SIZING
@@ -46,3 +47,4 @@ package sge_pkg;
   parameter int RESET_GUARD_CYCLES = 24;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
