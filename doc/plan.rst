@@ -281,13 +281,16 @@ the array. Because credits start at the FIFO depth, it cannot overflow.
 Array. A 4x4 output-stationary array of INT8 multiply-accumulates takes a
 pair over four cycles. Row i of A enters from the west and column j of B from
 the north, skewed so that PE(i, j) sees A(i, c) and B(c, j) together at cycle
-t0 + i + j + c. Each PE sums its four products in 18 bits and hands the sum
-to a holding register when the next pair starts, at t0 + i + j + 4.
+t0 + i + j + c. Each PE has two stages, a registered 8x8 product and an 18-bit
+accumulator, because a multiply-accumulate in one cycle came out at about
+895 ps in the first synthesis. A PE therefore hands its sum to a holding
+register at t0 + i + j + 5, one cycle later than a single-stage PE would.
 
-Deskew. The PEs finish over seven cycles (t0 + 4 to t0 + 10), while a holding
+Deskew. The PEs finish over seven cycles (t0 + 5 to t0 + 11), while a holding
 register keeps a sum for only four. The PEs with i + j <= 2 therefore have a
-second register. All 16 sums of one pair are then valid together at t0 + 10
-and are handed on as one.
+second register, loaded at t0 + 9. All 16 sums of one pair are then valid
+together at t0 + 11 and are handed on as one. The extra cycle is inside the
+tile and changes no port or bus timing.
 
 Accumulate. Slot s lives at address s mod 64 of the macro pair
 (``u_psum_0``, ``u_psum_1``) for s < 64 and (``u_psum_2``, ``u_psum_3``)
@@ -330,7 +333,9 @@ register to the top's drain register 10 cycles for the first half and 11 for
 the second, for all four tiles. The header passes a local delay line of the
 same 10 cycles. Beats therefore reach the drain register in issue order, a
 header never overtakes the previous row's blocks, and no two tiles drive the
-drain bus in one cycle.
+drain bus in one cycle. When no beat is in flight, the header goes straight
+to the drain register instead. The order is the same, and each row saves the
+10 cycles of the delay line.
 
 The drain ends when the last beat has reached the drain register. The written
 map is then cleared, and the next window may start computing.
