@@ -1,0 +1,491 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+import tomllib
+
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+FLOW = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(FLOW)
+
+# PIN SIDES
+# Glob patterns per level and edge; a port that matches none may sit nowhere.
+SIDES = {
+    "sge_tile": {
+        "west": ["disp_in_*", "drain_out_*", "ret_out*"],
+        "east": ["disp_out_*", "drain_in_*", "ret_in*"],
+        "south": ["clk", "rst_n", "tile_id*", "scan_*"],
+        "north": [],
+    },
+    "sge_merge": {
+        "west": ["wr_*", "win_*", "a_rows*"],
+        "east": [],
+        "south": ["clk", "rst_n", "scan_*"],
+        "north": ["pair_*", "busy"],
+    },
+    "sge_top": {"west": ["*"], "east": [], "south": [], "north": []},
+}
+
+# Feedthrough pairs that must leave at the height where they enter
+FEEDTHROUGHS = {"sge_tile": [("disp_in_", "disp_out_"), ("drain_out_", "drain_in_"), ("ret_out", "ret_in")]}
+
+ORIENTATIONS = {"N", "FN", "S", "FS"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+MAX_CHANNEL = 12.0
+LEAST_ROW = 14.0
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_settings(path):
+    """Plain 'set NAME VALUE' lines of a Tcl settings file; a braced value may span lines."""
+    text = open(path).read()
+    settings = {}
+    for match in re.finditer(r"^set (\w+) ", text, re.M):
+        start = match.end()
+        if text[start] != "{":
+            settings[match.group(1)] = text[start:].split("\n", 1)[0].strip()
+            continue
+        depth = 0
+        for end in range(start, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        settings[match.group(1)] = text[start + 1:end].strip()
+    return settings
+
+
+def chain_ports(text):
+    """The scan_chains dict: clock -> list of scan_in ports."""
+    chains = {}
+    for clock, ports in re.findall(r"(\w+)\s*\{([^{}]*)\}", text):
+        chains[clock] = ports.split()
+    return chains
+
+
+def read_lef_sizes(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "class": ""}
+            elif name and words[:1] == ["CLASS"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["SIZE"]:
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+    return masters
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "straps": [], "supply_vias": []}
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / units for value in die.groups())
+    design["units"] = units
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                          entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            design["components"][unescape(name)] = {
+                "master": master, "x": int(x) / units, "y": int(y) / units, "orient": orient}
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if match and place:
+            x, y = int(place.group(1)) / units, int(place.group(2)) / units
+            rect = [int(v) / units for v in layer.groups()[1:]] if layer else [0, 0, 0, 0]
+            design["pins"][unescape(match.group(1))] = {
+                "x": x, "y": y, "layer": layer.group(1) if layer else "", "special": "+ SPECIAL" in entry,
+                "box": (x + rect[0], y + rect[1], x + rect[2], y + rect[3])}
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)", entry)
+        if not match:
+            continue
+        connections = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry.split("+")[0])
+        design["nets"][unescape(match.group(1))] = [(unescape(a), unescape(b)) for a, b in connections]
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section.group(1)))
+        design["straps"] = []
+        stripe = re.compile(r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
+        for line in section.group(1).splitlines():
+            found = stripe.search(line)
+            if not found:
+                continue
+            layer, width, x0, y0, x1, y1 = found.groups()
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            half = int(width) / 2
+            if y0 == y1:
+                rect = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            else:
+                rect = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            design["straps"].append((layer, tuple(v / units for v in rect)))
+        design["supply_vias"] = [(int(x) / units, int(y) / units, name) for x, y, name in
+                                 re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section.group(1))]
+    return design
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.passed = 0
+
+    def check(self, name, ok, detail):
+        if ok:
+            self.passed += 1
+        else:
+            self.failures.append(name)
+            print(f"FAIL {name}: {detail}")
+
+
+def side_of(pin, die, tolerance=0.3):
+    x0, y0, x1, y1 = die
+    if abs(pin["x"] - x0) <= tolerance:
+        return "west"
+    if abs(pin["x"] - x1) <= tolerance:
+        return "east"
+    if abs(pin["y"] - y0) <= tolerance:
+        return "south"
+    if abs(pin["y"] - y1) <= tolerance:
+        return "north"
+    return "inside"
+
+
+def box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def check_level(level, def_path, settings, platform, limits, masters, report):
+    design = read_def(def_path)
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    components = design["components"]
+    for name, component in components.items():
+        if component["master"] not in masters:
+            report.check("views", False, f"{name} uses {component['master']}, which no LEF describes")
+            return
+    macros = {name: c for name, c in components.items() if masters[c["master"]]["class"].startswith("BLOCK")}
+    cells = {name: c for name, c in components.items() if name not in macros}
+
+    # UTILIZATION
+    if level != "sge_top":
+        used = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in components.values())
+        target = float(settings["utilization"])
+        report.check("utilization", abs(used / die_area - target) <= 0.03,
+                     f"{100 * used / die_area:.1f}% against {100 * target:.0f}% (3 points allowed)")
+
+    # KEEP-OUTS
+    halo_x = float(settings["row_halo_x"])
+    halo_y = float(settings["row_halo_y"])
+    zones = [(name, (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y))
+             for name, b in ((n, box(c, masters)) for n, c in macros.items())]
+    intruders = [(cell, zone) for cell, c in cells.items() for zone, z in zones if overlap(box(c, masters), z)]
+    report.check("keep-outs", not intruders,
+                 f"{len(intruders)} cells inside a macro's keep-out, such as {intruders[:3]}")
+    inside = [n for n, c in components.items()
+              if not (die[0] - 1e-6 <= box(c, masters)[0] and box(c, masters)[2] <= die[2] + 1e-6 and
+                      die[1] - 1e-6 <= box(c, masters)[1] and box(c, masters)[3] <= die[3] + 1e-6)]
+    report.check("inside the die", not inside, f"{inside[:5]}")
+
+    # MACRO ORIENTATION
+    # The kit's macros have their pins on the west edge in R0: that edge, as
+    # placed, must face at least 14 um of rows inside the die.
+    for name, component in macros.items():
+        master = component["master"]
+        if not master.startswith("fakeram"):
+            continue
+        orient = component["orient"]
+        report.check("macro orientation", orient in ORIENTATIONS, f"{name} is {orient}")
+        b = box(component, masters)
+        if orient in ("N", "FS"):
+            face = (b[0] - LEAST_ROW, b[1], b[0], b[3])
+        elif orient in ("FN", "S"):
+            face = (b[2], b[1], b[2] + LEAST_ROW, b[3])
+        else:
+            continue
+        blocked = [other for other, c in macros.items() if other != name and overlap(face, box(c, masters))]
+        outside = face[0] < die[0] - 1e-6 or face[2] > die[2] + 1e-6
+        report.check("macro pins face logic", not blocked and not outside,
+                     f"{name} ({orient}) has its pins against {'the die edge' if outside else blocked}")
+
+    # MACRO SUPPLY
+    # The kit's macros have their supply pins on M4, so the grid reaches them
+    # only through V4 cuts inside their outline.
+    for name, component in macros.items():
+        if not component["master"].startswith("fakeram"):
+            continue
+        b = box(component, masters)
+        cuts = sum(1 for x, y, via in design["supply_vias"]
+                   if via.upper().startswith("VIA45") and b[0] <= x <= b[2] and b[1] <= y <= b[3])
+        report.check("macro supply", cuts > 0, f"no V4 cut of the grid lands on {name}")
+
+    # PARTITIONS AT THE TOP
+    if level == "sge_top":
+        spine = float(platform["spine_height"])
+        pitch = float(platform["placement_pitch"])
+        report.check("die height", abs((die[3] - die[1]) - float(settings["die_height"])) < 1e-6,
+                     f"{die[3] - die[1]:.3f} um")
+        tiles = sorted((c["x"], n, c) for n, c in macros.items() if c["master"] == "sge_tile")
+        merges = [(n, c) for n, c in macros.items() if c["master"] == "sge_merge"]
+        report.check("tiles", len(tiles) == 4 and len(merges) == 1, f"{len(tiles)} tiles, {len(merges)} merge")
+        report.check("tile order", [n for _, n, _ in tiles] == sorted(n for _, n, _ in tiles),
+                     "tiles are not in name order from west to east")
+        for _, name, c in tiles + [(0, n, c) for n, c in merges]:
+            report.check("partition orientation", c["orient"] == "N", f"{name} is {c['orient']}")
+            report.check("partition on the spine", abs(c["y"] - spine) < 1e-6, f"{name} at y {c['y']}")
+            report.check("partition on the pitch",
+                         abs(c["x"] / pitch - round(c["x"] / pitch)) < 1e-6, f"{name} at x {c['x']}")
+        ends = [box(c, masters)[2] for n, c in merges] + [box(c, masters)[2] for _, _, c in tiles[:-1]]
+        starts = [box(c, masters)[0] for _, _, c in tiles]
+        for west, east in zip(sorted(ends)[-len(starts):], starts):
+            report.check("channel", 0 <= east - west <= MAX_CHANNEL, f"{east - west:.3f} um between {west} and {east}")
+        values = [box(c, masters) for c in macros.values() if c["master"].startswith("fakeram")]
+        for name, c in merges:
+            b = box(c, masters)
+            report.check("merge under the value macros", all(b[3] <= v[1] + 1e-6 for v in values), f"top at {b[3]}")
+        report.check("spine", spine <= MAX_CHANNEL, f"{spine} um")
+
+    # PIN SIDES
+    sides = SIDES[level]
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        side = side_of(pin, die)
+        allowed = [edge for edge, patterns in sides.items()
+                   if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        report.check("pin side", side in allowed, f"{name} is on the {side} edge, allowed {allowed or 'none'}")
+    # Signal pins keep the layer's spacing (0.04 um) from supply straps
+    shorts = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        # A pin must also have room to leave along its track
+        b = pin["box"]
+        along_x = 0.5 if pin["layer"] in ("M2", "M4", "M6", "M8") else 0.039
+        along_y = 0.5 if along_x == 0.039 else 0.039
+        grown = (b[0] - along_x, b[1] - along_y, b[2] + along_x, b[3] + along_y)
+        for layer, strap in design["straps"]:
+            if layer == pin["layer"] and overlap(grown, strap):
+                shorts.append(name)
+                break
+    report.check("pins clear of straps", not shorts, f"{len(shorts)} pins touch a strap, such as {shorts[:4]}")
+
+    for west, east in FEEDTHROUGHS.get(level, []):
+        for name, pin in design["pins"].items():
+            if name.startswith(west):
+                partner = design["pins"].get(east + name[len(west):])
+                report.check("feedthrough height", partner is not None and abs(partner["y"] - pin["y"]) < 1e-6,
+                             f"{name} has no partner at y {pin['y']}")
+
+    # ROUTING LAYERS
+    top_layer = settings["signal_layers"].split("-")[1]
+    report.check("signal layers", top_layer == limits["routing"]["top_layer"],
+                 f"the flow routes up to {top_layer}, the limit is {limits['routing']['top_layer']}")
+    rank = LAYER_ORDER.index
+    high_pins = [n for n, p in design["pins"].items() if not p["special"] and p["layer"]
+                 and rank(p["layer"]) > rank(top_layer)]
+    report.check("pin layers", not high_pins, f"{high_pins[:5]} above {top_layer}")
+    grid_top = max(design["special_layers"], key=rank, default="")
+    report.check("grid layers", grid_top == limits["routing"]["top_supply_layer"],
+                 f"the grid ends on {grid_top or 'nothing'}, the limit is {limits['routing']['top_supply_layer']}")
+
+    # SCAN
+    check_scan(design, settings, components, report)
+
+
+def check_constraints(folder, report):
+    """The stage's check_setup report is empty, and no constraint matched nothing."""
+    setup = os.path.join(folder, "check_setup.rpt")
+    lines = [line for line in open(setup)] if os.path.exists(setup) else ["no check_setup.rpt"]
+    report.check("constraints complete", not lines, lines[0].strip() if lines else "")
+    unmatched = []
+    for log in ("floorplan.log", "place.log"):
+        path = os.path.join(folder, log)
+        if not os.path.exists(path):
+            unmatched.append(f"{log} is missing")
+            continue
+        unmatched += [line.strip() for line in open(path)
+                      if re.match(r"\[WARNING STA-\d+\]", line) and ("not found" in line or "does nothing" in line)]
+    report.check("constraints match", not unmatched, "; ".join(unmatched[:3]))
+
+
+def clock_source(design, net, drivers):
+    for _ in range(32):
+        if net is None:
+            return None
+        ports = [pin for comp, pin in design["nets"][net] if comp == "PIN"]
+        if ports:
+            return ports[0]
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        comp = design["components"][driver]
+        net = design["inputs"].get((driver, "CLK")) or design["inputs"].get((driver, "A"))
+    return None
+
+
+def scan_loads(design, net, loads, drivers):
+    """Ports and SI pins that a net reaches, through the buffers and inverters of repair."""
+    ends, followers, todo = [], [], [net]
+    while todo:
+        net = todo.pop()
+        ends += [pin for comp, pin in design["nets"][net] if comp == "PIN"]
+        for comp, pin in loads.get(net, []):
+            master = design["components"][comp]["master"]
+            if pin == "SI":
+                followers.append(comp)
+            elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                todo += design["outputs"].get(comp, [])
+    return ends, followers
+
+
+def check_scan(design, settings, components, report):
+    chains = chain_ports(settings["scan_chains"])
+    pin_net = {}
+    drivers = {}
+    design["inputs"] = {}
+    for net, connections in design["nets"].items():
+        for comp, pin in connections:
+            if comp == "PIN":
+                pin_net[pin] = net
+            elif pin in OUTPUT_PINS:
+                drivers[net] = comp
+            else:
+                design["inputs"][(comp, pin)] = net
+    design["outputs"] = {}
+    for net, comp in drivers.items():
+        design["outputs"].setdefault(comp, []).append(net)
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    plain = [n for n, c in components.items() if c["master"].startswith("DFFHQN")]
+    report.check("scan swap", not plain, f"{len(plain)} plain flops left, such as {plain[:3]}")
+
+    loads = {}
+    for (comp, pin), net in design["inputs"].items():
+        loads.setdefault(net, []).append((comp, pin))
+    output_of = {comp: net for net, comp in drivers.items()
+                 if comp in flops and (comp, "QN") in [(c, p) for c, p in design["nets"][net]]}
+
+    seen = set()
+    for clock, inputs in chains.items():
+        for scan_in in inputs:
+            scan_out = scan_in.replace("scan_in", "scan_out")
+            net = pin_net.get(scan_in)
+            order = []
+            while net is not None:
+                ends, followers = scan_loads(design, net, loads, drivers)
+                if scan_out in ends:
+                    break
+                if len(followers) != 1 or followers[0] in order:
+                    order = None
+                    break
+                order.append(followers[0])
+                net = output_of.get(followers[0])
+            report.check("chain", order is not None and net is not None,
+                         f"{scan_in} does not reach {scan_out} through one SI at each step")
+            if not order:
+                continue
+            seen.update(order)
+            domains = {clock_source(design, design["inputs"].get((f, "CLK")), drivers) for f in order}
+            report.check("chain clock", domains == {clock}, f"{scan_in} holds flops of {sorted(map(str, domains))}")
+            for index, flop in enumerate(order):
+                if not fnmatch.fnmatchcase(flop, "*.meta*"):
+                    continue
+                follower = order[index + 1] if index + 1 < len(order) else None
+                metastable = output_of.get(flop)
+                feeds = follower is not None and (
+                    design["inputs"].get((follower, "D")) == metastable or
+                    any(design["inputs"].get((c, "A")) == metastable and drivers.get(design["inputs"].get((follower, "D"))) == c
+                        for c, _ in loads.get(metastable, [])))
+                report.check("synchronizer in chain", feeds,
+                             f"{flop} is followed by {follower or scan_out}, not by its own second stage")
+    missing = flops - seen
+    report.check("every scan flop on a chain", not missing, f"{len(missing)} off chain, such as {sorted(missing)[:3]}")
+
+
+def lef_files(build, blocks):
+    paths = [os.path.join(KIT, "asap7_tech_1x_201209.lef")]
+    paths += sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_28_*_1x_220121a.lef")))
+    paths += sorted(glob.glob(os.path.join(KIT, "fakeram*.lef")))
+    paths += [os.path.join(build, block, f"{block}.lef") for block in blocks]
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--case", help="a folder with case.toml, for a known bad input")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="pass only if the case fails exactly the checks that case.toml expects")
+    args = parser.parse_args()
+
+    if args.case:
+        case = tomllib.load(open(os.path.join(args.case, "case.toml"), "rb"))
+        level = case["level"]
+        def_path = os.path.join(args.case, case["def"])
+        settings_path = os.path.join(args.case, case["setup"])
+        lefs = lef_files(args.build, [])
+    else:
+        level = args.level
+        def_path = os.path.join(args.build, level, "placed.def")
+        settings_path = os.path.join(FLOW, level, "setup.tcl")
+        lefs = lef_files(args.build, ["sge_tile", "sge_merge"] if level == "sge_top" else [])
+
+    for path in [def_path, settings_path] + lefs:
+        if not os.path.exists(path):
+            print(f"FAIL input: {path} is missing")
+            return 1
+    settings = read_settings(settings_path)
+    platform = read_settings(os.path.join(FLOW, "common", "platform.tcl"))
+    limits = tomllib.load(open(os.path.join(ROOT, "signoff", f"{level}.limits.toml"), "rb"))
+    masters = read_lef_sizes(lefs)
+
+    report = Report()
+    check_level(level, def_path, settings, platform, limits, masters, report)
+    if not args.case:
+        check_constraints(os.path.dirname(def_path), report)
+    if args.expect_fail:
+        expected = set(case["expect"])
+        found = set(report.failures)
+        for name in sorted(expected - found):
+            print(f"MISSED {name}: the bad case should fail it")
+        for name in sorted(found - expected):
+            print(f"UNEXPECTED {name}")
+        verdict = "refused as expected" if found == expected else "not refused as expected"
+        print(f"FLOORPLAN CASE {verdict}")
+        return 0 if found == expected else 1
+    print(f"{level}: {report.passed} passed, {len(report.failures)} failed")
+    print(f"FLOORPLAN {'FAIL' if report.failures else 'PASS'} {level}")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,42 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/procs.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/$level/setup.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_kit $macro_masters
+foreach block $blocks {
+  read_lef $::env(BLOCK_DIR)/$block/$block.lef
+  read_liberty $::env(BLOCK_DIR)/$block/${block}_ss.lib
+}
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+set_kit_parasitics
+set_dont_use $dont_use_cells
+
+# OUTLINE, MACROS AND PINS
+source $flow_dir/$level/floorplan.tcl
+
+# TAPS
+# The halo cuts rows beside every macro and block, and channels narrower than
+# twice the halo lose their rows altogether, so no short row goes untapped.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+
+# GRID
+source $flow_dir/common/grid.tcl
+
+# SCAN SWAP
+scan_swap scan_en
+
+# REPORT
+report_design_area
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
+exit

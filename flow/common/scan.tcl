@@ -1,0 +1,229 @@
+# SCAN SWAP
+# Every plain flop becomes the scan flop of the same drive. The reset
+# synchronizers (DFFASRHQN) stay plain, because no scan flop has an
+# asynchronous reset.
+proc scan_swap {scan_enable} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set plain {}
+  foreach inst [$block getInsts] {
+    if {[string match DFFHQNx* [[$inst getMaster] getName]]} {
+      lappend plain $inst
+    }
+  }
+  set swapped 0
+  foreach inst $plain {
+    regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavour
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped"
+  return $swapped
+}
+
+# CLOCK DOMAIN
+# Follows a flop's clock back through buffers, inverters and clock gates to
+# the port that drives it.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set next [$gate findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$gate findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# The second stage of a synchronizer: the flop whose D the first stage
+# drives, directly or through one inverter or buffer.
+proc next_stage {first} {
+  set net [[$first findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $first} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    set out [$inst findITerm Y]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      foreach far [[$out getNet] getITerms] {
+        if {[[$far getMTerm] getName] eq "D"} {
+          return [$far getInst]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# SCAN STITCH
+# chains: a dict from clock port to the scan_in ports of its chains; scan_out
+# has the same index. The order goes to listing, one flop a line, for the
+# scan-shift test: each link runs from QN to SI, so a bit is inverted at every
+# flop it passes. Flops are ordered in bands of rows, snaking west to east
+# and back, and each clock's order is cut into equal chains. A synchronizer's
+# first stage is always followed by its own second stage, so the chain never
+# adds a load on the metastable net.
+proc scan_stitch {chains sync_pattern band listing} {
+  set block [ord::get_db_block]
+  set out [open $listing w]
+  puts $out "# scan_in clock position flop"
+  set band_dbu [ord::microns_to_dbu $band]
+  set domains {}
+  set followers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    if {![dict exists $chains $clock]} {
+      error "scan: [$inst getName] is clocked by '$clock', which has no chain"
+    }
+    if {[string match $sync_pattern [$inst getName]]} {
+      set second [next_stage $inst]
+      if {$second ne ""} {
+        dict set followers [$inst getName] $second
+      }
+    }
+    dict lappend domains $clock $inst
+  }
+  set held {}
+  dict for {first second} $followers {
+    dict set held [$second getName] 1
+  }
+
+  set stitched 0
+  dict for {clock scan_inputs} $chains {
+    if {![dict exists $domains $clock]} {
+      error "scan: no scan flop on clock $clock"
+    }
+    set keyed {}
+    foreach inst [dict get $domains $clock] {
+      if {[dict exists $held [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $band_dbu}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $along $inst]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      set inst [lindex $entry 2]
+      lappend order $inst
+      if {[dict exists $followers [$inst getName]]} {
+        lappend order [dict get $followers [$inst getName]]
+      }
+    }
+
+    set count [llength $scan_inputs]
+    set start 0
+    for {set k 0} {$k < $count} {incr k} {
+      set end [expr {($k + 1) * [llength $order] / $count}]
+      while {$end < [llength $order] && $end > 0 &&
+             [dict exists $followers [[lindex $order [expr {$end - 1}]] getName]]} {
+        incr end
+      }
+      set members [lrange $order $start [expr {$end - 1}]]
+      set start $end
+      set scan_in [lindex $scan_inputs $k]
+      set scan_out [string map {scan_in scan_out} $scan_in]
+      connect_chain $block $scan_in $scan_out $members
+      set position 0
+      foreach inst $members {
+        puts $out "$scan_in $clock [incr position] [string map {\\ {}} [$inst getName]]"
+      }
+      incr stitched [llength $members]
+      puts "scan: chain $scan_in -> $scan_out on $clock, [llength $members] flops"
+    }
+  }
+  close $out
+  return $stitched
+}
+
+proc connect_chain {block scan_in scan_out members} {
+  set head [$block findBTerm $scan_in]
+  set tail [$block findBTerm $scan_out]
+  set net [$head getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $scan_in]
+    $head connect $net
+  }
+
+  # Whatever held the scan output before stitching (a tie, through buffers,
+  # or the input itself) is released, and what is left driving nothing goes.
+  set old [$tail getNet]
+  if {$old ne "NULL"} {
+    $tail disconnect
+    remove_dead_drivers $old
+  }
+
+  foreach inst $members {
+    [$inst findITerm SI] connect $net
+    set out [$inst findITerm QN]
+    set net [$out getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $out connect $net
+    }
+  }
+  $tail connect $net
+}
+
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}

@@ -1,0 +1,23 @@
+# MACRO CLOCKS OFF
+set detached [detach_macro_clocks $macro_masters]
+
+# TREE
+# The trunk runs along the spine to every partition's clock pin. The
+# partitions' own insertion delay comes with their timing views, and the tree
+# balances against it. Buffers from the low-threshold set on M5 wires, the
+# strongest at the root.
+# CTS_ARGS carries the skew bound, so that the tree builder spends no skew on
+# timing.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+set_propagated_clock [all_clocks]
+
+# MACRO CLOCKS ON
+attach_macro_clocks $detached
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency

@@ -1,0 +1,24 @@
+set design sge_top
+set macro_masters {fakeram_256x128}
+set blocks {sge_merge sge_tile}
+
+# FLOORPLAN
+# 556 rows. The top owns the spine (8.64 um) and the west end, and the
+# channels between partitions, which carry only straight wires.
+set utilization 0.53
+set die_height 150.12
+set channel_width 3.456
+set least_macro_channel 14.0
+set row_halo_x 1.728
+set row_halo_y 0.54
+
+# ROUTING AND GRID
+set signal_layers M1-M7
+set grid_kind top
+
+# SCAN
+# The first ten inputs belong to the partitions' own chains.
+set scan_chains {
+  clk {scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
+  pclk {scan_in[15]}
+}
