@@ -1,0 +1,118 @@
+LEVELS = sge_tile sge_merge sge_top
+PARTITION_LEVELS = sge_tile sge_merge
+BUILD = build
+SIGNOFF = signoff
+PYTHON = python3
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tests/tests.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help ci signoff FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# LEVELS
+MACROS_sge_tile = fakeram7_64x256
+MACROS_sge_merge = fakeram7_256x32
+MACROS_sge_top = fakeram_256x128
+BOXES_sge_top = sge_tile sge_merge
+CLOCKS_sge_tile = clk
+CLOCKS_sge_merge = clk
+CLOCKS_sge_top = clk pclk
+
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. The
+# key file is rewritten only when the hash of the listed inputs differs.
+# $(call content_key,FILES,SETTINGS)
+content_key = mkdir -p $(@D) && \
+	{ sha256sum $(1) && echo "$(TOOL_VERSIONS) $(2)"; } > $@.new && \
+	{ cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
+
+# SYNTHESIS
+SYNTH_TARGETS = $(addprefix synth-,$(LEVELS))
+.PHONY: $(SYNTH_TARGETS)
+$(SYNTH_TARGETS): synth-%: $(BUILD)/%/synth.v
+
+$(BUILD)/%/synth.key: FORCE
+	@$(call content_key,designs/$*.json $(call design_files,$*) constraints/$*.sdc $(SYNTH_SCRIPT),$(SYNTH))
+
+$(BUILD)/%/files.f: $(BUILD)/%/synth.key
+	printf '%s\n' $(call design_files,$*) > $@
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.key $(BUILD)/%/files.f
+	$(call synthesize,$*,$(BUILD)/$*,$(BUILD)/$*/files.f,$(MACROS_$*),$(BOXES_$*))
+	@cat $(BUILD)/$*/synth_summary.txt
+
+# EQUIVALENCE
+# Each level's synthesized netlist against its RTL. A netlist of the flow is
+# given as EQUIV_NETLIST with EQUIV_CONSTANTS='scan_en: 0' once chains are
+# stitched, and its scan outputs are then left out of the comparison.
+EQUIV_TARGETS = $(addprefix equiv-,$(LEVELS))
+.PHONY: $(EQUIV_TARGETS)
+EQUIV_NETLIST ?=
+EQUIV_CONSTANTS ?=
+EQUIV_DROP_PORTS ?= $(if $(EQUIV_CONSTANTS),scan_out)
+equiv_netlist = $(or $(EQUIV_NETLIST),$(BUILD)/$(1)/synth.v)
+$(EQUIV_TARGETS): equiv-%: $(BUILD)/%/equiv.pass
+
+$(BUILD)/%/equiv.key: $(BUILD)/%/synth.v FORCE
+	@$(call content_key,$(call equiv_netlist,$*) $(call design_files,$*) $(EQUIV_FILES),$(EQUIV_CONSTANTS) $(EQUIV_DROP_PORTS))
+
+$(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.key
+	rm -f $@
+	$(call equivalence,$*,$(realpath $(BUILD))/$*/equiv,$(call equiv_netlist,$*),$(BUILD)/$*/stages,$(BUILD)/$*/files.f,$(MACROS_$*),$(BOXES_$*),$(CLOCKS_$*),$(EQUIV_CONSTANTS),$(EQUIV_DROP_PORTS))
+	touch $@
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed DEF when the flow has made one, else on
+# the synthesized netlist; EARLY_FROM=synth takes the netlist in any case.
+# Each level's run gets its own output folder.
+EARLY_TARGETS = $(addprefix early-,$(LEVELS))
+.PHONY: $(EARLY_TARGETS)
+EARLY_FROM ?= placed
+early_input = $(or $(if $(filter placed,$(EARLY_FROM)),$(wildcard $(BUILD)/$(1)/placed.def)),$(BUILD)/$(1)/synth.v)
+
+# The top reads the partitions' timing views only once all three corners
+# exist. Until then they are given as empty, and paths through the
+# partitions are not judged.
+view_files = $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib)
+view_words = $(if $(filter $(words $(wildcard $(call view_files,$(2)))),3),\
+	-D $(1)_slow=$(BUILD)/$(2)/$(2)_ss.lib -D $(1)_typical=$(BUILD)/$(2)/$(2)_tt.lib -D $(1)_fast=$(BUILD)/$(2)/$(2)_ff.lib,\
+	-D $(1)_slow= -D $(1)_typical= -D $(1)_fast=)
+EARLY_VARS_sge_top = $(call view_words,tile,sge_tile) $(call view_words,merge,sge_merge)
+
+$(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(EARLY_VARS_$*) --early $(call early_input,$*) --out $(BUILD)/signoff/$*.early
+
+# CONTINUOUS INTEGRATION
+# The testbench runs once, at the top, where it also exercises the partitions.
+# flow-ci comes from the layout flow: the main partition through global
+# placement and the equivalence of its last netlist.
+ci:
+	$(SIGNOFF) run signoff/sge_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/sge_top.ci
+	$(foreach level,$(PARTITION_LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(level).ci &&) true
+	$(MAKE) flow-ci
+	$(MAKE) $(EARLY_TARGETS)
+
+# FULL SIGN-OFF
+# One level at a time, partitions first, because the top reads their views.
+signoff:
+	$(MAKE) flow-all
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(THREADS) &&) true
+
+help:
+	@echo "Targets:"
+	@echo "  synth-LEVEL        synthesize LEVEL ($(LEVELS)) into $(BUILD)/LEVEL/synth.v"
+	@echo "  equiv-LEVEL        prove a netlist of LEVEL equal to its RTL (EQUIV_NETLIST, EQUIV_CONSTANTS)"
+	@echo "  early-LEVEL        early sign-off of constraints and taps (EARLY_FROM=synth for the netlist)"
+	@echo "  floorplan-LEVEL, place-LEVEL, check-LEVEL   layout stages (flow/flow.mk)"
+	@echo "  vectors, bench, bench-sim, latency, latency-sim, xcheck   testbench runs (tests/tests.mk)"
+	@echo "  ci                 what CI runs on every landing"
+	@echo "  signoff            the whole rebuild and sign-off of every level"
+	@echo "THREADS (default $(THREADS)) sets the threads of each tool."
+
+FORCE:

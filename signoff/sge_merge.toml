@@ -1,0 +1,79 @@
+include = "signoff/sge_merge.limits.toml"
+design = "designs/sge_merge.json"
+
+[files]
+synth = "build/sge_merge/synth.v"
+def = "build/sge_merge/final.def"
+gds = "build/sge_merge/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sge_merge.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sge_merge.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
+
+# Partition budgets as shares of the cycle, so that they hold in both modes:
+# 55% outside for ports between registers, 20% for the reset, 50% for scan
+# (the derivation stands in the partition's constraints).
+[[timing.port]]
+name = "wr_*"
+input_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "win_*"
+input_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "a_rows"
+input_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "pair_*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "busy"
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 20]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"

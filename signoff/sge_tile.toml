@@ -1,0 +1,75 @@
+include = "signoff/sge_tile.limits.toml"
+design = "designs/sge_tile.json"
+
+[files]
+synth = "build/sge_tile/synth.v"
+def = "build/sge_tile/final.def"
+gds = "build/sge_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sge_tile.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sge_tile.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.sv"]
+
+# Partition budgets as shares of the cycle, so that they hold in both modes:
+# 55% outside for bus segments, 20% for reset and tile number, 50% for scan
+# (the derivation stands in the tile's constraints).
+[[timing.port]]
+name = "disp_*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "drain_*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ret_*"
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 20]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "tile_id"
+input_pct = [0, 20]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
