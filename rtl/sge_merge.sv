@@ -389,8 +389,8 @@ module sge_merge
   );
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) wr_valid |-> !busy);
-  assert property (@(posedge clk) disable iff (!rst_n) win_start |-> state == IDLE);
-  assert property (@(posedge clk) disable iff (!rst_n) pair_valid |-> $past(pair_ready));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_valid |-> !busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) win_start |-> state == IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pair_valid |-> $past(pair_ready));
 
 endmodule

@@ -136,7 +136,7 @@ module sge_merge_cursor (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) advance |-> active && head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) fetch_grant |-> fetch_request);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance |-> active && head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_grant |-> fetch_request);
 
 endmodule

@@ -149,7 +149,7 @@ module sge_merge_fetch (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) step |-> room);
-  assert property (@(posedge clk) disable iff (!rst_n) filled <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step |-> room);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) filled <= 3'(DEPTH));
 
 endmodule

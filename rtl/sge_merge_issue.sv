@@ -200,7 +200,7 @@ module sge_merge_issue (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, filled} + {3'd0, fill_pending} <= 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> current_rows != 4'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, filled} + {3'd0, fill_pending} <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> current_rows != 4'd0);
 
 endmodule

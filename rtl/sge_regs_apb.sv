@@ -110,6 +110,10 @@ module sge_regs_apb (
           ctrl_enable <= ctrl_word[0];
         end
       end
+      // A core reset returns the core's copy to its reset value, so this one follows
+      if (reset_event_sync) begin
+        ctrl_enable <= 1'b1;
+      end
     end
   end
 
@@ -158,15 +162,15 @@ module sge_regs_apb (
   end
 
   // HANDSHAKE CHECKS
-  ctrl_request_held: assert property (@(posedge pclk) disable iff (!prst_n)
+  ctrl_request_held: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1)
     prst_n && ctrl_req && !ctrl_ack_sync && !reset_event_sync |=> ctrl_req);
 
   ctrl_word_stable: assert property (@(posedge pclk) ctrl_req |=> $stable(ctrl_word));
 
-  ctrl_one_request: assert property (@(posedge pclk) disable iff (!prst_n)
+  ctrl_one_request: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1)
     prst_n && ctrl_req && ctrl_ack_sync |=> !ctrl_req);
 
-  snap_one_copy: assert property (@(posedge pclk) disable iff (!prst_n)
+  snap_one_copy: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1)
     prst_n && snap_copy |=> snap_ack && !snap_copy);
 
 endmodule

@@ -210,8 +210,8 @@ module sge_tile
   );
 
   // The drain runs only between windows, and a pair reads four cycles after the previous write
-  assert property (@(posedge clk) disable iff (!rst_n) !(drain_read && (accumulate_read || accumulate_write)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(accumulate_read && accumulate_write));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_read && (accumulate_read || accumulate_write)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accumulate_read && accumulate_write));
 
   // DRAIN STATION
   sge_tile_station #(
@@ -227,7 +227,7 @@ module sge_tile
   );
 
   // The schedule keeps the bus free in the cycle a tile inserts its own half
-  assert property (@(posedge clk) disable iff (!rst_n) !(drain_in_valid && drain_take));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_in_valid && drain_take));
 
   // RETURN STATION
   assign idle = !pair_ready && !array_busy && !accumulate_write;

@@ -77,6 +77,6 @@ module sge_tile_drain (
   assign read_address = high_read ? high_slot[5:0] : low_slot[5:0];
 
   // Drain commands to one tile are at least two cycles apart
-  assert property (@(posedge clk) disable iff (!rst_n) !(low_read && high_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(low_read && high_read));
 
 endmodule

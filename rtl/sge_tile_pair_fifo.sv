@@ -63,7 +63,7 @@ module sge_tile_pair_fifo #(
   end
 
   // Credits bound the occupancy, so a push into a full queue is a fault upstream
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 3'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 3'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == 3'd0));
 
 endmodule
