@@ -8,6 +8,10 @@ SIM = poppy sim
 VERILATOR = /usr/local/bin/verilator
 EQUIV = eqcheck
 
+# SIMULATION
+# $(call simulate,FILE_LIST,TOP,PLUSARGS_AND_DEFINES) compiles and runs in one step
+simulate = $(SIM) -f $(1) --top $(2) --threads $(THREADS) $(3)
+
 # Expanded once, on first use
 TOOL_VERSIONS = $(eval TOOL_VERSIONS := $(shell $(SYNTH) --version; laypnr -version; poppy --version; \
 	$(VERILATOR) --version; $(EQUIV) --version))$(TOOL_VERSIONS)
