@@ -30,7 +30,7 @@ Plan review
      - high
      - A deskew register for the PEs with i + j <= 2. All 16 sums are then
        valid together at t0 + 10. ``idle`` covers the deskew stage.
-     - ``+test=hazards`` (back-to-back pairs at full rate to different slots
+     - ``+test=review`` (back-to-back pairs at full rate to different slots
        and to one slot, at each tile)
    * - DR-2
      - "Credits back and tiles idle" is true at the start of a window and
@@ -40,7 +40,7 @@ Plan review
      - The merge issues a window-end token that follows the pairs through
        the dispatcher. The drain waits for it, for empty address queues, for
        every credit and for ``idle`` seen after the last credit.
-     - ``+test=hazards`` (a window whose first pair comes late, and one with
+     - ``+test=review`` (a window whose first pair comes late, and one with
        more than 100 empty B rows between two pairs)
    * - DR-3
      - A reset of one clock domain alone made the toggle handshake fire. A
@@ -62,7 +62,7 @@ Plan review
      - high
      - Headers take a slot in the drain schedule, pass a delay line of the
        same length and count in the egress room check.
-     - ``+test=hazards`` (back-to-back rows with blocks in all four tiles,
+     - ``+test=review`` (back-to-back rows with blocks in all four tiles,
        compared beat by beat)
    * - DR-5
      - Reading both partial-tile macros at once and sending the second half
@@ -153,7 +153,7 @@ Second review
      - The ingress holds any resident-structure or window packet at its
        header while an accepted window has not finished computing
        (*Caverna-SGE interface*, section *Order of packets*).
-     - ``+test=hazards``
+     - ``+test=review`` (case ``jobs_back_to_back``)
    * - DR-12
      - The top's IR analysis saw each partition as an abstract. The
        current drawn through the partition's M6 to M7 connections was missing
@@ -181,7 +181,8 @@ Second review
      - The A window header carries the window number w. It selects the A
        row pointers of rows 4w to 4w + 3 and forms the output row index
        4w + r.
-     - ``+test=malformed``
+     - ``+test=review`` (case ``discarded_window``), ``+test=malformed``
+       (case ``bad_window_number``)
    * - DR-15
      - A short core reset during an APB write could be missed by the
        ``pclk`` side. The access then never completed and hung the bus, or
