@@ -47,9 +47,11 @@ The engine has two levels:
      - 4 x ``fakeram7_64x256`` each
 
 The parameter ``MACS_PER_TILE`` in ``sge_pkg`` is 16, which gives a 4x4
-array that takes a pair every four cycles. The value 8 is accepted. It gives a
-4x2 array that takes a pair every eight cycles. The engine then takes one
-pair in two cycles. Everything below assumes 16.
+array that takes a pair every four cycles. The specification also accepts 8,
+a 4x2 array that takes a pair every eight cycles, so that the engine takes one
+pair in two cycles. We chose 16 after the first synthesis, because the tile
+with the 4x4 array is already below the mission's size (see the synthesis
+run record), and only the 4x4 array is built.
 
 Job phases
 ----------

@@ -170,6 +170,16 @@ Observations
   end of a 14-entry array, where simulation gives x and a netlist any value.
   The RTL of the last run no longer does.
 
+Array size
+----------
+
+We keep ``MACS_PER_TILE`` at 16. The tile comes out at 13,000 cells with the
+4x4 array, of which the array is 6,100. A 4x2 array would take about half of
+those away and leave the tile near 10,000 cells, further from the mission's
+23,000 a tile and 122,000 placed, and it would halve the engine's peak rate
+to one pair every two cycles. The 8-MAC variant is therefore not built, and
+the tile's RTL builds the 4x4 array only.
+
 Equivalence and constraints
 ---------------------------
 
