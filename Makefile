@@ -9,7 +9,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci signoff FORCE
+.PHONY: help ci ci-function ci-partitions signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -92,11 +92,23 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 # The testbench runs once, at the top, where it also exercises the partitions.
 # flow-ci comes from the layout flow: the main partition through global
 # placement and the equivalence of its last netlist.
-ci:
-	$(SIGNOFF) run signoff/sge_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/sge_top.ci
+# Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS = ci-function ci-partitions flow-ci check-floorplan-fails $(EARLY_TARGETS)
+
+ci-function:
+	$(SIGNOFF) run signoff/sge_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/sge_top.ci
+
+ci-partitions:
 	$(foreach level,$(PARTITION_LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(level).ci &&) true
-	$(MAKE) flow-ci
-	$(MAKE) $(EARLY_TARGETS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # FULL SIGN-OFF
 # One level at a time, partitions first, because the top reads their views.
