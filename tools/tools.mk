@@ -10,7 +10,9 @@ EQUIV = eqcheck
 
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,PLUSARGS_AND_DEFINES) compiles and runs in one step
-simulate = $(SIM) -f $(1) --top $(2) --threads $(THREADS) $(3)
+# Building is held to the same thread count, as it takes every core otherwise.
+simulate = $(SIM) -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
+SIM_THREADS ?= 2
 
 # Expanded once, on first use
 TOOL_VERSIONS = $(eval TOOL_VERSIONS := $(shell $(SYNTH) --version; laypnr -version; poppy --version; \
