@@ -7,6 +7,7 @@ PYTHON = python3
 include tools/tools.mk
 -include flow/flow.mk
 -include tests/tests.mk
+-include tests/scan/scan.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function ci-partitions signoff FORCE
