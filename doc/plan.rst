@@ -735,6 +735,54 @@ With the 160 x 730 um estimate:
      - 134 x 54 um
      - 7,235 um2 below the value macros
 
+Outline from measured area. The flow derives every partition's width from
+its synthesized area at each run, so the outline follows the RTL until it is
+frozen. The first placed runs gave the following, on a placement grid of
+1.728 um (the least common multiple of the M5 pitch of 0.048 um, the M7
+pitch of 0.064 um and the site width of 0.054 um), so that partition pins and
+straps land on the top's tracks. A scan flop adds 0.0729 um2 to the flop that
+synthesis maps (SDFHx1 at 0.3645 against DFFHQNx1 at 0.2916).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - strip height
+     - 150.12 um
+     - 556 rows of 0.27 um
+   * - spine
+     - 8.64 um
+     - the least height that is a whole number of rows and of M6 tracks
+   * - partition height
+     - 141.48 um
+     - 524 rows
+   * - compute tile
+     - 117.504 x 141.48 um
+     - (2,171.8 cells + 313.2 scan growth + 6,224.4 macros) / 0.53 /
+       141.48 = 116.15 um, rounded up to the grid
+   * - merge partition
+     - 70.848 x 57.24 um
+     - (601.9 + 91.3 + 1,404.5) / 0.53 at 212 rows below the value macros
+   * - west end
+     - 200.448 um
+     - (3,830.7 cells + 619.1 scan growth + 8,426.9 macros) / 0.53 plus the
+       merge block's 4,055.3 um2, over 141.48 um
+   * - channels
+     - 3.456 um
+     - two grid steps, whose row halos leave no rows to tap
+   * - die
+     - 684.288 x 150.12 um
+     - 4.56 : 1
+
+The smallest widths that the macros allow are 82.66 um for a tile (two macro
+columns and a 14 um datapath column), 65.76 um for the merge partition and
+170.15 um for the west end. The measured logic is far below the plan's
+estimates (see the synthesis run record), so the strip comes out at the
+estimated 150 um height and 4.56 times that in length, with the utilization
+held at 53% in each partition.
+
 Tiles. The tiles lie in a row from west to east, tile 0 nearest the west end.
 They share one LEF and lie in the same orientation (R0).
 
