@@ -8,9 +8,10 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tests/tests.mk
 -include tests/scan/scan.mk
+-include flow/flat/flat.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-function ci-partitions signoff FORCE
+.PHONY: help ci ci-function ci-partitions signoff $(foreach level,$(LEVELS),signoff-$(level)) FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -113,9 +114,24 @@ ci:
 
 # FULL SIGN-OFF
 # One level at a time, partitions first, because the top reads their views.
+# The project's own checks follow the sign-off runs, and each step runs even
+# when an earlier one failed.
+SIGNOFF_STEPS = $(foreach level,$(LEVELS),signoff-$(level)) \
+	flat-timing bus-plan latency-netlist targets targets-fails \
+	scan-shift scan-shift-fails xcheck latency
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
 signoff:
 	$(MAKE) flow-all
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(THREADS) &&) true
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "Sign-off step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 help:
 	@echo "Targets:"
@@ -124,6 +140,10 @@ help:
 	@echo "  early-LEVEL        early sign-off of constraints and taps (EARLY_FROM=synth for the netlist)"
 	@echo "  floorplan-LEVEL, place-LEVEL, check-LEVEL   layout stages (flow/flow.mk)"
 	@echo "  vectors, bench, bench-sim, latency, latency-sim, xcheck   testbench runs (tests/tests.mk)"
+	@echo "  flat-timing, bus-plan   flat timing of every level and the bus plan's figures"
+	@echo "  latency-netlist    latency testbench on the top netlist"
+	@echo "  targets, targets-fails   targets that sign-off does not measure, and their bad case"
+	@echo "  scan-shift, scan-shift-fails   scan chains flushed on the top netlist, and a broken copy"
 	@echo "  ci                 what CI runs on every landing"
 	@echo "  signoff            the whole rebuild and sign-off of every level"
 	@echo "THREADS (default $(THREADS)) sets the threads of each tool."

@@ -122,6 +122,19 @@ def sequential(name, cell):
     return lines
 
 
+# The library gives a clock gate no function, so every size gets the same
+# latch-and-AND model: the latch is open while the clock is low.
+def clock_gate(name):
+    return [f"module {name} (GCLK, ENA, SE, CLK);",
+            "  input ENA, SE, CLK;",
+            "  output GCLK;",
+            "  reg enable_latched;",
+            "  always @(CLK or ENA or SE)",
+            "    if (!CLK) enable_latched <= ENA | SE;",
+            "  assign GCLK = CLK & enable_latched;",
+            "endmodule"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Zero-delay Verilog models of the library cells that netlists use.")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, plain or gzip")
@@ -151,6 +164,10 @@ def main():
     for name in sorted(cells):
         cell = cells[name]
         try:
+            if name.startswith("ICG"):
+                lines += clock_gate(name)
+                lines.append("")
+                continue
             if cell["other"]:
                 raise ValueError(f"{name}: {', '.join(cell['other'])} has no generated model")
             lines += sequential(name, cell) if cell["ff"] else combinational(name, cell)

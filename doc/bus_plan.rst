@@ -1,0 +1,298 @@
+Caverna-SGE bus plan
+====================
+
+Three buses join the top and the four compute tiles. The dispatch bus (268
+bits) runs west to east, and the drain bus (257 bits) and the return bus (8
+bits) run east to west. Each tile registers every bus once, in a station, and
+drives it on from that station to the next tile, so a segment runs from one
+station to the next and must close within one cycle. No station can be
+added, because the dispatch and drain latencies of five cycles count every
+station (*Caverna-SGE interface*, section *Bus timing*).
+
+Two more segments feed the buses in the top. The value macros are read into
+the top's dispatch register, and the merge partition hands its pairs to the
+top through its pair port.
+
+Stations
+--------
+
+Locations are the centre of the station's flops in the engine's coordinates
+(origin at the south-west corner), found by query in the DEF of each level.
+Every tile has its stations at the same place, one tile pitch apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Owner
+     - Flops
+     - x (um)
+     - y (um)
+   * - value macros (six ``fakeram_256x128``)
+     - top
+     - macros
+     - 25.4 to 160.0
+     - 66.1
+   * - dispatch register
+     - top
+     - 268
+     - 136.0
+     - 72.6
+   * - dispatch station, tile k
+     - ``u_tile_k``
+     - 268
+     - 284.4 + 120.96 k
+     - 55.2
+   * - drain station, tile k
+     - ``u_tile_k``
+     - 257
+     - 246.5 + 120.96 k
+     - 99.0
+   * - return station, tile k
+     - ``u_tile_k``
+     - 8
+     - 248.6 + 120.96 k
+     - 116.8
+   * - drain register (with the drain's own counters)
+     - top
+     - 263
+     - 90.5
+     - 39.8
+   * - return register
+     - top
+     - 8
+     - 127.4
+     - 69.0
+   * - pair port registers
+     - ``u_merge``
+     - 31
+     - 182.0
+     - 38.9
+
+Segment lengths
+---------------
+
+A tile is 117.504 um wide and the channel between tiles is 3.456 um, so the
+tile pitch is 120.96 um. Stations sit at the same place in every tile, so
+each segment between two tiles is exactly one pitch long, measured from
+station to station. Inside a tile a segment runs from the station to the
+pins on the far edge, and from the near edge to the next station.
+
+The segments that end in the top are longer than a pitch. The placer put the
+top's dispatch register 70 um west of tile 0's west edge, beside the value
+macros that feed it, and the drain register 115 um west of that edge, beside
+the egress FIFO that it feeds. This is further west than the plan's floorplan
+draws them, but both segments keep over 140 ps of setup slack, so we leave
+the registers where the placer put them.
+
+Segments
+--------
+
+The slack of a segment is the worst slack of every path through the tile
+pins that it crosses. For the value-read segment it is every path from the
+value macros to the dispatch register, and for the pair segment every path
+through the merge partition's pair port. Setup is taken at SS and hold at SS
+and FF, in both modes, and the table gives the worst of each with the session
+that gave it. Shift mode times the same paths at 10 ns, so it gives the same
+hold slack and far more setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - From
+     - To
+     - Length (um)
+     - Layers in the tiles
+     - Layers in the top
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - dispatch
+     - value macros
+     - top dispatch register
+     - 51.6
+     -
+     - M1 to M7 (not measured)
+     - 205.8 (func SS)
+     - 166.7 (func SS)
+   * - dispatch
+     - top dispatch register
+     - tile 0
+     - 165.8
+     - M6 66%, M4 17%, M5 13%
+     - M3 26%, M5 23%, M7 22%, M4 12%, M6 11%
+     - 177.0 (func SS)
+     - 55.3 (func FF)
+   * - dispatch
+     - tile 0
+     - tile 1
+     - 121.0
+     - M6 66%, M4 17%, M5 13%
+     - M6 100% (channel)
+     - 426.6 (func SS)
+     - 111.9 (func FF)
+   * - dispatch
+     - tile 1
+     - tile 2
+     - 121.0
+     - M6 66%, M4 17%, M5 13%
+     - M6 100% (channel)
+     - 447.2 (func SS)
+     - 86.0 (func FF)
+   * - dispatch
+     - tile 2
+     - tile 3
+     - 121.0
+     - M6 66%, M4 17%, M5 13%
+     - M6 100% (channel)
+     - 433.1 (func SS)
+     - 96.2 (func FF)
+   * - drain
+     - tile 3
+     - tile 2
+     - 121.0
+     - M6 87%, M4 7%
+     - M6 100% (channel)
+     - 408.6 (func SS)
+     - 91.7 (func FF)
+   * - drain
+     - tile 2
+     - tile 1
+     - 121.0
+     - M6 87%, M4 7%
+     - M6 100% (channel)
+     - 388.1 (func SS)
+     - 98.3 (func FF)
+   * - drain
+     - tile 1
+     - tile 0
+     - 121.0
+     - M6 87%, M4 7%
+     - M6 100% (channel)
+     - 416.6 (func SS)
+     - 77.4 (func FF)
+   * - drain
+     - tile 0
+     - top drain register
+     - 215.0
+     - M6 87%, M4 7%
+     - M6 72%, M5 14%, M4 5%, M2 5%
+     - 142.7 (func SS)
+     - 107.0 (func FF)
+   * - return
+     - tile 3
+     - tile 2
+     - 121.0
+     - M6 95%
+     - M6 100% (channel)
+     - 489.5 (func SS)
+     - 95.5 (func FF)
+   * - return
+     - tile 2
+     - tile 1
+     - 121.0
+     - M6 95%
+     - M6 100% (channel)
+     - 469.0 (func SS)
+     - 102.2 (func FF)
+   * - return
+     - tile 1
+     - tile 0
+     - 121.0
+     - M6 95%
+     - M6 100% (channel)
+     - 497.5 (func SS)
+     - 81.2 (func FF)
+   * - return
+     - tile 0
+     - top return register
+     - 169.1
+     - M6 95%
+     - M7 40%, M5 23%, M6 15%, M4 12%, M3 6%
+     - 298.3 (func SS)
+     - 108.4 (func FF)
+   * - pair
+     - ``u_merge``
+     - top dispatch queues
+     - 49.8
+     -
+     - M1 to M7 (not measured)
+     - 281.8 (func SS)
+     - 42.3 (func FF)
+
+Layer shares are the routed length of the nets at the bus pins, by layer,
+inside the tile and in the top. Every channel is crossed on straight M6
+alone, between pins at the same height. Over a tile the top has only M7,
+which runs north to south, so no top wire of these buses runs over a tile.
+The M7 share of the top's segments lies in the west end.
+
+The segments between tiles differ by up to 29 ps, because each tile's clock
+pin is reached at a different time by the top's tree.
+
+Feedthrough ports
+-----------------
+
+Every tile has the same ports, since the tiles share one LEF. Each bus enters
+and leaves a tile at the same height, so the channel wires are straight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Bits
+     - Layer
+     - y in the tile (um)
+   * - ``disp_in_*``
+     - west
+     - 268
+     - M6
+     - 29.78 to 69.52
+   * - ``disp_out_*``
+     - east
+     - 268
+     - M6
+     - 29.78 to 69.52
+   * - ``drain_in_*``
+     - east
+     - 257
+     - M6
+     - 69.65 to 107.98
+   * - ``drain_out_*``
+     - west
+     - 257
+     - M6
+     - 69.65 to 107.98
+   * - ``ret_in``
+     - east
+     - 8
+     - M6
+     - 108.11 to 109.78
+   * - ``ret_out``
+     - west
+     - 8
+     - M6
+     - 108.11 to 109.78
+
+A tile stands on the spine, so the engine's y is the tile's y plus 8.64 um.
+
+How the figures were made
+-------------------------
+
+Every figure comes from ``make flat-timing bus-plan`` on the routed levels,
+with the router's own extraction of each level and clocks propagated through
+the top's tree and the partitions' trees. The sign-off's extraction has not
+been read yet, so these slacks are estimates:
+
+- The flat run meets setup and hold in ``func`` (setup 15.2 ps at SS, hold
+  57.3 ps at SS and 24.2 ps at FF). In ``shift`` it misses hold at four
+  ``scan_in`` port paths (-49.7 ps), none of which is on a bus segment.
+- The partitions' flops are clocked from 2.6 ps before to 17.1 ps after the
+  top's own flops at SS, on average. Every segment that starts in one level
+  and ends in another includes that offset.
+- The macros have a typical view only, which the SDC derates by 10% both
+  ways, so the value-read segment rests on that model.
+
+The table is to be refreshed from the sign-off's extracted parasitics of
+every level, with the same two make targets. Every segment's slack must then
+be positive for the bus plan to be complete.
