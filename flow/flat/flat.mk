@@ -82,15 +82,12 @@ LATENCY_NETLISTS = $(FLAT_NETLIST_sge_tile) $(FLAT_NETLIST_sge_merge) $(FLAT_NET
 latency-netlist:
 	@test -n "$(SIM)" || { echo "SIM is not set"; exit 1; }
 	mkdir -p $(LATENCY_NETLIST_BUILD)
-	for cell in $$(grep -oh 'ICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]*' $(LATENCY_NETLISTS) | sort -u | grep -vx ICGx1_ASAP7_75t_L); do \
-	  sed "s/^module ICGx1_ASAP7_75t_L /module $$cell /" tests/models/ICGx1_ASAP7_75t_L.sv; \
-	done > $(LATENCY_NETLIST_BUILD)/clock_gates.sv
 	$(PYTHON) tests/scan/cell_models.py $(addprefix --lib ,$(LATENCY_LIBS)) $(addprefix --netlist ,$(LATENCY_NETLISTS)) \
-	  $(addprefix --model ,$(LATENCY_MODELS) $(LATENCY_NETLIST_BUILD)/clock_gates.sv) -o $(LATENCY_NETLIST_BUILD)/cells.v
+	  $(addprefix --model ,$(LATENCY_MODELS)) -o $(LATENCY_NETLIST_BUILD)/cells.v
 	$(PYTHON) flow/flat/latency_probes.py --top $(FLAT_NETLIST_sge_top) --tile $(FLAT_NETLIST_sge_tile) \
 	  --out-defines $(LATENCY_NETLIST_BUILD)/paths.svh --out-probes $(LATENCY_NETLIST_BUILD)/probes.sv
 	printf '%s\n' +incdir+tests/latency $(LATENCY_NETLIST_BUILD)/paths.svh $(LATENCY_NETLIST_BUILD)/cells.v \
-	  $(LATENCY_MODELS) $(LATENCY_NETLIST_BUILD)/clock_gates.sv $(LATENCY_NETLISTS) $(LATENCY_NETLIST_BUILD)/probes.sv tests/latency/sge_latency_tb.sv \
+	  $(LATENCY_MODELS) $(LATENCY_NETLISTS) $(LATENCY_NETLIST_BUILD)/probes.sv tests/latency/sge_latency_tb.sv \
 	  > $(LATENCY_NETLIST_BUILD)/files.f
 	$(call simulate,$(LATENCY_NETLIST_BUILD)/files.f,sge_latency_tb,$(LATENCY_DEFINES) +period_ns=$(BENCH_PERIOD_NS)) \
 	  > $(LATENCY_NETLIST_BUILD)/sim.log 2>&1; status=$$?; \
