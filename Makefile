@@ -11,7 +11,7 @@ include tools/tools.mk
 -include flow/flat/flat.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-function ci-partitions signoff $(foreach level,$(LEVELS),signoff-$(level)) FORCE
+.PHONY: help ci ci-function $(CI_FUNCTION) signoff $(foreach level,$(LEVELS),signoff-$(level)) FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -91,17 +91,26 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(EARLY_VARS_$*) --early $(call early_input,$*) --out $(BUILD)/signoff/$*.early
 
 # CONTINUOUS INTEGRATION
-# The testbench runs once, at the top, where it also exercises the partitions.
-# flow-ci comes from the layout flow: the main partition through global
-# placement and the equivalence of its last netlist.
-# Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function ci-partitions flow-ci check-floorplan-fails $(EARLY_TARGETS)
+# The testbench is the top's, and each partition is tested where it stands in
+# it, with mutants drawn from that level's own RTL. The three levels' function
+# checks run side by side, as each takes minutes. flow-ci comes from the
+# layout flow: the main partition through placement and the equivalence of
+# its last netlist. Each step runs even when an earlier one failed, and the
+# last line counts them.
+CI_STEPS = ci-function flow-ci check-floorplan-fails $(EARLY_TARGETS)
+CI_CHECKS_sge_top = lock,design,bench,coverage,mutants
+CI_CHECKS_sge_tile = lock,design,bench,mutants
+CI_CHECKS_sge_merge = lock,design,bench,mutants
+
+CI_FUNCTION = $(foreach level,$(LEVELS),ci-function-$(level))
+
+$(CI_FUNCTION): ci-function-%:
+	@mkdir -p $(BUILD)/signoff
+	@$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS_$*) --out $(BUILD)/signoff/$*.ci \
+	  > $(BUILD)/signoff/$*.ci.log 2>&1; status=$$?; tail -n 15 $(BUILD)/signoff/$*.ci.log; exit $$status
 
 ci-function:
-	$(SIGNOFF) run signoff/sge_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/sge_top.ci
-
-ci-partitions:
-	$(foreach level,$(PARTITION_LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(THREADS) --only lock,design --out $(BUILD)/signoff/$(level).ci &&) true
+	$(MAKE) --no-print-directory -j 3 $(CI_FUNCTION)
 
 ci:
 	@passed=0; failed=0; \

@@ -49,7 +49,9 @@
       "rtl/sge_top.sv",
       "tests/sge_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tests"
+    ],
     "data": [
       "tests/cases"
     ],

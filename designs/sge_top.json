@@ -61,7 +61,9 @@
     "files": [
       "tests/sge_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tests"
+    ],
     "data": [
       "tests/cases"
     ],

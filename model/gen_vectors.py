@@ -351,6 +351,13 @@ def review(writer, rng):
     beats += refused + windows_of(job, [3, 1])
     single(writer, "discarded_window", beats)
 
+    # compute time with row 0 of every window empty, where no A index read of row 0 is due
+    a_rows = []
+    for _ in range(8):
+        a_rows += [[]] + m.random_a_rows(rng, 3, (0, 16), (1, 4))
+    job = m.Job(a_rows=a_rows, b_rows=m.random_b(rng, 16, (1, 4)))
+    single(writer, "row0_empty", job.load_packets() + windows_of(job, range(8)))
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")

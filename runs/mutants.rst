@@ -32,8 +32,11 @@ command's rule.
 Survivors
 ---------
 
-Each survivor was read against the RTL. None has a better test yet, and each
-stays listed here until one catches it or it is shown to change no output.
+Each survivor was read against the RTL, applied by hand to a scratch copy of
+it, and run through all seven testbench runs in both simulators. For 13, 20,
+104 and 107 an instrumented copy also flagged the one condition under which
+the mutant could differ from the RTL. The flag never fired, although each
+path was exercised. These are arguments and probe runs, not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -44,22 +47,28 @@ stays listed here until one catches it or it is shown to change no output.
    * - 4
      - ``sge_merge_cursor``: ``words_left != 0`` stuck at 1 in
        ``fetch_request`` of row 0
-     - The row fetches A index words past its end. The extra reads take
-       fetch slots from other rows but are never used, so the pairs are the
-       same and only the cycle count can move. No run checks the merge's
-       cycle count exactly.
+     - Caught now. Row 0 has the highest fetch priority, so with row 0 empty
+       the mutant makes two wasted A index reads at the start of each window
+       and delays rows 1 to 3. The new case ``row0_empty`` of
+       ``+test=review`` runs eight such windows and checks
+       ``COMPUTE_CYCLES`` exactly (347 on the RTL, 363 with the mutant).
+       The figure is measured on the RTL, not fixed by the specification,
+       so a deliberate change to the merge's timing must update it.
    * - 13
      - A clock gate's clock inverted at ``u_ingress.g_skid[1]``
-     - The second skid entry then loads at the falling edge. A zero-delay
-       simulation captures the same data whenever the input does not change
-       between the two edges. Which of the testbench's beats reach this
-       entry was not traced, so the cause is not settled.
+     - The entry then loads half a cycle early. Everything it loads, and its
+       enable, change only at the rising edge, and it is never read while it
+       is loaded, because the ready logic never lets the buffer hold two
+       beats at that moment. Stream inputs feed only rising-edge flops. The
+       probe saw no difference in 2,902 loads of the entry.
    * - 20
      - ``sge_tile_pair_fifo``: ``push`` stuck at 1 in the clock-gate enable
        of entry 1
-     - Entry 1 is then also loaded while it is empty, and an empty entry is
-       never read. This is likely an equivalent mutant, but no proof was
-       run.
+     - The overwrite matters only when tile 0's queue is full with entry 1
+       at its head. The array pops at most one pair every four cycles and a
+       credit takes seven cycles from a pop to the next push into tile 0, so
+       the queue holds at most three pairs. The probe saw three about 3,600
+       times and never four.
    * - 104
      - ``sge_dispatch``: the token condition stuck at 1
      - The token flag is set every cycle and its refused bit reloaded. The
@@ -73,6 +82,6 @@ stays listed here until one catches it or it is shown to change no output.
        rule holds back until the window has finished computing, so the
        value taken at compute start is the same.
 
-Mutants 4 and 13 could be caught by a run that checks the merge's cycle
-count exactly and by a run that changes the stream inputs in mid-cycle.
-Neither exists yet.
+After the new case the top's run caught 28 of 30 over all modules and 18 of
+20 in control logic (495 s). Mutants 13, 20, 104 and 107 stay reported as
+survivors by the command, with the arguments above.

@@ -77,3 +77,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# The bench runs at the top, so the other levels' memories need their models here
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.sv"]

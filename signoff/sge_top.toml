@@ -117,3 +117,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+[[coverage.exclude]]
+module = "sge_merge"
+text = ["default: begin"]
+reason = "the sequence register holds only its five named states after reset, so its default arm is never taken"
+
+[[coverage.exclude]]
+module = "sge_reset_sync"
+text = ["scan_mode ? rst_in_n"]
+reason = "scan_mode is 0 in functional mode, where the testbench runs; the arm serves scan, which the scan-shift test runs on the netlist"

@@ -3,9 +3,7 @@
 module sge_tb;
 
   localparam int DEPTH = 16384;
-  localparam int INFO_WORDS = 10;
   localparam int MAX_WINDOWS = 64;
-  localparam int APB_LIMIT = 200;               // pclk cycles before an access counts as hung
   localparam int GUARD_CYCLES = 24;             // stream ports closed after rst_n rises, at least
   localparam int GUARD_LIMIT = 32;              // and at most
   localparam int SNAPSHOT_AGE = 12;             // pclk cycles a core-side read may lag
@@ -26,76 +24,9 @@ module sge_tb;
   localparam logic [11:0] REG_STALL0 = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h5C6E0100;
 
-  // CLOCKS AND RESETS
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  real period_ns = 0.889;
-
-  initial begin
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-    end
-    forever begin
-      #(period_ns / 2.0) clk = ~clk;
-    end
-  end
-
-  initial begin
-    #3.3;
-    forever begin
-      #5.0 pclk = ~pclk;
-    end
-  end
-
-  // DESIGN
-  logic [255:0] s_axis_tdata = '0;
-  logic s_axis_tvalid = 1'b0;
-  logic s_axis_tready;
-  logic s_axis_tlast = 1'b0;
-  logic [255:0] m_axis_tdata;
-  logic m_axis_tvalid;
-  logic m_axis_tready = 1'b0;
-  logic m_axis_tlast;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic [15:0] scan_out;
-
-  sge_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .s_axis_tlast(s_axis_tlast),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(m_axis_tready),
-    .m_axis_tlast(m_axis_tlast),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out)
-  );
+  `include "sge_tb_harness.svh"
 
   // FAILURES
-  int errors = 0;
   string test_name = "";
   string case_name = "none";
   string cases_run = "";
@@ -129,13 +60,9 @@ module sge_tb;
   end
 
   // VECTORS
-  logic [263:0] in_mem [DEPTH];
   logic [263:0] out_mem [DEPTH];
-  logic [31:0] info [INFO_WORDS];
 
   // INPUT STREAM
-  int in_ptr = 0;
-  int in_end = 0;
   int in_wait = 0;
   int in_idle_pct = 0;                         // chance of an idle cycle between beats
   int in_windows = 0;
@@ -286,49 +213,7 @@ module sge_tb;
     end
   end
 
-  // APB MASTER
-  // Each access starts right after a pclk edge and returns after the edge that ends it.
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit slave_error,
-                            output bit done, output int waited);
-    done = 1'b0;
-    waited = 0;
-    slave_error = 1'b0;
-    read_data = '0;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    forever begin
-      @(posedge pclk);
-      if (!presetn) begin
-        break;
-      end
-      if (apb_pready === 1'b1) begin
-        read_data = apb_prdata;
-        slave_error = apb_pslverr;
-        done = 1'b1;
-        if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
-          fail($sformatf("APB response unknown at %h", address));
-        end
-        break;
-      end
-      if (apb_pready !== 1'b0) begin
-        fail("apb_pready unknown");
-      end
-      waited++;
-      if (waited > APB_LIMIT) begin
-        fail($sformatf("APB access to %h hangs", address));
-        break;
-      end
-    end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-  endtask
-
+  // APB READS AND WRITES
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
     bit slave_error;
     bit done;
@@ -879,7 +764,13 @@ module sge_tb;
   endtask
 
   // TEST: DESIGN REVIEW CASES
+  // Compute cycles of the eight windows of row0_empty, measured on the RTL. Row 0 of each
+  // window is empty, so an A index read for it would delay the first step of the other rows.
+  // Change the figure only with a deliberate change of the merge's timing.
+  localparam int ROW0_EMPTY_COMPUTE = 347;
+
   task automatic test_review();
+    logic [31:0] value;
     run_case("dr1_one_slot");
     run_case("dr1_slots");
     run_case("dr2_empty_rows");
@@ -890,6 +781,16 @@ module sge_tb;
     ready_mode = 0;
     run_case("discarded_window");
     check_counters(cycle - clear_cycle);
+
+    // exact compute time
+    apb_write(REG_CTRL, 32'h5);
+    counters_cleared();
+    run_case("row0_empty");
+    check_counters(cycle - clear_cycle);
+    apb_read(REG_COMPUTE, value);
+    if (value != ROW0_EMPTY_COMPUTE) begin
+      fail($sformatf("COMPUTE_CYCLES %0d, expected %0d", value, ROW0_EMPTY_COMPUTE));
+    end
   endtask
 
   // WATCHDOG

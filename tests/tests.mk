@@ -9,6 +9,7 @@ BENCH_TESTS := workload capacity stalls malformed core_reset apb_reset review
 RTL_FILES := rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODEL_FILES := $(sort $(wildcard tests/models/*.sv))
 BENCH_FILES := $(sort $(wildcard tests/sge_tb_*.sv)) tests/sge_tb.sv
+HARNESS := tests/sge_tb_harness.svh
 
 .PHONY: vectors bench bench-sim latency latency-sim xcheck
 
@@ -17,9 +18,9 @@ vectors:
 	python3 model/gen_vectors.py --out tests/cases
 
 # BENCH IN VERILATOR
-$(BENCH_BUILD)/sge_tb.f: $(RTL_FILES) $(SIM_MODEL_FILES) $(BENCH_FILES)
+$(BENCH_BUILD)/sge_tb.f: $(RTL_FILES) $(SIM_MODEL_FILES) $(BENCH_FILES) $(HARNESS)
 	mkdir -p $(@D)
-	printf '%s\n' $(RTL_FILES) $(SIM_MODEL_FILES) $(BENCH_FILES) > $@
+	printf '%s\n' +incdir+tests $(RTL_FILES) $(SIM_MODEL_FILES) $(BENCH_FILES) > $@
 
 $(BENCH_BUILD)/verilator/Vsge_tb: $(BENCH_BUILD)/sge_tb.f
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sge_tb \
@@ -52,7 +53,7 @@ bench-sim: $(BENCH_BUILD)/sge_tb.f
 # LATENCY BENCH
 # Probe paths are in tests/latency/sge_latency_paths.svh, and LATENCY_DEFINES can override them.
 LATENCY_DEFINES ?=
-LATENCY_FILES := tests/latency/sge_latency_paths.svh tests/latency/sge_latency_tb.sv
+LATENCY_FILES := tests/latency/sge_latency_paths.svh tests/latency/sge_latency_tb.sv $(HARNESS)
 
 $(BENCH_BUILD)/latency.f: $(RTL_FILES) $(SIM_MODEL_FILES) $(LATENCY_FILES)
 	mkdir -p $(@D)
@@ -75,9 +76,9 @@ latency-sim: $(BENCH_BUILD)/latency.f
 	[ $$status -eq 0 ] && tail -n 1 $(BENCH_BUILD)/latency_sim.log | grep -qx 'LATENCY PASS'
 
 # FOUR-STATE RESET CHECK
-$(BENCH_BUILD)/xcheck.f: $(RTL_FILES) $(SIM_MODEL_FILES) tests/xcheck/sge_xcheck_tb.sv
+$(BENCH_BUILD)/xcheck.f: $(RTL_FILES) $(SIM_MODEL_FILES) tests/xcheck/sge_xcheck_tb.sv $(HARNESS)
 	mkdir -p $(@D)
-	printf '%s\n' $(RTL_FILES) $(SIM_MODEL_FILES) tests/xcheck/sge_xcheck_tb.sv > $@
+	printf '%s\n' +incdir+tests/xcheck $(RTL_FILES) $(SIM_MODEL_FILES) tests/xcheck/sge_xcheck_tb.sv > $@
 
 xcheck: $(BENCH_BUILD)/xcheck.f
 	@test -n "$(SIM)" || { echo "SIM is not set"; exit 1; }

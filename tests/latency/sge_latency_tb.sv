@@ -1,71 +1,12 @@
 `timescale 1ns/1ps
+`define SGE_TB_IN_ORDER_FEED
 `include "sge_latency_paths.svh"
 
 module sge_latency_tb;
 
   localparam int DEPTH = 16384;
 
-  // CLOCKS AND RESETS
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b1;
-  logic presetn = 1'b1;
-  real period_ns = 0.889;
-
-  initial begin
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-    end
-    forever begin
-      #(period_ns / 2.0) clk = ~clk;
-    end
-  end
-
-  initial begin
-    #3.3;
-    forever begin
-      #5.0 pclk = ~pclk;
-    end
-  end
-
-  // DESIGN
-  logic [255:0] s_axis_tdata = '0;
-  logic s_axis_tvalid = 1'b0;
-  logic s_axis_tready;
-  logic s_axis_tlast = 1'b0;
-  logic [255:0] m_axis_tdata;
-  logic m_axis_tvalid;
-  logic m_axis_tlast;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic [15:0] scan_out;
-
-  sge_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .s_axis_tlast(s_axis_tlast),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(1'b1),
-    .m_axis_tlast(m_axis_tlast),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
-    .apb_pwrite(1'b0),
-    .apb_paddr(12'h000),
-    .apb_pwdata(32'h0),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out)
-  );
+  `include "../sge_tb_harness.svh"
 
   // PROBES
   logic [5:0] value_enable;
@@ -137,7 +78,6 @@ module sge_latency_tb;
   // Every check looks at the state after an edge, in the low half of the clock.
   longint edge_count = 0;
   bit checking = 1'b0;
-  int errors = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -289,31 +229,6 @@ module sge_latency_tb;
     end
   end
 
-  // STIMULUS
-  logic [263:0] in_mem [DEPTH];
-  logic [31:0] info [10];
-  int in_ptr = 0;
-  int in_end = 0;
-  int out_count = 0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      s_axis_tvalid <= 1'b0;
-    end else begin
-      if (s_axis_tvalid && s_axis_tready) begin
-        in_ptr++;
-      end
-      if (!(s_axis_tvalid && !s_axis_tready)) begin
-        s_axis_tvalid <= in_ptr < in_end;
-        s_axis_tdata <= in_mem[in_ptr][255:0];
-        s_axis_tlast <= in_mem[in_ptr][256];
-      end
-      if (m_axis_tvalid) begin
-        out_count++;
-      end
-    end
-  end
-
   task automatic run_case(input string name);
     int waited = 0;
     $readmemh({"tests/cases/", name, ".in.hex"}, in_mem);
@@ -350,9 +265,6 @@ module sge_latency_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 10);
-    #1.0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
     repeat (20) @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;

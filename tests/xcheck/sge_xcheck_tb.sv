@@ -1,69 +1,18 @@
 `timescale 1ns/1ps
+`define SGE_TB_IN_ORDER_FEED
 
 module sge_xcheck_tb;
 
   localparam int DEPTH = 1024;
 
-  // CLOCKS AND RESETS
-  // Both resets are low from time 0, so every register starts unknown and only reset clears it.
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-
-  always #0.4445 clk = ~clk;
-
-  initial begin
-    #3.3;
-    forever begin
-      #5.0 pclk = ~pclk;
-    end
-  end
-
-  // DESIGN
-  logic [255:0] s_axis_tdata = '0;
-  logic s_axis_tvalid = 1'b0;
-  logic s_axis_tready;
-  logic s_axis_tlast = 1'b0;
-  logic [255:0] m_axis_tdata;
-  logic m_axis_tvalid;
-  logic m_axis_tlast;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic [15:0] scan_out;
-
-  sge_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .s_axis_tlast(s_axis_tlast),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(1'b1),
-    .m_axis_tlast(m_axis_tlast),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(1'b0),
-    .apb_paddr(12'h000),
-    .apb_pwdata(32'h0),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out)
-  );
+  `include "../sge_tb_harness.svh"
 
   // CHECKS
-  int errors = 0;
+  task automatic fail(input string message);
+    errors++;
+    $display("%t: %s", $realtime, message);
+  endtask
+
   bit core_checked = 1'b0;
   bit apb_checked = 1'b0;
   int core_samples = 0;
@@ -95,32 +44,11 @@ module sge_xcheck_tb;
     end
   end
 
-  // STIMULUS
-  logic [263:0] in_mem [DEPTH];
-  logic [31:0] info [10];
-  int in_ptr = 0;
-  int in_end = 0;
-  int out_count = 0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      s_axis_tvalid <= 1'b0;
-    end else begin
-      if (s_axis_tvalid && s_axis_tready) begin
-        in_ptr++;
-      end
-      if (!(s_axis_tvalid && !s_axis_tready)) begin
-        s_axis_tvalid <= in_ptr < in_end;
-        s_axis_tdata <= in_mem[in_ptr][255:0];
-        s_axis_tlast <= in_mem[in_ptr][256];
-      end
-      if (m_axis_tvalid === 1'b1) begin
-        out_count++;
-      end
-    end
-  end
-
   initial begin
+    logic [31:0] read_data;
+    bit slave_error;
+    bit done;
+    int apb_waited;
     $timeformat(-9, 1, " ns", 10);
 
     // reset acts at the first edges of each clock
@@ -136,12 +64,10 @@ module sge_xcheck_tb;
     // idle, then one APB read and one small window
     repeat (200) @(posedge clk);
     @(posedge pclk);
-    apb_psel <= 1'b1;
-    @(posedge pclk);
-    apb_penable <= 1'b1;
-    @(posedge pclk);
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_access(1'b0, 12'h000, '0, read_data, slave_error, done, apb_waited);
+    if (!done || slave_error || read_data !== 32'h5C6E0100) begin
+      fail($sformatf("ID read: done %b pslverr %b data %h", done, slave_error, read_data));
+    end
     $readmemh("tests/cases/dr1_one_slot.in.hex", in_mem);
     $readmemh("tests/cases/dr1_one_slot.info.hex", info);
     in_end = int'(info[0]);
@@ -159,7 +85,7 @@ module sge_xcheck_tb;
     if (errors == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $error("%0d unknown control outputs", errors);
+      $error("%0d errors", errors);
       $display("XCHECK FAIL");
     end
     $finish;
