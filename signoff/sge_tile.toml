@@ -82,3 +82,8 @@ model = ["tests/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tests/models/fakeram7_256x32.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every level takes the same scan controls from the spine; only the top's reset synchronizers use scan_mode, and the partition has none"
