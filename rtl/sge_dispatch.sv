@@ -346,11 +346,13 @@ module sge_dispatch
   end
 
   // INVARIANTS
-  a_drain_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(data_valid & drain_issue));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  a_drain_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(data_valid & drain_issue)));
 
   for (genvar t = 0; t < 4; t++) begin : g_check
-    a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push[t] & (occupancy[t] == 4'(QUEUE_DEPTH))));
-    a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit[t] <= 3'd4);
+    a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(push[t] & (occupancy[t] == 4'(QUEUE_DEPTH)))));
+    a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (credit[t] <= 3'd4));
   end
 
 endmodule

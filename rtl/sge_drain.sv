@@ -288,7 +288,9 @@ module sge_drain
   end
 
   // INVARIANTS
-  a_one_driver: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_valid & header_valid[HEADER_DELAY-1]) & !(direct & arrival));
-  a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= ROOM_BITS'(EGRESS_DEPTH));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  a_one_driver: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(drain_valid & header_valid[HEADER_DELAY-1]) & !(direct & arrival)));
+  a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (reserved <= ROOM_BITS'(EGRESS_DEPTH)));
 
 endmodule

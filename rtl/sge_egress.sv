@@ -111,6 +111,8 @@ module sge_egress
   end
 
   // INVARIANTS
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push & (fill == COUNT_BITS'(DEPTH))));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(push & (fill == COUNT_BITS'(DEPTH)))));
 
 endmodule

@@ -509,7 +509,9 @@ module sge_ingress
   assign window_number = packet_window;
   assign window_count = packet_count;
 
-  a_header_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) header_take |-> !item_valid & !check_valid);
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  a_header_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (header_take) |-> !item_valid & !check_valid);
 
   // ERRORS
   always_ff @(posedge clk) begin

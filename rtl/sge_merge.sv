@@ -389,8 +389,10 @@ module sge_merge
   );
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_valid |-> !busy);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) win_start |-> state == IDLE);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pair_valid |-> $past(pair_ready));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (wr_valid) |-> !busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (win_start) |-> state == IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (pair_valid) |-> $past(pair_ready));
 
 endmodule

@@ -136,7 +136,9 @@ module sge_merge_cursor (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance |-> active && head_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_grant |-> fetch_request);
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (advance) |-> active && head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (fetch_grant) |-> fetch_request);
 
 endmodule

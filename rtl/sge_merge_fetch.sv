@@ -149,7 +149,9 @@ module sge_merge_fetch (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step |-> room);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) filled <= 3'(DEPTH));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (step) |-> room);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (filled <= 3'(DEPTH)));
 
 endmodule

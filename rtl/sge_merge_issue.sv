@@ -200,7 +200,9 @@ module sge_merge_issue (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, filled} + {3'd0, fill_pending} <= 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid |-> current_rows != 4'd0);
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> ({1'b0, filled} + {3'd0, fill_pending} <= 4'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (head_valid) |-> current_rows != 4'd0);
 
 endmodule

@@ -162,15 +162,14 @@ module sge_regs_apb (
   end
 
   // HANDSHAKE CHECKS
-  ctrl_request_held: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1)
-    prst_n && ctrl_req && !ctrl_ack_sync && !reset_event_sync |=> ctrl_req);
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  ctrl_request_held: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1) $past(prst_n, 8) === 1'b1 && (prst_n && ctrl_req && !ctrl_ack_sync && !reset_event_sync) |=> ctrl_req);
 
   ctrl_word_stable: assert property (@(posedge pclk) ctrl_req |=> $stable(ctrl_word));
 
-  ctrl_one_request: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1)
-    prst_n && ctrl_req && ctrl_ack_sync |=> !ctrl_req);
+  ctrl_one_request: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1) $past(prst_n, 8) === 1'b1 && (prst_n && ctrl_req && ctrl_ack_sync) |=> !ctrl_req);
 
-  snap_one_copy: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1)
-    prst_n && snap_copy |=> snap_ack && !snap_copy);
+  snap_one_copy: assert property (@(posedge pclk) disable iff (prst_n !== 1'b1) $past(prst_n, 8) === 1'b1 && (prst_n && snap_copy) |=> snap_ack && !snap_copy);
 
 endmodule

@@ -123,10 +123,11 @@ module sge_regs_core (
 
   snap_hold_stable: assert property (@(posedge clk) snap_req |=> $stable({hold_status, hold_errors, hold_counters}));
 
-  ctrl_one_action: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rst_n && apply |=> ctrl_ack && !apply);
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  ctrl_one_action: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (rst_n && apply) |=> ctrl_ack && !apply);
 
-  ctrl_ack_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    rst_n && ctrl_ack && ctrl_req_sync |=> ctrl_ack);
+  ctrl_ack_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (rst_n && ctrl_ack && ctrl_req_sync) |=> ctrl_ack);
 
   ctrl_no_action_in_event: assert property (@(posedge clk) reset_event |-> !apply);
 

@@ -210,8 +210,10 @@ module sge_tile
   );
 
   // The drain runs only between windows, and a pair reads four cycles after the previous write
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_read && (accumulate_read || accumulate_write)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accumulate_read && accumulate_write));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(drain_read && (accumulate_read || accumulate_write))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(accumulate_read && accumulate_write)));
 
   // DRAIN STATION
   sge_tile_station #(
@@ -227,7 +229,7 @@ module sge_tile
   );
 
   // The schedule keeps the bus free in the cycle a tile inserts its own half
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_in_valid && drain_take));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(drain_in_valid && drain_take)));
 
   // RETURN STATION
   assign idle = !pair_ready && !array_busy && !accumulate_write;

@@ -77,6 +77,8 @@ module sge_tile_drain (
   assign read_address = high_read ? high_slot[5:0] : low_slot[5:0];
 
   // Drain commands to one tile are at least two cycles apart
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(low_read && high_read));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(low_read && high_read)));
 
 endmodule

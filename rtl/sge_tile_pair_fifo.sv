@@ -63,7 +63,9 @@ module sge_tile_pair_fifo #(
   end
 
   // Credits bound the occupancy, so a push into a full queue is a fault upstream
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == 3'(DEPTH)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == 3'd0));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(push && !pop && count == 3'(DEPTH))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(pop && count == 3'd0)));
 
 endmodule

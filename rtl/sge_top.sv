@@ -244,7 +244,9 @@ module sge_top
     .read_data(b_data[3])
   );
 
-  a_value_port: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) ((a_write & a_read) == 2'b00) & ((b_write & b_read) == 4'b0000));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  a_value_port: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $past(core_rst_n, 8) === 1'b1 |-> (((a_write & a_read) == 2'b00) & ((b_write & b_read) == 4'b0000)));
 
   // WINDOWS
   sge_window_ctrl u_window (

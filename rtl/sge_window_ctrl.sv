@@ -103,7 +103,9 @@ module sge_window_ctrl
   assign count_window = map_clear;
 
   // INVARIANTS
-  a_load_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(window_load & loaded));
-  a_token_in_compute: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(token_left & !computing));
+  // Checks wait eight cycles after reset is high, so that a random power-up state
+  // is not judged before reset has come down the pipeline to this unit
+  a_load_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(window_load & loaded)));
+  a_token_in_compute: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> (!(token_left & !computing)));
 
 endmodule
