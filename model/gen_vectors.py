@@ -358,6 +358,45 @@ def review(writer, rng):
     job = m.Job(a_rows=a_rows, b_rows=m.random_b(rng, 16, (1, 4)))
     single(writer, "row0_empty", job.load_packets() + windows_of(job, range(8)))
 
+    # DR-2: the last pair of a window goes to the block that is drained first
+    single(writer, "dr2_last_pair", last_pair_job(rng))
+
+    # late index words: runs of empty B rows step every cycle, and row 3 is served last
+    b_rows = [[(int(rng.integers(m.COLUMNS)), m.random_block(rng))] if k % 4 == 0 else []
+              for k in range(56)]
+    a_rows = []
+    for length in (32, 33, 35, 40, 48):
+        a_rows += [[(k, m.random_block(rng)) for k in range(length)] for _ in range(4)]
+
+    # row 1 or 2 starting inside an odd index word and stepping alone, with new indexes in
+    # every window so that a stale word shows
+    for shift, length in enumerate((5, 6, 7, 13, 14, 15)):
+        a_rows += [[(k, m.random_block(rng)) for k in range(40, 40 + length)],
+                   [(k, m.random_block(rng)) for k in range(shift, shift + 12)], [], []]
+    for shift, length in enumerate((2, 3, 5, 6, 7)):
+        a_rows += [[(k, m.random_block(rng)) for k in range(44, 44 + length)], [],
+                   [(k, m.random_block(rng)) for k in range(3 * shift, 3 * shift + 12)], []]
+    job = m.Job(a_rows=a_rows, b_rows=b_rows)
+    single(writer, "index_starve", job.load_packets() + windows_of(job, range(len(a_rows) // 4)))
+
+
+def last_pair_job(rng):
+    """Windows whose last pair goes to row 0 at a small column of each tile."""
+    b_rows = [[(tile, m.random_block(rng))] for tile in range(m.TILES)]
+    b_rows += [[(m.TILES + tile, m.random_block(rng))] for tile in range(m.TILES)]
+    b_rows.append([(column, m.random_block(rng)) for column in (5, 6, 7, 9, 10, 11)])
+    a_rows = []
+    for tile in list(range(m.TILES)) * 2 + [3, 1, 3, 1]:
+        a_rows += [[(tile, m.random_block(rng))], [], [], []]
+
+    # earlier pairs in other tiles, then in the same tile
+    for tile in range(m.TILES):
+        a_rows += [[(8, m.random_block(rng)), (tile, m.random_block(rng))], [], [], []]
+    for tile in range(m.TILES):
+        a_rows += [[(m.TILES + tile, m.random_block(rng)), (tile, m.random_block(rng))], [], [], []]
+    job = m.Job(a_rows=a_rows, b_rows=b_rows)
+    return job.load_packets() + windows_of(job, range(len(a_rows) // 4))
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")

@@ -85,3 +85,142 @@ path was exercised. These are arguments and probe runs, not proofs.
 After the new case the top's run caught 28 of 30 over all modules and 18 of
 20 in control logic (495 s). Mutants 13, 20, 104 and 107 stay reported as
 survivors by the command, with the arguments above.
+
+Partition survivors
+-------------------
+
+The tile and the merge draw their mutants from their own RTL but are
+simulated in the top's testbench (``dut.u_tile_0`` and ``dut.u_merge``), and
+their sign-off runs only ``+test=workload``. The tile's mutated module stands
+for all four tiles. In the last CI run the tile failed its bar with 25 of 30
+over all modules, and the merge passed with six survivors.
+
+The new cases therefore run in the workload test, after the timed windows, so
+the throughput and utilization figures are unchanged. The workload run's
+cycle count goes from 16,414 to 24,571.
+
+- ``dr2_last_pair`` has 20 windows whose last pair goes to row 0 at a small
+  block column of one tile, which is the block the drain reads first. The
+  pair stands alone, comes after pairs to other tiles, or comes after a
+  pair to the same tile.
+- ``index_starve`` has 16 windows. In the first five, all four rows share
+  runs of indexes with empty B rows, so steps come every cycle and row 3
+  waits for its index words. In the others, row 1 or row 2 starts inside an
+  odd index word and steps alone, with indexes that change from window to
+  window so that a stale word shows.
+- ``discarded_window`` from the review test also runs here, for its refused
+  window.
+
+On the RTL a tile's first drain read comes at least 14 cycles after its last
+write-back. Both idle mutants that are now caught let the drain read a block
+before its last write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Now
+   * - tile 15
+     - bit 1 of the idle demux stuck at 1 (tile 1's idle always reported)
+     - Caught by ``dr2_last_pair``. The drain reads tile 1's block before
+       the last pair is written back, and the row comes out with stale
+       sums.
+   * - tile 20
+     - ``feeding || diagonal_active != 0`` stuck at 0 in ``u_array.busy``
+     - Caught by ``dr2_last_pair`` in every tile, for the same reason.
+   * - tile 7
+     - clock of the gate of ``u_array.g_hold_gate[5]`` inverted
+     - Survives, see below.
+   * - tile 13
+     - ``count[2]`` stuck at 0 in ``count + 1`` of the pair FIFO
+     - Survives, see below.
+   * - tile 17
+     - ``diagonal_active != 0`` stuck at 0 in ``u_array.busy``
+     - Survives, see below.
+   * - merge 3
+     - ``!fill_pending`` stuck at 1 in ``u_fetch.empty``
+     - Caught by ``dr2_last_pair``. In a window of one step the merge
+       finishes while the step's B pointer read is still pending, and the
+       token leaves ahead of the pair.
+   * - merge 7, 94
+     - ``slot_valid[0]`` stuck at 1 in ``head_valid`` of rows 3 and 2
+     - Caught by ``index_starve``. The head moves into an index word that
+       has not arrived and takes a stale index.
+   * - merge 24
+     - ``position[2]`` stuck at 0 in ``next_slot`` of row 1
+     - Caught by ``index_starve``, which hangs. The word that arrives in
+       the cycle in which the head reaches it is not recognised, so the
+       head never becomes valid.
+   * - merge 108
+     - ``check_row`` stuck at 0 in ``row_end``
+     - Caught by ``discarded_window`` in the workload test. No window is
+       refused.
+   * - merge 16
+     - ``head_valid`` stuck at 1 in ``u_issue.pair_row``
+     - Survives, see below.
+
+Each remaining survivor was applied by hand to a scratch copy of the RTL and
+run through all seven runs in Verilator, and the workload run in the
+four-state simulator. A probe flagged the condition under which it could
+change an output. These are arguments and probe runs, not proofs.
+
+- Tile 7. The inverted clock opens the gate's latch while the clock is high,
+  so the gate pulses at the falling edge inside the cycle in which
+  ``diagonal_last[6]`` is high. The holding registers of diagonal 5 (PEs
+  (2, 3) and (3, 2)) then load half a cycle early. They load ``total``,
+  which changes only at rising edges, so the value is the same, and it is
+  read one cycle later. The probe compared both registers with a
+  rising-edge copy at each of 34,092 valid sums and found no difference.
+- Tile 13. ``count[2]`` reaches the adder only at a count of 4, where a push
+  without a pop would overflow the FIFO. The dispatcher holds four credits a
+  tile and spends one a pair, so a fifth pair waits for a pop. Over the
+  seven runs the probe saw no push into a full FIFO, with three pairs or more
+  queued in 3,849 tile cycles.
+- Tile 17. Without the diagonals, idle rises when the last feed cycle ends,
+  up to eight cycles before the sums are valid. The return chain, the drain
+  scheduler and the tile's read delay take longer than that, so the first
+  read still comes after the write-back. With the mutant the probe saw
+  29,820 drain reads over the seven runs, none while the tile still held a
+  pair. The closest came 4 cycles after the last write-back, against 14 on
+  the RTL, so a change to the drain's timing could expose it.
+- Merge 16. The token then carries the queue's row in ``pair_row`` instead
+  of 0. The dispatcher loads the fields with every ``pair_valid`` but pushes
+  them into a queue only for a pair, and the next pair reloads them. The
+  probe counted 43 tokens with a changed row field over the seven runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Draw
+     - Before
+     - After
+     - Bar
+   * - sge_tile
+     - all modules
+     - 25 of 30
+     - 27 of 30
+     - 26 of 30
+   * - sge_tile
+     - control logic
+     - 20 of 20
+     - 20 of 20
+     - 14 of 20
+   * - sge_merge
+     - all modules
+     - 26 of 30
+     - 29 of 30
+     - 26 of 30
+   * - sge_merge
+     - control logic
+     - 18 of 20
+     - 20 of 20
+     - 14 of 20
+
+The figures are from ``signoff run signoff/sge_tile.toml --only
+design,bench,mutants`` and the same for ``sge_merge``, on 4 threads. Exact
+compute cycles were not needed for these survivors, so the new cases check
+none. The seven runs take under 2 s together in Verilator. The tile's run
+still ends in SIGNOFF FAIL, because nothing fails any more under the pending
+rows for its bench and mutants checks, and these rows must be removed.

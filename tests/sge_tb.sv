@@ -432,6 +432,14 @@ module sge_tb;
       fail($sformatf("%0.3f pairs a cycle is over the peak of %0d MACs a tile", busy_pairs_per_cycle,
                      macs_per_tile));
     end
+
+    // The partitions' benches run only this test, so the cases that need exact tile idle
+    // timing, index words that arrive late and a refused window run here too, after the
+    // timed windows.
+    run_case("dr2_last_pair");
+    run_case("index_starve");
+    run_case("discarded_window");
+    check_counters(cycle - clear_cycle);
   endtask
 
   // TEST: CAPACITIES
