@@ -1,6 +1,7 @@
 # LAYOUT STAGES
-# Each stage saves its database and a DEF, and make restarts from the stage
-# whose inputs changed. The router command comes from tools/tools.mk.
+# Each stage saves its database, and make restarts from the stage whose
+# inputs changed. The router command comes from tools/tools.mk. A partition
+# is routed and its views written before the top is floorplanned.
 
 LEVELS := sge_tile sge_merge sge_top
 PARTITIONS := sge_tile sge_merge
@@ -8,6 +9,20 @@ BUILD ?= build
 COMMON := $(addprefix flow/common/,platform.tcl procs.tcl scan.tcl)
 FLOORPLAN_FILES := $(COMMON) flow/common/floorplan.tcl flow/common/grid.tcl
 PLACE_FILES := $(COMMON) flow/common/place.tcl
+CTS_FILES := $(COMMON) flow/common/cts.tcl
+ROUTE_FILES := $(COMMON) flow/common/route.tcl
+FINISH_FILES := $(COMMON) flow/common/finish.tcl
+
+# GDS
+# KLayout streams the DEF with the kit's layer map and merges the cells'
+# layouts. The kit's macros have no layout and stay black boxes.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KIT_GDS := $(foreach flavour,L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+MACRO_LEFS_sge_tile := $(KIT)/lef/fakeram7_64x256.lef
+MACRO_LEFS_sge_merge := $(KIT)/lef/fakeram7_256x32.lef
+MACRO_LEFS_sge_top := $(KIT)/lef/fakeram_256x128.lef
+KLAYOUT ?= klayout
 
 # Netlists and constraints per level; each may be set on the command line
 # while a level's synthesis or constraints are not there yet.
@@ -31,16 +46,48 @@ $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/floorplan.odb $(PLACE_FILES)
 	  || { tail -n 20 $(BUILD)/$(1)/place.log; exit 1; }
 
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb flow/common/picture.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) STAGE=placed QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-# Abstract and timing views, one corner a session, read without the clock
-# port's driver. The slow session writes the abstract too.
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/placed.odb $(CTS_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+	$(call stage_env,$(1)) $$(PNR) flow/common/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/cts.log; exit 1; }
+
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/cts.odb $(ROUTE_FILES)
+	$(call stage_env,$(1)) $$(PNR) flow/common/route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/route.log; exit 1; }
+
+# ECO edits, the router's check, outputs and extraction
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc &: \
+    $(BUILD)/$(1)/routed.odb $(FINISH_FILES) flow/$(1)/eco.tcl
+	$(call stage_env,$(1)) $$(PNR) flow/common/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/finish.log; exit 1; }
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/gds.py $(3)
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd out=$$@ \
+	  -rd lyt=$(KIT)/KLayout/asap7.lyt -rd pins_drawn=$(if $(3),0,1) \
+	  -rd lefs="$(KIT_LEFS) $(MACRO_LEFS_$(1)) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef)" \
+	  -rd gds="$(3) $(KIT_GDS)" > $(BUILD)/$(1)/gds.log 2>&1 || { cat $(BUILD)/$(1)/gds.log; exit 1; }
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/common/picture.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) STAGE=final QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1
+
+# Abstract and timing views of the routed level, one corner a session. The
+# slow session writes the abstract too.
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/placed.odb flow/common/abstract.tcl
-	$(call stage_env,$(1)) CORNER=$$(call upper,$$*) SDC_NO_CLOCK_DRIVER=1 $$(PNR) flow/common/abstract.tcl \
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/common/abstract.tcl
+	$(call stage_env,$(1)) CORNER=$$(call upper,$$*) $$(PNR) flow/common/abstract.tcl \
 	  > $(BUILD)/$(1)/abstract_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/abstract_$$*.log; exit 1; }
 views-$(1): $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib)
+
+cts-$(1): $(BUILD)/$(1)/cts.odb
+# The route is done when the router's own check of the final database finds
+# nothing.
+route-$(1): $(BUILD)/$(1)/final.def
+	@test -f $(BUILD)/$(1)/final_drc.rpt && ! grep -q "violation type" $(BUILD)/$(1)/final_drc.rpt \
+	  || { echo "$(1): the router's check is not clean, see $(BUILD)/$(1)/final_drc.rpt"; exit 1; }
+gds-$(1): $(BUILD)/$(1)/final.gds
 
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/placed.png
@@ -48,21 +95,55 @@ check-$(1): $(BUILD)/$(1)/placed.odb
 	python3 flow/check_floorplan.py --level $(1) --build $(BUILD)
 endef
 
-# The top reads each partition's abstract and timing view from its placement.
-$(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),)))
-$(eval $(call level_rules,sge_top,$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)))
-$(foreach level,$(PARTITIONS),$(eval place-$(level): views-$(level)))
+# The top reads each partition's abstract and timing views, written from its
+# routed database, and merges the partitions' GDS into its own.
+BLOCKS_sge_top := $(PARTITIONS)
+$(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),,)))
+$(eval $(call level_rules,sge_top,\
+  $(foreach level,$(PARTITIONS),$(foreach corner,ss tt ff,$(BUILD)/$(level)/$(level)_$(corner).lib)),\
+  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)))
 
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-$(level))
+
+# PICTURES
+# One small picture of each routed level for the documents
+RESOLUTION_sge_tile := 0.3
+RESOLUTION_sge_merge := 0.2
+RESOLUTION_sge_top := 0.9
+doc/images/%.png: $(BUILD)/%/final.def flow/common/picture.tcl
+	mkdir -p doc/images
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* BLOCK_DIR=$(BUILD) STAGE=final RESOLUTION=$(RESOLUTION_$*) PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/doc_picture.log 2>&1
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
+# HAND-OFF
+# The engine as the chip top takes it: layout, abstract, timing views by
+# corner, netlist, parasitics and constraints.
+HANDOFF := $(BUILD)/sge_top/handoff
+HANDOFF_FILES := $(addprefix $(BUILD)/sge_top/,final.gds sge_top.lef sge_top_ss.lib sge_top_tt.lib sge_top_ff.lib \
+  final.v final.spef final.sdc) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+handoff: route $(HANDOFF_FILES)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/sge_top/final.gds $(HANDOFF)/sge_top.gds
+	cp $(BUILD)/sge_top/sge_top.lef $(BUILD)/sge_top/sge_top_ss.lib $(BUILD)/sge_top/sge_top_tt.lib \
+	  $(BUILD)/sge_top/sge_top_ff.lib $(HANDOFF)/
+	cp $(BUILD)/sge_top/final.v $(HANDOFF)/sge_top.v
+	cp $(BUILD)/sge_top/final.spef $(HANDOFF)/sge_top.spef
+	cp $(BUILD)/sge_top/final.sdc $(HANDOFF)/sge_top.sdc
+	$(foreach level,$(PARTITIONS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v && \
+	  cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level).spef &&) true
 
 # A bad floorplan that the check must refuse, each fault by its own check
 check-floorplan-fails:
 	python3 flow/check_floorplan.py --case tests/cases/floorplan_bad --expect-fail
 
 .PHONY: floorplan place check-floorplan check-floorplan-fails \
-  $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) check-$(level) views-$(level))
+  route gds handoff pictures \
+  $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) check-$(level) views-$(level) cts-$(level) route-$(level) gds-$(level))
 
 # CI AND FULL BUILD
 # CI takes the main partition through placement and its checks, then proves
@@ -70,6 +151,6 @@ check-floorplan-fails:
 flow-ci: place-sge_tile check-sge_tile
 	$(MAKE) equiv-sge_tile EQUIV_NETLIST=$(BUILD)/sge_tile/placed.v EQUIV_CONSTANTS='scan_en: 0'
 
-flow-all: place
+flow-all: route gds handoff
 
 .PHONY: flow-ci flow-all

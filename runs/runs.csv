@@ -2,3 +2,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 synth-1,sge_tile,synthesis,-67.4,-2832.0,,,,8241.5,synthesis.rst
 synth-1,sge_merge,synthesis,16.6,0.0,,,,1977.8,synthesis.rst
 synth-1,sge_top,synthesis,-61.5,-3295.4,,,,12086.4,synthesis.rst
+route-1,sge_tile,routed,15.2,0.0,25.9,0,0,9575,routing.rst
+route-1,sge_merge,routed,102.4,0.0,26.5,0,0,2309,routing.rst
+route-1,sge_top,routed,90.0,0.0,25.4,0,0,85750,routing.rst
+route-2,sge_tile,routed,12.1,0.0,25.8,0,0,9621,routing.rst
+route-2,sge_merge,routed,84.3,0.0,26.4,0,0,2305,routing.rst
+route-2,sge_top,routed,52.3,0.0,25.2,0,1,85910,routing.rst
+route-3,sge_tile,routed,5.5,0.0,24.9,0,0,9603,routing.rst
+route-3,sge_merge,routed,83.0,0.0,26.3,0,0,2315,routing.rst
+route-3,sge_top,routed,75.5,0.0,25.4,0,0,85663,routing.rst

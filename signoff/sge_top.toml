@@ -50,6 +50,78 @@ lef = "build/sge_merge/sge_merge.lef"
 gds = "build/sge_merge/final.gds"
 lib = { slow = "$merge_slow", typical = "$merge_typical", fast = "$merge_fast" }
 
+# Feed points of the chip grid: every M9 strap of the engine, at 25, 75 and
+# 125 um up the strap, about one point for each 21.6 x 50 um patch
+[power]
+sources.VDD = [
+  ["M9", 4.6, 25.0], ["M9", 4.6, 75.0], ["M9", 4.6, 125.0],
+  ["M9", 26.2, 25.0], ["M9", 26.2, 75.0], ["M9", 26.2, 125.0],
+  ["M9", 47.8, 25.0], ["M9", 47.8, 75.0], ["M9", 47.8, 125.0],
+  ["M9", 69.4, 25.0], ["M9", 69.4, 75.0], ["M9", 69.4, 125.0],
+  ["M9", 91.0, 25.0], ["M9", 91.0, 75.0], ["M9", 91.0, 125.0],
+  ["M9", 112.6, 25.0], ["M9", 112.6, 75.0], ["M9", 112.6, 125.0],
+  ["M9", 134.2, 25.0], ["M9", 134.2, 75.0], ["M9", 134.2, 125.0],
+  ["M9", 155.8, 25.0], ["M9", 155.8, 75.0], ["M9", 155.8, 125.0],
+  ["M9", 177.4, 25.0], ["M9", 177.4, 75.0], ["M9", 177.4, 125.0],
+  ["M9", 199.0, 25.0], ["M9", 199.0, 75.0], ["M9", 199.0, 125.0],
+  ["M9", 220.6, 25.0], ["M9", 220.6, 75.0], ["M9", 220.6, 125.0],
+  ["M9", 242.2, 25.0], ["M9", 242.2, 75.0], ["M9", 242.2, 125.0],
+  ["M9", 263.8, 25.0], ["M9", 263.8, 75.0], ["M9", 263.8, 125.0],
+  ["M9", 285.4, 25.0], ["M9", 285.4, 75.0], ["M9", 285.4, 125.0],
+  ["M9", 307.0, 25.0], ["M9", 307.0, 75.0], ["M9", 307.0, 125.0],
+  ["M9", 328.6, 25.0], ["M9", 328.6, 75.0], ["M9", 328.6, 125.0],
+  ["M9", 350.2, 25.0], ["M9", 350.2, 75.0], ["M9", 350.2, 125.0],
+  ["M9", 371.8, 25.0], ["M9", 371.8, 75.0], ["M9", 371.8, 125.0],
+  ["M9", 393.4, 25.0], ["M9", 393.4, 75.0], ["M9", 393.4, 125.0],
+  ["M9", 415.0, 25.0], ["M9", 415.0, 75.0], ["M9", 415.0, 125.0],
+  ["M9", 436.6, 25.0], ["M9", 436.6, 75.0], ["M9", 436.6, 125.0],
+  ["M9", 458.2, 25.0], ["M9", 458.2, 75.0], ["M9", 458.2, 125.0],
+  ["M9", 479.8, 25.0], ["M9", 479.8, 75.0], ["M9", 479.8, 125.0],
+  ["M9", 501.4, 25.0], ["M9", 501.4, 75.0], ["M9", 501.4, 125.0],
+  ["M9", 523.0, 25.0], ["M9", 523.0, 75.0], ["M9", 523.0, 125.0],
+  ["M9", 544.6, 25.0], ["M9", 544.6, 75.0], ["M9", 544.6, 125.0],
+  ["M9", 566.2, 25.0], ["M9", 566.2, 75.0], ["M9", 566.2, 125.0],
+  ["M9", 587.8, 25.0], ["M9", 587.8, 75.0], ["M9", 587.8, 125.0],
+  ["M9", 609.4, 25.0], ["M9", 609.4, 75.0], ["M9", 609.4, 125.0],
+  ["M9", 631.0, 25.0], ["M9", 631.0, 75.0], ["M9", 631.0, 125.0],
+  ["M9", 652.6, 25.0], ["M9", 652.6, 75.0], ["M9", 652.6, 125.0],
+  ["M9", 674.2, 25.0], ["M9", 674.2, 75.0], ["M9", 674.2, 125.0],
+]
+sources.VSS = [
+  ["M9", 2.0, 25.0], ["M9", 2.0, 75.0], ["M9", 2.0, 125.0],
+  ["M9", 23.6, 25.0], ["M9", 23.6, 75.0], ["M9", 23.6, 125.0],
+  ["M9", 45.2, 25.0], ["M9", 45.2, 75.0], ["M9", 45.2, 125.0],
+  ["M9", 66.8, 25.0], ["M9", 66.8, 75.0], ["M9", 66.8, 125.0],
+  ["M9", 88.4, 25.0], ["M9", 88.4, 75.0], ["M9", 88.4, 125.0],
+  ["M9", 110.0, 25.0], ["M9", 110.0, 75.0], ["M9", 110.0, 125.0],
+  ["M9", 131.6, 25.0], ["M9", 131.6, 75.0], ["M9", 131.6, 125.0],
+  ["M9", 153.2, 25.0], ["M9", 153.2, 75.0], ["M9", 153.2, 125.0],
+  ["M9", 174.8, 25.0], ["M9", 174.8, 75.0], ["M9", 174.8, 125.0],
+  ["M9", 196.4, 25.0], ["M9", 196.4, 75.0], ["M9", 196.4, 125.0],
+  ["M9", 218.0, 25.0], ["M9", 218.0, 75.0], ["M9", 218.0, 125.0],
+  ["M9", 239.6, 25.0], ["M9", 239.6, 75.0], ["M9", 239.6, 125.0],
+  ["M9", 261.2, 25.0], ["M9", 261.2, 75.0], ["M9", 261.2, 125.0],
+  ["M9", 282.8, 25.0], ["M9", 282.8, 75.0], ["M9", 282.8, 125.0],
+  ["M9", 304.4, 25.0], ["M9", 304.4, 75.0], ["M9", 304.4, 125.0],
+  ["M9", 326.0, 25.0], ["M9", 326.0, 75.0], ["M9", 326.0, 125.0],
+  ["M9", 347.6, 25.0], ["M9", 347.6, 75.0], ["M9", 347.6, 125.0],
+  ["M9", 369.2, 25.0], ["M9", 369.2, 75.0], ["M9", 369.2, 125.0],
+  ["M9", 390.8, 25.0], ["M9", 390.8, 75.0], ["M9", 390.8, 125.0],
+  ["M9", 412.4, 25.0], ["M9", 412.4, 75.0], ["M9", 412.4, 125.0],
+  ["M9", 434.0, 25.0], ["M9", 434.0, 75.0], ["M9", 434.0, 125.0],
+  ["M9", 455.6, 25.0], ["M9", 455.6, 75.0], ["M9", 455.6, 125.0],
+  ["M9", 477.2, 25.0], ["M9", 477.2, 75.0], ["M9", 477.2, 125.0],
+  ["M9", 498.8, 25.0], ["M9", 498.8, 75.0], ["M9", 498.8, 125.0],
+  ["M9", 520.4, 25.0], ["M9", 520.4, 75.0], ["M9", 520.4, 125.0],
+  ["M9", 542.0, 25.0], ["M9", 542.0, 75.0], ["M9", 542.0, 125.0],
+  ["M9", 563.6, 25.0], ["M9", 563.6, 75.0], ["M9", 563.6, 125.0],
+  ["M9", 585.2, 25.0], ["M9", 585.2, 75.0], ["M9", 585.2, 125.0],
+  ["M9", 606.8, 25.0], ["M9", 606.8, 75.0], ["M9", 606.8, 125.0],
+  ["M9", 628.4, 25.0], ["M9", 628.4, 75.0], ["M9", 628.4, 125.0],
+  ["M9", 650.0, 25.0], ["M9", 650.0, 75.0], ["M9", 650.0, 125.0],
+  ["M9", 671.6, 25.0], ["M9", 671.6, 75.0], ["M9", 671.6, 125.0],
+]
+
 # The locked budgets bind in func. Shift keeps the same port delays, so the
 # same entries are given for it.
 [[timing.port]]

@@ -6,17 +6,53 @@ source $flow_dir/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
 # READ
-# One corner a session, so the view takes that corner's clock-to-output.
+# One corner a session, so the view takes that corner's clock-to-output. A
+# driving cell on any port would be counted into the view's arcs, so the
+# SDC is read with set_driving_cell turned off.
 read_kit $macro_masters
-read_db $build_dir/placed.odb
+set suffix [string tolower $corner]
+foreach block $blocks {
+  read_lef $::env(BLOCK_DIR)/$block/$block.lef
+  read_liberty $::env(BLOCK_DIR)/$block/${block}_$suffix.lib
+}
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+rename set_driving_cell flow_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
-set_kit_parasitics
-estimate_parasitics -placement
+rename set_driving_cell {}
+rename flow_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 # VIEWS
-set suffix [string tolower $corner]
+# The abstract's blockages reach 0.023 um past the outline, where the top's
+# wires meet the pins, so they are cut back to the outline.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set file [open $build_dir/$design.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set clipped {}
+  set inside 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    }
+    if {$inside && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(.*)$} $line -> head x1 y1 x2 y2 tail]} {
+      set line [format "%s%.3f %.3f %.3f %.3f%s" $head [expr {max($x1, 0.0)}] [expr {max($y1, 0.0)}] \
+                  [expr {min($x2, $width)}] [expr {min($y2, $height)}] $tail]
+    }
+    lappend clipped $line
+  }
+  set file [open $build_dir/$design.lef w]
+  puts -nonewline $file [join $clipped "\n"]
+  close $file
 }
 write_timing_model -library_name ${design}_$suffix $build_dir/${design}_$suffix.lib
 exit

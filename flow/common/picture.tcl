@@ -14,8 +14,10 @@ foreach master $macro_masters {
 foreach block $blocks {
   read_lef $::env(BLOCK_DIR)/$block/$block.lef
 }
-read_def $build_dir/placed.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+read_def $build_dir/$stage.def
 
 # The picture shows cells, macros and pins; the supply grid would hide them.
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/placed.png
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.15}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build_dir/$stage.png"}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

@@ -19,13 +19,12 @@ set_kit_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# PARTITION BOUNDARIES
-# A partition's outputs get a buffer by the pin, to drive the channel and the
-# next partition's input. At the top, nets from one partition's pin to
-# another's are straight wires across a channel, and repair leaves them alone.
-if {$grid_kind eq "partition"} {
-  buffer_ports -outputs
-}
+# PORT BUFFERS
+# Every switching port gets a buffer by its pin: an output drives the channel
+# and the next partition's input, an input keeps the wire outside off the
+# logic. At the top, nets from one partition's pin to another's are straight
+# wires across a channel, and repair leaves them alone.
+buffer_ports -inputs -outputs
 foreach net [[ord::get_db_block] getNets] {
   set ends [$net getITerms]
   if {[llength $ends] < 2 || [llength [$net getBTerms]] > 0} {

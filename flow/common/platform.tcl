@@ -57,3 +57,34 @@ proc set_kit_parasitics {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# SLOW AND FAST CORNERS
+# Setup is repaired at SS and hold at FF in one session. The macros ship a
+# single typical view, which stands for both corners, and the SDC derates it.
+proc read_kit_corners {macro_masters blocks block_dir} {
+  global lef_dir lib_dir liberty_flavours threshold_flavours
+  define_corners SS FF
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach flavour $threshold_flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  foreach block $blocks {
+    read_lef $block_dir/$block/$block.lef
+  }
+  foreach corner {SS FF} {
+    foreach flavour $liberty_flavours {
+      foreach lib [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+    foreach block $blocks {
+      read_liberty -corner $corner $block_dir/$block/${block}_[string tolower $corner].lib
+    }
+  }
+}

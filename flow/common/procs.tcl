@@ -90,15 +90,15 @@ proc init_outline {width height} {
   source $platform_dir/openRoad/make_tracks.tcl
 }
 
-# First track at or after value whose pin (minimum width, minimum spacing)
-# stays clear of the straps of the layer; origin shifts the straps when the
-# grid was laid from another origin.
+# First track at or after value whose pin stays clear of the straps of the
+# layer by a via's enclosure and the minimum spacing; origin shifts the
+# straps when the grid was laid from another origin.
 proc clear_of_straps {value layer {origin 0.0}} {
   global straps
   lassign [dict get $straps $layer] first pitch width spacing
   set track_pitch [expr {$layer eq "M6" ? 0.064 : 0.048}]
   set track_offset [expr {$layer eq "M6" ? 0.016 : 0.012}]
-  set keep [expr {$width / 2 + 0.016 + 0.04}]
+  set keep [expr {$width / 2 + 0.016 + 0.072}]
   set value [track $value $track_offset $track_pitch]
   while 1 {
     set phase [expr {fmod($value - $origin - $first, $pitch)}]
@@ -134,8 +134,10 @@ proc detach_macro_clocks {masters} {
   return $detached
 }
 
-proc tree_leaves {root} {
-  set leaves {}
+# Nets of the tree above the clock gates, which the tree builder made of
+# buffers alone
+proc ungated_tree_nets {root} {
+  set nets {}
   set todo [list $root]
   set seen {}
   while {[llength $todo]} {
@@ -144,61 +146,157 @@ proc tree_leaves {root} {
       continue
     }
     dict set seen [$net getName] 1
+    lappend nets $net
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "CLK" && [string match SDFH* [$master getName]]} {
-        lappend leaves $net
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-        set out [[$iterm getInst] findITerm Y]
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        set out [$inst findITerm Y]
         if {[$out getNet] ne "NULL"} {
           lappend todo [$out getNet]
         }
       }
     }
   }
-  return [lsort -unique $leaves]
+  return $nets
 }
 
-# Each macro gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so that it sits at the depth of the
-# leaves and the long wire is on the net above them.
-proc attach_macro_clocks {detached} {
-  set block [ord::get_db_block]
-  foreach entry $detached {
-    lassign $entry inst root
-    lassign [[$inst findITerm clk] getAvgXY] found x y
-    set best ""
-    set best_distance 0
-    foreach leaf [tree_leaves $root] {
-      foreach iterm [$leaf getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $iterm
-          set best_distance $distance
-        }
-      }
-    }
-    set clock_pin [$inst findITerm clk]
-    if {$best eq ""} {
-      $clock_pin connect $root
+proc late_arrival {pin_name} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  return [expr {$arrival eq "" ? 0.0 : $arrival}]
+}
+
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} {
       continue
     }
-    set leaf_buffer [$best getInst]
-    set feed [[$leaf_buffer findITerm A] getNet]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Each macro gets a buffer of its own beside its clock pin. Its feed is the
+# net of the ungated tree, other macros' own nets aside, that brings the pin
+# closest to the mean arrival at the registers, nearer nets first. Two more
+# rounds correct the estimate of the buffer and its wire with the arrival
+# found, and the macro keeps the feed of its best round.
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  set attached {}
+  foreach entry $detached {
+    lassign $entry inst root
     set name "[$inst getName]_clock"
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
+    [$inst findITerm clk] connect $net
+    lassign [[$inst findITerm clk] getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "clock: [$inst getName] fed beside its pin from [$feed getName]"
+    lappend attached [list $inst $buffer $root 30.0 "" 0.0]
   }
+  detailed_placement
+
+  set rounds 3
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_register_arrival]
+    set next {}
+    foreach entry $attached {
+      lassign $entry inst buffer root stage best best_error
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        set feed [$input getNet]
+        set arrival [late_arrival "[$inst getName]/clk"]
+        set error [expr {abs($arrival - $target)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $feed
+          set best_error $error
+        }
+        set stage [expr {$arrival - [feed_arrival $feed]}]
+        $input disconnect
+      }
+      if {$round == $rounds} {
+        $input connect $best
+        lappend next [list $inst $buffer $root $stage $best $best_error]
+        continue
+      }
+      # Nets within 50 um only, where there are any: at the top, feeds from
+      # further away broke the slew limit at the macros' buffers.
+      lassign [[$inst findITerm clk] getAvgXY] found x y
+      set candidates {}
+      set near {}
+      foreach candidate [ungated_tree_nets $root] {
+        if {[string match *_clock [$candidate getName]]} {
+          continue
+        }
+        lappend candidates $candidate
+        if {[net_distance $candidate $x $y] <= 50.0} {
+          lappend near $candidate
+        }
+      }
+      if {[llength $near]} {
+        set candidates $near
+      }
+      set choice ""
+      set choice_cost 0
+      foreach candidate $candidates {
+        set miss [expr {abs([feed_arrival $candidate] + $stage - $target)}]
+        set cost [expr {$miss + 0.05 * [net_distance $candidate $x $y]}]
+        if {$choice eq "" || $cost < $choice_cost} {
+          set choice $candidate
+          set choice_cost $cost
+        }
+      }
+      $input connect $choice
+      lappend next [list $inst $buffer $root $stage $best $best_error]
+    }
+    set attached $next
+  }
+
+  estimate_parasitics -placement
+  set target [mean_register_arrival]
+  foreach entry $attached {
+    lassign $entry inst buffer
+    puts [format "clock: %s from %s, %.1f ps against a register mean of %.1f ps" [$inst getName] \
+            [[[$buffer findITerm A] getNet] getName] [late_arrival "[$inst getName]/clk"] $target]
+  }
+}
+
+proc feed_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [late_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return 0.0
+}
+
+# Distance from a point to the nearest driver or load of a net
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set distance [ord::dbu_to_microns [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [expr {$best eq "" ? 0.0 : $best}]
+}
+
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
 }

@@ -188,12 +188,51 @@ proc connect_chain {block scan_in scan_out members} {
     $head connect $net
   }
 
+  # The chain starts behind a buffer by the input pin: the one that
+  # placement put there, else a new one.
+  set ends [$net getITerms]
+  set first [lindex $ends 0]
+  if {[llength $ends] == 1 && [[$first getMTerm] getName] eq "A" &&
+      [string match BUF* [[[$first getInst] getMaster] getName]]} {
+    set in_buffer [$first getInst]
+  } else {
+    set in_buffer [port_buffer $block $scan_in]
+    [$in_buffer findITerm A] connect $net
+  }
+  set out [$in_buffer findITerm Y]
+  if {[$out getNet] eq "NULL"} {
+    $out connect [odb::dbNet_create $block "[$in_buffer getName]_out"]
+  }
+  set net [$out getNet]
+
   # Whatever held the scan output before stitching (a tie, through buffers,
   # or the input itself) is released, and what is left driving nothing goes.
+  # A buffer that placement put on the port stays, and the chain drives it;
+  # without one the chain gets a new buffer by the pin.
   set old [$tail getNet]
+  set out_buffer ""
   if {$old ne "NULL"} {
-    $tail disconnect
-    remove_dead_drivers $old
+    foreach iterm [$old getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [string match BUF* [$master getName]] && [llength [$old getITerms]] == 1} {
+        set out_buffer [$iterm getInst]
+      }
+    }
+    if {$out_buffer ne ""} {
+      set input [$out_buffer findITerm A]
+      set held [$input getNet]
+      $input disconnect
+      remove_dead_drivers $held
+    } else {
+      $tail disconnect
+      remove_dead_drivers $old
+    }
+  }
+  if {$out_buffer eq ""} {
+    set out_buffer [port_buffer $block $scan_out]
+    set port_net [odb::dbNet_create $block "[$out_buffer getName]_out"]
+    [$out_buffer findITerm Y] connect $port_net
+    $tail connect $port_net
   }
 
   foreach inst $members {
@@ -205,7 +244,18 @@ proc connect_chain {block scan_in scan_out members} {
       $out connect $net
     }
   }
-  $tail connect $net
+  [$out_buffer findITerm A] connect $net
+
+  # Timing repair would remove the port buffers, since the functional mode
+  # does not time scan paths.
+  $in_buffer setDoNotTouch 1
+  $out_buffer setDoNotTouch 1
+}
+
+# A new buffer for a scan port, placed later with the rest
+proc port_buffer {block port} {
+  set name "[string map {[ _ ] {}} $port]_buffer"
+  return [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
 }
 
 proc remove_dead_drivers {net} {

@@ -3,12 +3,11 @@ set detached [detach_macro_clocks $macro_masters]
 
 # TREE
 # Buffers from the low-threshold set on M5 wires, the strongest at the root.
-# CTS_ARGS carries the skew bound, so that the tree builder spends no skew on
-# timing.
+# The skew bound keeps the tree builder from spending skew on timing.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+  -max_skew $clock_skew
 set_propagated_clock [all_clocks]
 
 # MACRO CLOCKS ON

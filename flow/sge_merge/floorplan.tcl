@@ -18,9 +18,13 @@ init_outline $die_width $die_height
 # Along the north edge in two face-to-face pairs, each pair sharing a logic
 # channel: the outer macros sit against the west and east edges and the inner
 # two stand back to back in the middle. Their pins fall on M4 tracks.
-set channel [expr {($die_width - 4 * $ram_width) / 2}]
+# The middle two stand 1.08 um apart: abutted on the site grid, their
+# obstructions came closer than the minimum spacing.
+set ram_gap 1.08
+set channel [expr {($die_width - 4 * $ram_width - $ram_gap) / 2}]
 set ram_y [snap_down [expr {$die_height - $ram_height}] 0.048]
-set ram_x [list 0 [expr {$ram_width + $channel}] [expr {2 * $ram_width + $channel}] \
+set middle_x [snap_down [expr {$ram_width + $channel}] $site_width]
+set ram_x [list 0 $middle_x [snap_up [expr {$middle_x + $ram_width + $ram_gap}] $site_width] \
              [expr {$die_width - $ram_width}]]
 foreach inst $rams x $ram_x orientation {MY R0 MY R0} {
   place_fixed $inst [snap_down $x $site_width] $ram_y $orientation

@@ -18,8 +18,11 @@ init_outline $die_width $die_height
 # Two columns of two against the north, west and east edges. The west column
 # is mirrored so that the pins of all four face the datapath column between
 # them. Rows sit on a multiple of 0.048 um so that the M4 pins fall on tracks.
+# The macros' pins run to their corners, so the two of a column stand 1.08 um
+# apart: abutted, the router found no way into the corner pins.
+set ram_gap 1.08
 foreach inst $rams column {west west east east} tier {0 1 0 1} {
-  set y [snap_down [expr {$die_height - ($tier + 1) * $ram_height}] 0.048]
+  set y [snap_down [expr {$die_height - ($tier + 1) * $ram_height - $tier * $ram_gap}] 0.048]
   if {$column eq "west"} {
     place_fixed $inst 0 $y MY
   } else {

@@ -12,7 +12,12 @@ set row_halo_y 0.54
 
 # ROUTING AND GRID
 set signal_layers M1-M6
+set clock_layers M5-M6
 set grid_kind partition
+
+# CLOCK TREE
+set clock_skew 30
+set hold_margin 25
 
 # SCAN
 set scan_chains {clk {scan_in[0] scan_in[1]}}

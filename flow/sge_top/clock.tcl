@@ -3,15 +3,14 @@ set detached [detach_macro_clocks $macro_masters]
 
 # TREE
 # The trunk runs along the spine to every partition's clock pin. The
-# partitions' own insertion delay comes with their timing views, and the tree
-# balances against it. Buffers from the low-threshold set on M5 wires, the
-# strongest at the root.
-# CTS_ARGS carries the skew bound, so that the tree builder spends no skew on
-# timing.
+# partitions' insertion delay comes with their timing views, and the tree
+# builder balances the pins against it. Buffers from the low-threshold set on
+# M5 wires, the strongest at the root. The skew bound keeps the tree builder
+# from spending skew on timing.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+  -max_skew $clock_skew
 set_propagated_clock [all_clocks]
 
 # MACRO CLOCKS ON
@@ -21,3 +20,9 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+# PARTITION CLOCKS
+# Latency at each partition's registers, as its timing view gives it
+foreach inst [concat [instances_of sge_tile] [instances_of sge_merge]] {
+  puts [format "clock: %s pin at %.1f ps" [$inst getName] [late_arrival "[$inst getName]/clk"]]
+}

@@ -22,7 +22,7 @@ set own_area [expr {[dict get $area cells] + [dict get $area uplift] + $value_ar
 set west_width [snap_up [expr {max(($own_area / $utilization + $merge_area) / $partition_height,
                                    [llength $values] * $value_width + 4 * ($least_macro_channel + 2 * $row_halo_x))}] \
                   $placement_pitch]
-set die_width [expr {$west_width + [llength $tiles] * ($channel_width + $tile_width)}]
+set die_width [expr {$west_width + [llength $tiles] * ($channel_width + $tile_width) + $east_strip}]
 puts [format "outline: top cells %.1f + scan %.1f (%d flops) + value macros %.1f, merge %.1f um2, west end %.3f um, %.1f%% used" \
         [dict get $area cells] [dict get $area uplift] [dict get $area flops] $value_area $merge_area $west_width \
         [expr {100.0 * ($own_area + $merge_area) / ($west_width * $partition_height)}]]
@@ -44,15 +44,19 @@ place_fixed $merge [expr {$west_width - $merge_width}] $spine_height R0
 # VALUE MACROS
 # A row against the north edge in back-to-back pairs, so that each channel
 # between pairs is shared by the pins of two macros. The row sits 0.024 um
-# low so that the M4 pins fall on tracks.
-set gap [expr {($west_width - [llength $values] * $value_width) / 4}]
+# low so that the M4 pins fall on tracks. The two of a pair stand 1.08 um
+# apart: abutted on the site grid, their obstructions came closer than the
+# minimum spacing.
+set pair_gap 1.08
+set pairs [expr {[llength $values] / 2}]
+set gap [expr {($west_width - [llength $values] * $value_width - $pairs * $pair_gap) / 4}]
 set value_y [snap_down [expr {$die_height - $value_height}] 0.048]
 set x $gap
 foreach {west east} $values {
   set west_x [snap_down $x $site_width]
   place_fixed $west $west_x $value_y R0
-  place_fixed $east [expr {$west_x + [snap_up $value_width $site_width]}] $value_y MY
-  set x [expr {$x + 2 * $value_width + $gap}]
+  place_fixed $east [snap_up [expr {$west_x + $value_width + $pair_gap}] $site_width] $value_y MY
+  set x [expr {$x + 2 * $value_width + $pair_gap + $gap}]
 }
 
 # PINS

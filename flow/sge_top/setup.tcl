@@ -8,13 +8,21 @@ set blocks {sge_merge sge_tile}
 set utilization 0.53
 set die_height 150.12
 set channel_width 3.456
+# East of the last tile, rows for the ties of its open bus inputs, which
+# could not be reached with the tile against the die's edge
+set east_strip 6.912
 set least_macro_channel 14.0
 set row_halo_x 1.728
 set row_halo_y 0.54
 
 # ROUTING AND GRID
 set signal_layers M1-M7
+set clock_layers M5-M6
 set grid_kind top
+
+# CLOCK TREE
+set clock_skew 30
+set hold_margin 25
 
 # SCAN
 # The first ten inputs belong to the partitions' own chains.

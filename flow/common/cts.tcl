@@ -1,0 +1,51 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/procs.tcl
+source $flow_dir/$level/setup.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_kit_corners $macro_masters $blocks $::env(BLOCK_DIR)
+read_db $build_dir/placed.odb
+read_sdc $::env(SDC)
+set_kit_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TREE
+source $flow_dir/$level/clock.tcl
+
+# PORT BUDGETS
+# With the tree built, the SDC sets port delays from the mean arrival at the
+# registers, so it is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# REPAIR
+# Setup at SS, then hold at FF. The hold margin covers the difference between
+# estimated and extracted wires, and between a partition alone and in the top.
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+  > $build_dir/cts_timing.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -scene FF \
+  >> $build_dir/cts_timing.rpt
+report_design_area
+
+write_db $build_dir/cts.odb
+exit

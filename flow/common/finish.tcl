@@ -1,0 +1,60 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/procs.tcl
+source $flow_dir/$level/setup.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_kit_corners $macro_masters $blocks $::env(BLOCK_DIR)
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_kit_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ECO
+# Edits on the routed database. A script that changes cells routes them
+# again itself (incremental global route, then detailed route).
+source $flow_dir/$level/eco.tcl
+
+# ROUTER CHECK
+detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+
+# OUTPUTS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+set physical_masters {}
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} {
+      lappend physical_masters [$cell getName]
+    }
+  }
+}
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $physical_masters $build_dir/final.v
+write_sdc -no_timestamp $build_dir/final.sdc
+
+# EXTRACTION
+# Timing sees the extracted wires only once the SPEF is read back.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+# TIMING
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+  > $build_dir/final_timing.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -scene FF \
+  >> $build_dir/final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
+report_clock_skew
+report_design_area
+exit

@@ -1,0 +1,82 @@
+set flow_dir [file normalize [file dirname [info script]]/..]
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/procs.tcl
+source $flow_dir/$level/setup.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_kit_corners $macro_masters $blocks $::env(BLOCK_DIR)
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_kit_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, ahead of detailed routing.
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# DECAP AND FILL
+# Decap cells carry M1 inside, so they go in ahead of detailed routing.
+set fill_masters {}
+foreach flavour $threshold_flavours {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${size}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+# A further pass from the routed state has cleared what the first left in
+# crowded spots by the bus pins, so up to two more run while any is left.
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+for {set pass 0} {$pass < 2 && [route_violations $build_dir/route_drc.rpt] > 0} {incr pass} {
+  detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+}
+
+# HOLD ON EXTRACTED WIRES
+# Extracted, the macros' clock pins came some 15 ps later than estimated,
+# against write-data registers early on gated branches, so hold at the
+# macros is repaired once more on the routed wires and the new buffers are
+# routed in the same way.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -min
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+for {set pass 0} {$pass < 2 && [route_violations $build_dir/route_drc.rpt] > 0} {incr pass} {
+  detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+}
+
+# ANTENNAS
+# The kit's LEF has no antenna rules, so this check can only come out empty.
+check_antennas -report_file $build_dir/antenna.rpt
+
+write_db $build_dir/routed.odb
+exit

@@ -1,0 +1,96 @@
+Clock trees and the macros' clock pins
+======================================
+
+Every level builds its register tree with the macros' clock pins taken off
+the clock net, and hangs each macro back on the tree afterwards through a
+buffer of its own beside the pin. The tree builder would otherwise give the
+SRAMs a tree of their own. The tree uses buffers from the SLVT set on M5
+wires with a skew bound of 30 ps. Once the tree stands, the SDC is read again
+with the tree built, so that the port budgets count from the mean arrival at
+the registers, and setup is repaired at SS and hold at FF in one session.
+
+Macro pins late after re-attaching
+----------------------------------
+
+The first re-attachment took, for each macro, the nearest leaf of the ungated
+tree and fed a new buffer from the net above that leaf. Most registers of the
+tile sit behind clock gates, so the ungated leaves were few, and all four
+macros of the tile hung from one leaf far from their pins:
+
+.. code-block:: text
+
+   clock: u_psum_0.u_ram fed beside its pin from clknet_leaf_12_clk
+   clock: u_psum_1.u_ram fed beside its pin from clknet_leaf_12_clk
+   ...
+   134.89  network latency u_drain_station.data[109]$_DFF_P_/CLK
+   216.00  network latency u_psum_2.u_ram/clk
+
+We now pick the feed by timing. Every net of the ungated tree is a candidate,
+the macros' own clock nets aside. Each macro takes the net whose driver's
+arrival, plus the delay of its own buffer and wire, comes closest to the mean
+arrival at the scan flops, with a small weight on distance. Two more rounds
+measure the buffer's real delay and correct the choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro clock pins, SS (ps)
+     - Register mean, SS (ps)
+   * - ``sge_tile``, first re-attachment
+     - 216 to 227
+     - about 165
+   * - ``sge_tile``, by timing
+     - 164.7 to 174.1
+     - 169.1
+   * - ``sge_merge``, by timing
+     - 113.5 to 140.3
+     - 117.1
+
+The cost is hold repair at the macros' inputs. The kit's SRAM views ask 50 ps
+of hold at every corner, so balanced pins need about five small buffers on
+each write-data and address input. The tile carries about 5,400 hold
+buffers (area 8,890 um2 placed, 9,575 um2 routed). A tree that leaves the
+macros early, as the tree builder does when they stay on the net (82 ps
+against 142 to 161 ps at the registers), needs almost none there and had
+20 ps more setup slack before repair, but it takes that time from every path
+into the macros. We kept the balanced tree.
+
+Hold on extracted wires
+-----------------------
+
+Repaired on estimated wires with a 10 ps margin, hold at FF read -17 ps at the
+tile and -5 ps at the merge partition once the routed layout was extracted,
+all at macro data inputs fed from registers early on gated branches. The
+route stage now repairs hold a second time on the extracted wires, with a
+25 ps margin, and routes the new buffers incrementally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold at FF, extracted, before (ps)
+     - After (ps)
+   * - ``sge_tile``
+     - -17.3
+     - +25.9
+   * - ``sge_merge``
+     - -4.8
+     - +26.5
+
+An early version of the last stage timed its reports without wires, because
+the extraction reaches the timer only through a SPEF read back. It showed
+setup 53 ps and hold -12 ps at the tile while the sign-off command found
++29 ps and +15 ps. The stage now reads its SPEF back before it reports.
+
+The top
+-------
+
+The top's tree reaches the four tiles' and the merge partition's clock pins
+along the spine and balances them against the insertion delay that their
+timing views give. The pins arrive at 237 to 253 ps at the tiles and 267 ps at
+the merge partition, whose own tree is shorter, against a mean of 368 ps at
+the top's registers. The value macros were hung between 348 and 447 ps.
+Two of them came 80 ps late, because the top's ungated tree has few nets near
+the macro row and the rounds of correction settled on far nets. This is open:
+the choice should keep the best round instead of the last.

@@ -1,0 +1,130 @@
+Sign-off of the routed levels
+=============================
+
+We ran the sign-off command on each routed level, partitions first, one
+whole run at a time. Every miss stands in ``signoff/pending`` with its cause.
+The SRAM paths rest on the kit's typical-only views and are estimates.
+
+Compute tile
+------------
+
+The first whole run of the tile stopped in every check that reads the final
+netlist, because the macros' new clock buffers had the names of their nets:
+
+.. code-block:: text
+
+   ERROR rtl   error run: yosys exited with 1: .../layout/final.v:101763: ERROR: Cannot add cell
+               `\u_psum_0.u_ram_clock' because a signal with the same name was already created
+   FAIL  parasitics   fail SS: 4 of 25352 loaded nets have no or partial parasitics (unrouted or open?):
+                      u_psum_0.u_ram_clock, u_psum_1.u_ram_clock, u_psum_2.u_ram_clock, u_psum_3.u_ram_clock
+
+The buffers are now named ``..._clock_buffer``. The second whole run:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": scan_mode
+   ERROR bench        error run: the bench does not build: %Error-MODMISSING: rtl/sge_sram_256x32.sv:11:3:
+                      Cannot find file containing module: 'fakeram7_256x32'
+   PASS  drc          3 of 3 items passed, 951 s
+   PASS  lvs          7 of 7 items passed, 123 s
+   PASS  routing      6 of 6 items passed, 195 s
+   PASS  slack        36 of 36 items passed, 284 s
+   PASS  electrical   13 of 13 items passed, 283 s
+   PASS  clocks       10 of 10 items passed, 709 s
+   figures: cell_area_um2=3304.5 wire_length_um=2.3142e+05 setup_slack_ns=0.023426 hold_slack_ns=0.024488
+   SIGNOFF FAIL sge_tile (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim,
+                structure, power, ir, record
+
+- The tile's configuration names no model for the merge partition's and
+  the top's SRAMs, which the top-level testbench instantiates. With both
+  ``[[macro]]`` models added, a scratch copy of the configuration passed
+  ``bench`` (``bench_busy_pairs_per_cycle=0.9718``). Coverage, mutants,
+  gate simulation, power and IR drop wait on the same entries.
+- The tile's RTL reads its ``scan_mode`` port nowhere.
+- ``record`` needs a row in ``runs/signoff.csv``, written by a run with
+  ``--record``.
+
+Note that another build of the same netlist rewrote the tile's database,
+DEF and GDS while this run was going. The flow gave identical figures on
+every rebuild, so we take the run as valid, but it should be repeated on a
+build that is left alone.
+
+Merge partition
+---------------
+
+The merge partition's whole run came after the buffer names were fixed:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": scan_mode
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+   FAIL  ir           fail drop/VDD: 1.0281 % (at most 1), 7.2 mV at u_b_indexes.u_ram_clock_buffer (45.792, 56.97)
+   FAIL  gatesim      fail synth/test=workload: fails from seed1, seed2, ones: %Error: sge_dispatch.sv:352:
+                      Assertion failed in sge_tb.dut.u_dispatch.g_check[3].a_queue_room
+   PASS  drc, lvs, routing, slack, clocks, bench, coverage, mutants, power, equiv, rtl
+   figures: cell_area_um2=881.75 wire_length_um=31194 power_mw=17.637 setup_slack_ns=0.099533 hold_slack_ns=0.025666
+   SIGNOFF FAIL sge_merge (not signed off): 23 passed; failed: gatesim, structure, ir, electrical, record
+
+- ``scan_out[0]`` lost its port buffer when the chain was stitched, because
+  stitching released whatever drove the port, the buffer included. The
+  stitch now keeps a port buffer and drives it from the chain. This is in
+  the flow and in the rebuilt layouts, but the partitions' whole runs above
+  predate it.
+- The drop on VDD misses the partition's 1.0% share by 0.03 points, at the
+  clock buffer of a macro in the top row of the east channel. It is open.
+- Gate simulation fails on the synthesized netlist exactly as on the routed
+  one, in an assertion of the top's dispatcher from random start states, so
+  the layout is not its cause.
+
+Top
+---
+
+The top's whole run read the second build, with the partitions' second
+build as its blocks. Excerpts, as far as the run had come when this record
+was written:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 32 unread inputs not listed under [[allow]] what = "unread_input":
+                      apb_paddr[0], apb_paddr[1], apb_penable, apb_pwdata[10], apb_pwdata[11] and 27 more
+   FAIL  electrical   fail slew/func/SS: 47 pins over; worst u_b_values_0.u_ram_clock_buffer/A 0.4065 ns (at most 0.32)
+                      fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[12], scan_in[13], scan_in[15]
+   FAIL  slack        fail hold/shift/SS: -0.071018 ns (at least 0), scan_in[13] to u_egress.g_entry[5].stored[85]$_DFF_P_/SI
+   FAIL  crossings    fail unlisted/func: 298 crossings with no [[crossing]] entry
+                      fail synchroniser/rst_n: rst_n to u_reset.core_rst_n: stage 1 of 2 (u_reset.core_rst_n) must feed
+                      one flip-flop of its own clock and nothing else, and feeds u_dispatch.credit[0] ... and 966 more
+   FAIL  routing      fail rules/Metal_Spacing/M1: 1 in routing/violations.txt: VDD and net11928 at 187.461 113.656 um
+   FAIL  ir           fail drop/VDD: 2.3707 % (at most 2), 16.6 mV at u_b_values_1.u_ram_clock_buffer (120.852, 149.85)
+                      fail drop/VSS: 2.131 % (at most 2), 14.9 mV at load_slew17336 (120.879, 149.58)
+   PASS  placement, grid, equiv, parasitics, corners, lvs, rtl, power, exceptions, constrained, clocks, sdc,
+         macros, coverage, bench, gatesim
+
+drc and mutants were still running when this record was written, and
+``levels`` cannot pass while the partitions' own runs fail.
+
+Setup passed in both modes at every corner. The layout's own misses and
+what was done about them:
+
+- Slew: the four value macros' clock buffers were fed from tree nets up to
+  200 um away (0.36 to 0.41 ns at their inputs), and 43 scan-enable pins of
+  the ingress were 8 ps over at SS. The macro feeds are now taken from nets
+  within 50 um where there are any. In a trial build of all three levels the
+  six value macros then came within 7 to 15 ps of the register mean, against
+  72 to 81 ps late before. The scan-enable pins are open.
+- Port buffers and shift hold: the top's own chains started at an input pin
+  with no buffer, and the functional mode, in which the flow repairs, does
+  not time scan inputs, so the short path from ``scan_in[13]`` missed hold
+  in shift by 71 ps. The stitch now puts a buffer on every scan port that has
+  none and keeps it from timing repair. A trial of the merge partition kept
+  both buffers through routing. Shift-mode hold is still repaired nowhere in
+  the flow.
+- The router's one marker on M1, which two more passes and a new seed did
+  not clear. The trial build of all three levels routed with none.
+- The drop misses the top's 2.0% share on both rails, in the top row of a
+  channel between value macros, 25 um from the nearest feed point. The feed
+  points (every M9 strap at 25, 75 and 125 um) are our model of the chip
+  grid, which the integration notes leave to be stated with the top's grid.
+  The grid there is open.
+
+The unread APB inputs, the crossing entries and the reset synchronizer's
+fan-out belong to the RTL and the configuration, not to the layout.
