@@ -42,10 +42,10 @@ $(SYNTH_TARGETS): synth-%: $(BUILD)/%/synth.v
 $(BUILD)/%/synth.key: FORCE
 	@$(call content_key,designs/$*.json $(call design_files,$*) constraints/$*.sdc $(SYNTH_SCRIPT),$(SYNTH))
 
-$(BUILD)/%/files.f: $(BUILD)/%/synth.key
-	printf '%s\n' $(call design_files,$*) > $@
-
-$(BUILD)/%/synth.v: $(BUILD)/%/synth.key $(BUILD)/%/files.f
+# The file list is written by the synthesis recipe, because the key already
+# holds its content and a separate rule would rerun synthesis on every call.
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.key
+	printf '%s\n' $(call design_files,$*) > $(BUILD)/$*/files.f
 	$(call synthesize,$*,$(BUILD)/$*,$(BUILD)/$*/files.f,$(MACROS_$*),$(BOXES_$*))
 	@cat $(BUILD)/$*/synth_summary.txt
 

@@ -75,10 +75,11 @@ set_output_delay {*}$apb_outside -max [expr {round(0.50 * $apb_period)}] [get_po
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # Scan enable is held low in func, so the chain ports carry nothing there.
 # The chains run through the spine from the far tiles, and func would time
-# those 600 um routes at the core clock: shift mode times them at 10 ns.
+# those 600 um routes against the core clock: shift mode times their setup at
+# 10 ns. Hold stays checked in func, so the flow repairs it for shift too.
 if {$mode eq "func"} {
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # ASYNCHRONOUS RESETS
