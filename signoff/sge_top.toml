@@ -173,16 +173,51 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["rst_n"]
+to = ["u_reset.core_rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+reason = "the reset synchronizer's test bypass: scan_mode selects the pin only in test, and func holds scan_mode at 0, so the pin reaches the core reset register through the two synchronizer stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stages"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously on both synchronizer stages and released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stages"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously on both synchronizer stages and released on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["presetn"]
+from = ["u_regs.u_apb.ctrl_req", "u_regs.u_apb.reset_ack", "u_regs.u_apb.snap_ack", "u_regs.u_core.ctrl_ack", "u_regs.u_core.reset_event", "u_regs.u_core.snap_req"]
 modes = ["func"]
-reason = "APB reset pin, asserted asynchronously and released through the APB reset synchronizer"
+reason = "four-phase request and acknowledge levels of the control, reset-event and snapshot handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.ctrl_word"]
+to = ["u_regs.u_core.ctrl_enable", "u_regs.u_core.clear_errors", "u_regs.u_core.clear_counters"]
+modes = ["func"]
+reason = "the control word is held still while the request is up, and the core applies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.hold_status", "u_regs.u_core.hold_errors", "u_regs.u_core.hold_counters"]
+to = ["u_regs.u_apb.copy_status", "u_regs.u_apb.copy_errors", "u_regs.u_apb.copy_counters"]
+modes = ["func"]
+reason = "the snapshot is held still while its request is up, and the APB side copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only the scan-in pins of scan flops, which scan_en holds unused in func"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -199,3 +234,8 @@ reason = "the sequence register holds only its five named states after reset, so
 module = "sge_reset_sync"
 text = ["scan_mode ? rst_in_n"]
 reason = "scan_mode is 0 in functional mode, where the testbench runs; the arm serves scan, which the scan-shift test runs on the netlist"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB slave answers from the setup phase, so PENABLE is not needed; registers are whole words, so address bits 1:0 are ignored; CTRL has three bits"
