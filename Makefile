@@ -130,7 +130,7 @@ SIGNOFF_STEPS = $(foreach level,$(LEVELS),signoff-$(level)) \
 	scan-shift scan-shift-fails xcheck latency
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --record
 
 signoff:
 	$(MAKE) flow-all
