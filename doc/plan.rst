@@ -772,15 +772,20 @@ synthesis maps (SDFHx1 at 0.3645 against DFFHQNx1 at 0.2916).
    * - channels
      - 3.456 um
      - two grid steps, whose row halos leave no rows to tap
+   * - east strip
+     - 6.912 um
+     - east of tile 3, where the open east ends of its buses are tied and
+       buffered (added at routing, because the first route overflowed
+       against the die edge)
    * - die
-     - 684.288 x 150.12 um
-     - 4.56 : 1
+     - 692.928 x 150.12 um
+     - 4.62 : 1
 
 The smallest widths that the macros allow are 82.66 um for a tile (two macro
 columns and a 14 um datapath column), 65.76 um for the merge partition and
 170.15 um for the west end. The measured logic is far below the plan's
 estimates (see the synthesis run record), so the strip comes out at the
-estimated 150 um height and 4.56 times that in length, with the utilization
+estimated 150 um height and 4.62 times that in length, with the utilization
 held at 53% in each partition.
 
 Tiles. The tiles lie in a row from west to east, tile 0 nearest the west end.
