@@ -110,115 +110,115 @@ hold slack and far more setup slack.
    * - dispatch
      - value macros
      - top dispatch register
-     - 51.6
+     - 53.5
      -
      - M1 to M7 (not measured)
-     - 205.8 (func SS)
-     - 166.7 (func SS)
+     - 236.0 (func SS)
+     - 168.2 (func SS)
    * - dispatch
      - top dispatch register
      - tile 0
-     - 165.8
+     - 169.4
      - M6 66%, M4 17%, M5 13%
      - M3 26%, M5 23%, M7 22%, M4 12%, M6 11%
-     - 177.0 (func SS)
-     - 55.3 (func FF)
+     - 177.5 (func SS)
+     - 88.7 (func FF)
    * - dispatch
      - tile 0
      - tile 1
      - 121.0
      - M6 66%, M4 17%, M5 13%
      - M6 100% (channel)
-     - 426.6 (func SS)
-     - 111.9 (func FF)
+     - 442.5 (func SS)
+     - 82.0 (func FF)
    * - dispatch
      - tile 1
      - tile 2
      - 121.0
      - M6 66%, M4 17%, M5 13%
      - M6 100% (channel)
-     - 447.2 (func SS)
-     - 86.0 (func FF)
+     - 437.4 (func SS)
+     - 92.4 (func FF)
    * - dispatch
      - tile 2
      - tile 3
      - 121.0
      - M6 66%, M4 17%, M5 13%
      - M6 100% (channel)
-     - 433.1 (func SS)
-     - 96.2 (func FF)
+     - 440.2 (func SS)
+     - 86.6 (func FF)
    * - drain
      - tile 3
      - tile 2
      - 121.0
      - M6 87%, M4 7%
      - M6 100% (channel)
-     - 408.6 (func SS)
-     - 91.7 (func FF)
+     - 380.0 (func SS)
+     - 89.4 (func FF)
    * - drain
      - tile 2
      - tile 1
      - 121.0
      - M6 87%, M4 7%
      - M6 100% (channel)
-     - 388.1 (func SS)
-     - 98.3 (func FF)
+     - 383.3 (func SS)
+     - 84.8 (func FF)
    * - drain
      - tile 1
      - tile 0
      - 121.0
      - M6 87%, M4 7%
      - M6 100% (channel)
-     - 416.6 (func SS)
-     - 77.4 (func FF)
+     - 365.4 (func SS)
+     - 86.6 (func FF)
    * - drain
      - tile 0
      - top drain register
-     - 215.0
+     - 213.1
      - M6 87%, M4 7%
      - M6 72%, M5 14%, M4 5%, M2 5%
-     - 142.7 (func SS)
-     - 107.0 (func FF)
+     - 135.1 (func SS)
+     - 82.8 (func FF)
    * - return
      - tile 3
      - tile 2
      - 121.0
      - M6 95%
      - M6 100% (channel)
-     - 489.5 (func SS)
-     - 95.5 (func FF)
+     - 437.7 (func SS)
+     - 119.6 (func FF)
    * - return
      - tile 2
      - tile 1
      - 121.0
      - M6 95%
      - M6 100% (channel)
-     - 469.0 (func SS)
-     - 102.2 (func FF)
+     - 441.0 (func SS)
+     - 114.2 (func FF)
    * - return
      - tile 1
      - tile 0
      - 121.0
      - M6 95%
      - M6 100% (channel)
-     - 497.5 (func SS)
-     - 81.2 (func FF)
+     - 423.0 (func SS)
+     - 116.0 (func FF)
    * - return
      - tile 0
      - top return register
-     - 169.1
+     - 187.1
      - M6 95%
      - M7 40%, M5 23%, M6 15%, M4 12%, M3 6%
-     - 298.3 (func SS)
-     - 108.4 (func FF)
+     - 368.1 (func SS)
+     - 125.8 (func FF)
    * - pair
      - ``u_merge``
      - top dispatch queues
-     - 49.8
+     - 47.0
      -
      - M1 to M7 (not measured)
-     - 281.8 (func SS)
-     - 42.3 (func FF)
+     - 285.2 (func SS)
+     - 43.9 (func FF)
 
 Layer shares are the routed length of the nets at the bus pins, by layer,
 inside the tile and in the top. Every channel is crossed on straight M6
@@ -279,17 +279,19 @@ A tile stands on the spine, so the engine's y is the tile's y plus 8.64 um.
 How the figures were made
 -------------------------
 
-Every figure comes from ``make flat-timing bus-plan`` on the routed levels,
-with the router's own extraction of each level and clocks propagated through
-the top's tree and the partitions' trees. The sign-off's extraction has not
-been read yet, so these slacks are estimates:
+Every figure comes from ``make flat-timing bus-plan`` on the routed levels
+of the last full build (the build that the README's sign-off figures come
+from), with the router's own extraction of each level and clocks propagated
+through the top's tree and the partitions' trees. The sign-off's extraction
+was not read by this run, so these slacks are estimates in that respect:
 
-- The flat run meets setup and hold in ``func`` (setup 15.2 ps at SS, hold
-  57.3 ps at SS and 24.2 ps at FF). In ``shift`` it misses hold at four
-  ``scan_in`` port paths (-49.7 ps), none of which is on a bus segment.
-- The partitions' flops are clocked from 2.6 ps before to 17.1 ps after the
-  top's own flops at SS, on average. Every segment that starts in one level
-  and ends in another includes that offset.
+- The flat run meets setup and hold in both modes: ``func`` setup 30.0 ps at
+  SS, hold 55.0 ps at SS and 25.1 ps at FF, and ``shift`` setup 4,022 ps with
+  the same hold figures. No endpoint fails.
+- The partitions' flops are clocked from 10.5 ps before to 7.8 ps after the
+  top's own flops at SS, on average (mean arrivals of 366.7 to 385.0 ps
+  against the top's 377.2 ps). Every segment that starts in one level and
+  ends in another includes that offset.
 - The macros have a typical view only, which the SDC derates by 10% both
   ways, so the value-read segment rests on that model.
 
