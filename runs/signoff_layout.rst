@@ -128,3 +128,62 @@ what was done about them:
 
 The unread APB inputs, the crossing entries and the reset synchronizer's
 fan-out belong to the RTL and the configuration, not to the layout.
+
+Second round
+------------
+
+We rebuilt every level with ``make flow-all`` from commit ``c4c3f9f`` (the
+RTL last changed in ``a457da4``) and ran the sign-off command on each level
+again, partitions first. Between the rounds the assertions were made to wait
+eight cycles after reset, so that the netlist runs from random power-up
+states no longer stop at time 0 in ``a_queue_room``; the partitions got the
+other levels' memory models and a listed ``scan_mode``; the top got its
+crossing entries and its list of unread APB inputs; the scan ports' hold was
+made part of the functional constraints, so that the flow repairs it for
+shift as well; and the rows that no longer failed were taken off the pending
+list. Both partitions pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS sge_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS sge_merge: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (SS)
+     - Hold (FF)
+     - Drop
+     - Power
+     - Placed cells
+     - Utilization
+     - Mutants (all, control)
+     - Lines, branches
+   * - ``sge_tile``
+     - +37.0 ps
+     - +25.3 ps
+     - 0.54%
+     - 31.4 mW
+     - 22,084
+     - 57.5%
+     - 90%, 100%
+     - 100%, 100%
+   * - ``sge_merge``
+     - +96.9 ps
+     - +26.2 ps
+     - 0.27%
+     - 17.7 mW
+     - 5,638
+     - 57.0%
+     - 96.7%, 100%
+     - 99.1%, 99.0%
+
+A trial run of the top on the same build passed structure, crossings,
+electrical, slack, routing, clocks, power, gatesim, coverage and the drop,
+with only stale rows of the pending list against it. Its power analysis gave
+each partition no power at all, which is the fault that the second review
+found in the plan (the partitions' current missing from the top's drop). The
+top's configuration now loads each partition with its own run's power
+(31.43 mW a tile, 17.72 mW for the merge partition), and the top's last run
+is recorded below.

@@ -5,7 +5,7 @@
 
 SCAN_BUILD ?= $(BUILD)/scan
 SCAN_LEVELS := sge_tile sge_merge sge_top
-$(foreach level,$(SCAN_LEVELS),$(eval SCAN_NETLIST_$(level) ?= $(BUILD)/$(level)/placed.v))
+$(foreach level,$(SCAN_LEVELS),$(eval SCAN_NETLIST_$(level) ?= $(firstword $(wildcard $(BUILD)/$(level)/final.v) $(BUILD)/$(level)/placed.v)))
 $(foreach level,$(SCAN_LEVELS),$(eval SCAN_CHAINS_$(level) ?= $(BUILD)/$(level)/scan_chains.txt))
 SCAN_MARGIN ?= 64
 SCAN_SEED ?= 1
