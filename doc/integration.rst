@@ -158,10 +158,15 @@ Power
 -----
 
 The engine's grid ends on M8 and M9 straps, which carry power only. The chip
-grid connects to the engine at feed points on the M9 straps. The feed points
-are to be stated with the top's grid, as points (layer M9, x and y in the
-engine's coordinates) that lie on the engine's M9 straps. The engine's IR
-analysis feeds it at those points.
+grid connects to the engine at feed points on the M9 straps. The M9 straps
+are 1.6 um wide at a pitch of 21.6 um for each rail pair, VSS straps centred
+at x = 2.0 + 21.6 n um and VDD straps at x = 4.6 + 21.6 n um (n = 0 to 31).
+The engine's IR analysis feeds each rail at three points on every one of its
+straps, at y = 25, 75 and 125 um, which is 96 points a rail and about one
+point for each 21.6 x 50 um patch. The chip grid must reach the engine at
+least that densely, with bumps or straps above these points. A sparser chip
+grid raises the drop, and the chip team repeats the analysis with its own
+points.
 
 Static IR drop stays within 3% on each rail, counted from the feed points.
 The engine shares it out between its levels:
