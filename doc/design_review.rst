@@ -159,11 +159,13 @@ Second review
        current drawn through the partition's M6 to M7 connections was missing
        and the top's drop came out too low.
      - medium
-     - The top's analysis loads each partition's M6 to M7 connections with
-       that partition's full power, logic and SRAMs, and fails if a
-       partition has no power assigned. The rule is stated in the plan,
-       section *Layers and power*, and is not yet built into the flow.
-     - sign-off of ``sge_top`` (power grid and IR drop)
+     - The top's analysis loads each partition with that partition's full
+       power, logic and SRAMs, from the partition's own sign-off run
+       (31.43 mW a tile, 17.72 mW for the merge partition), as the plan
+       states in section *Layers and power*. A trial run without these
+       loads had given the partitions no power at all, and the top's drop
+       then passed; with them it misses the top's 2.0% share by 0.06 points.
+     - sign-off of ``sge_top`` (power and IR drop)
    * - DR-13
      - An APB reset during a ``CTRL`` write turned the toggle back, and the
        core took the change as a new write. A write reached the core that no
