@@ -878,9 +878,11 @@ power of the workload run.
 The top's IR analysis must load the M6 to M7 connections of each partition
 with that partition's full power, logic and SRAMs, as the partition's
 sign-off run measured it. A partition counted as an abstract without power
-would hide its current from the top's grid. The top's run fails if any
-partition instance has no power assigned. This rule is not built into the
-flow yet.
+would hide its current from the top's grid. The top's sign-off
+configuration therefore gives each partition its own run's power (31.43 mW a
+tile, 17.72 mW for the merge partition). A check that fails the top's run
+when a partition has no power assigned is not built yet, so these figures
+must be renewed by hand when a partition's power moves.
 
 Partition port budgets
 ----------------------
