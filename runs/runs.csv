@@ -11,3 +11,6 @@ route-2,sge_top,routed,52.3,0.0,25.2,0,1,85910,routing.rst
 route-3,sge_tile,routed,5.5,0.0,24.9,0,0,9603,routing.rst
 route-3,sge_merge,routed,83.0,0.0,26.3,0,0,2315,routing.rst
 route-3,sge_top,routed,75.5,0.0,25.4,0,0,85663,routing.rst
+signoff-2,sge_tile,signed off,37.0,0.0,25.3,0,0,9514,signoff_layout.rst
+signoff-2,sge_merge,signed off,96.9,0.0,26.2,0,0,2289,signoff_layout.rst
+signoff-2,sge_top,sign-off run,72.1,0.0,24.9,0,2,85474,signoff_layout.rst

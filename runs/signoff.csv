@@ -31,3 +31,21 @@ sge_tile,setup_slack_ns,0.037
 sge_tile,synth_cells,13009
 sge_tile,timed_endpoints,20400
 sge_tile,wire_length_um,230982
+sge_top,bench_busy_pairs_per_cycle,0.9718
+sge_top,bench_cycles,24571
+sge_top,bench_macs_per_tile,16
+sge_top,bench_utilization_pct,40.5
+sge_top,busy_throughput_vs_peak,0.9718
+sge_top,cell_area_um2,6495.97
+sge_top,core_area_um2,104022
+sge_top,die_area_um2,104022
+sge_top,excepted_endpoints,1826
+sge_top,exceptions,12
+sge_top,hold_slack_ns,0.024915
+sge_top,max_delays_ns,10.889
+sge_top,period_ns,0.889
+sge_top,power_mw,188.916
+sge_top,setup_slack_ns,0.072123
+sge_top,synth_cells,22450
+sge_top,timed_endpoints,40157
+sge_top,wire_length_um,445466

@@ -187,3 +187,33 @@ found in the plan (the partitions' current missing from the top's drop). The
 top's configuration now loads each partition with its own run's power
 (31.43 mW a tile, 17.72 mW for the merge partition), and the top's last run
 is recorded below.
+
+The top's last run, with the partitions' power loaded:
+
+.. code-block:: text
+
+   FAIL  ir     fail drop/VDD: 2.0579 % (at most 2), 14.4 mV at load_slew15086 (120.366, 149.85)
+   FAIL  drc    fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the
+                direction perpendicular to the M1 length' at (362.49, 58.45) in sge_top,
+                (483.45, 58.45) in sge_top; stock blocks have none
+                note: the deck ran on 224 of the die's 1120 windows
+   PASS  levels 2 of 2 items passed
+   PASS  goals  1 of 1 items passed (busy_throughput_vs_peak 0.9718)
+   SIGNOFF FAIL sge_top (not signed off): 27 passed; failed: ir, drc
+
+Setup is met by 72.1 ps and hold by 24.9 ps, and the power is 188.9 mW, of
+which 177.5 mW is the macros and the partitions. The run started with the
+earlier pending list, so the VSS row, which no longer fails, counted against
+it, and the drop on VSS now passes.
+
+- The drop misses the top's 2.0% share by 0.06 points on VDD, in the top
+  row of a channel between value macros, 24.85 um above the highest row of
+  feed points. No M8 strap lies above y = 136 um, so the current of that
+  corner reaches M9 through M7 alone. It read 2.37% in the first round and
+  2.06% after the macro clock feeds were moved. The next attempt is an M8
+  strap pair nearer the north edge.
+- The two DRC markers lie at the same tile-local point (35.9, 49.8 um) in
+  tiles 1 and 2, beside the east edge of the tile's lower west SRAM. The fault
+  is therefore in the tile's own layout. The tile's run drew other windows
+  and passed, so its PASS rests on a sample that missed this spot. Both items
+  stand in ``signoff/pending``.
