@@ -844,10 +844,10 @@ Layers and power
      - Signal layers
      - Power grid
    * - compute tile, merge partition
-     - M1 to M6
+     - M2 to M6
      - rails and straps up to M6
    * - top
-     - M1 to M7
+     - M2 to M7
      - M7 straps, M8 and M9 mesh
 
 The partitions end their grid on M6 straps. The top's M7 straps run over each

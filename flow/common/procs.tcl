@@ -300,3 +300,18 @@ proc route_violations {report} {
   close $file
   return $count
 }
+
+# Detailed routing between the level's signal layers, with up to two more
+# passes while the router's check finds anything. A wire that the router laid
+# on M1 beside a cell's own M1 pin made the union of the two wider than the
+# cell's V0 below (V0.M1.AUX.3, in the tile's first routed layout), so vias
+# stay inside M1 pins and M1 carries no routing.
+proc route_in_detail {report layers} {
+  lassign [split $layers -] bottom top
+  set options [list -bottom_routing_layer $bottom -top_routing_layer $top \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $report -verbose 1]
+  detailed_route {*}$options
+  for {set pass 0} {$pass < 2 && [route_violations $report] > 0} {incr pass} {
+    detailed_route {*}$options
+  }
+}

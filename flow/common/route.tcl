@@ -49,10 +49,7 @@ check_placement -verbose
 # DETAILED ROUTE
 # A further pass from the routed state has cleared what the first left in
 # crowded spots by the bus pins, so up to two more run while any is left.
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-for {set pass 0} {$pass < 2 && [route_violations $build_dir/route_drc.rpt] > 0} {incr pass} {
-  detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-}
+route_in_detail $build_dir/route_drc.rpt $signal_layers
 
 # HOLD ON EXTRACTED WIRES
 # Extracted, the macros' clock pins came some 15 ps later than estimated,
@@ -69,10 +66,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-for {set pass 0} {$pass < 2 && [route_violations $build_dir/route_drc.rpt] > 0} {incr pass} {
-  detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-}
+route_in_detail $build_dir/route_drc.rpt $signal_layers
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so this check can only come out empty.

@@ -143,12 +143,12 @@ def main():
         prefix = prefixes.get(bus)
         in_top = "top" in (source, sink)
         if prefix is None or source == "value macros":
-            return "top M1-M7 (planned)"
+            return "top M2-M7 (planned)"
         tile_part = f"tiles {inside[prefix]}" if inside else "M6 in tiles (planned)"
         if across:
             top_part = f"top {across[prefix][1]}" if in_top else f"channel {across[prefix][0]}"
         else:
-            top_part = "top M1-M7 to the tile pin (planned)" if in_top else "straight M6 across (planned)"
+            top_part = "top M2-M7 to the tile pin (planned)" if in_top else "straight M6 across (planned)"
         return f"{tile_part}, {top_part}"
 
     out = []

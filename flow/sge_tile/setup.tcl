@@ -11,7 +11,7 @@ set row_halo_x 1.08
 set row_halo_y 0.54
 
 # ROUTING AND GRID
-set signal_layers M1-M6
+set signal_layers M2-M6
 set clock_layers M5-M6
 set grid_kind partition
 

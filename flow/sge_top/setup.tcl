@@ -16,7 +16,7 @@ set row_halo_x 1.728
 set row_halo_y 0.54
 
 # ROUTING AND GRID
-set signal_layers M1-M7
+set signal_layers M2-M7
 set clock_layers M5-M6
 set grid_kind top
 
