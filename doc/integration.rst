@@ -159,12 +159,15 @@ Power
 
 The engine's grid ends on M8 and M9 straps, which carry power only. The chip
 grid connects to the engine at feed points on the M9 straps. The M9 straps
-are 1.6 um wide at a pitch of 21.6 um for each rail pair, with the west edges of the VSS straps
-at x = 2.0 + 21.6 n um and those of the VDD straps at x = 4.6 + 21.6 n um
-(n = 0 to 31).
-The engine's IR analysis feeds each rail at three points on every one of its
-straps, at y = 25, 75 and 125 um, which is 96 points a rail and about one
-point for each 21.6 x 50 um patch. The chip grid must reach the engine at
+are 1.6 um wide at a pitch of 10.8 um for each rail pair, with the west edges
+of the VSS straps at x = 2.0 + 10.8 n um and those of the VDD straps at
+x = 4.6 + 10.8 n um (n = 0 to 63). The M8 straps under them run east-west
+at the same pitch, with the south edges of the VSS straps at
+y = 2.0 + 10.8 n um and those of the VDD straps at y = 4.6 + 10.8 n um
+(n = 0 to 13).
+The engine's IR analysis feeds each rail at three points on every other one
+of its M9 straps (n even), at y = 25, 75 and 125 um, which is 96 points a
+rail and about one point for each 21.6 x 50 um patch. The chip grid must reach the engine at
 least that densely, with bumps or straps above these points. A sparser chip
 grid raises the drop, and the chip team repeats the analysis with its own
 points.

@@ -29,10 +29,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # TOP LAYERS
 # M7 runs north-south over the whole engine, M8 and M9 carry the chip's
 # supply down. The via pitches keep V6 and V8 cuts at the deck's spacing.
+# M8 and M9 carry no signals, and at 0.4 ohm a square they set most of the
+# top's drop: at a pitch of 21.6 um the drop on VDD was 2.06% against the
+# top's 2.0% share, with no M8 strap in the top 14 um of the die. At 10.8 um
+# each rail has twice the straps, and an M8 pair runs 3.5 um from the north
+# edge. The straps stay 1.6 um wide, under the deck's widest M8 and M9.
 if {$grid_kind eq "top"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
