@@ -11,7 +11,7 @@ include tools/tools.mk
 -include flow/flat/flat.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-function $(CI_FUNCTION) signoff $(foreach level,$(LEVELS),signoff-$(level)) FORCE
+.PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions $(foreach level,$(LEVELS),signoff-$(level)) FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -122,18 +122,24 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# One level at a time, partitions first, because the top reads their views.
-# The project's own checks follow the sign-off runs, and each step runs even
-# when an earlier one failed.
-SIGNOFF_STEPS = $(foreach level,$(LEVELS),signoff-$(level)) \
+# The two partitions are laid out and signed off side by side, and the top
+# after them, because it reads their views and their DRC and LVS runs. The
+# project's own checks follow the sign-off runs, and each step runs even when
+# an earlier one failed. Each step's log stays in $(BUILD)/signoff.
+SIGNOFF_STEPS = signoff-partitions signoff-sge_top \
 	flat-timing bus-plan latency-netlist targets targets-fails \
 	scan-shift scan-shift-fails xcheck latency
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --record
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --record > $(BUILD)/signoff/$*.log 2>&1; \
+	  status=$$?; tail -n 40 $(BUILD)/signoff/$*.log; exit $$status
+
+signoff-partitions:
+	$(MAKE) --no-print-directory -k -j 2 $(foreach level,$(PARTITION_LEVELS),signoff-$(level))
 
 signoff:
-	$(MAKE) flow-all
+	$(MAKE) -j 2 flow-all
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
