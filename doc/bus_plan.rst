@@ -82,8 +82,8 @@ The segments that end in the top are longer than a pitch. The placer put the
 top's dispatch register 70 um west of tile 0's west edge, beside the value
 macros that feed it, and the drain register 115 um west of that edge, beside
 the egress FIFO that it feeds. This is further west than the plan's floorplan
-draws them, but both segments keep over 140 ps of setup slack, so we leave
-the registers where the placer put them.
+draws them, but both segments keep over 140 ps of setup slack, so the registers stay
+where the placer put them.
 
 Segments
 --------

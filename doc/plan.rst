@@ -8,13 +8,13 @@ SS, 0.63 V, 100 C). The accelerator carries 32 of these engines beside its
 dense tensor cores.
 
 This plan is the specification of the engine. Everything seen at the ports
-and registers, with all bit fields, is in *Caverna-SGE interface*, and we do
-not repeat it here.
+and registers, with all bit fields, is in *Caverna-SGE interface*, and is not
+repeated here.
 
 Computation
 -----------
 
-We compute C one block row at a time (Gustavson order) over a window of four
+The engine computes C one block row at a time (Gustavson order) over a window of four
 A block rows. An A block (r, k) of the window and a B block (k, j) form a
 pair, and the pair adds A(r, k) x B(k, j) into the output block (r, j). Each
 B block row k is fetched once per window and serves all window rows that
@@ -49,7 +49,7 @@ The engine has two levels:
 The parameter ``MACS_PER_TILE`` in ``sge_pkg`` is 16, which gives a 4x4
 array that takes a pair every four cycles. The specification also accepts 8,
 a 4x2 array that takes a pair every eight cycles, so that the engine takes one
-pair in two cycles. We chose 16 after the first synthesis, because the tile
+pair in two cycles. The plan takes 16 after the first synthesis, because the tile
 with the 4x4 array is already below the mission's size (see the synthesis
 run record), and only the 4x4 array is built.
 
@@ -622,8 +622,8 @@ Size estimates
 These figures are estimates. Measured cell counts and areas at RTL freeze
 replace them, and the outline follows from those.
 
-We count about 0.11 um2 for a logic cell and 0.36 um2 for a scan flop, and
-we count macros as placed area. The top's own area is taken at the same 53%
+The estimate counts about 0.11 um2 for a logic cell and 0.36 um2 for a scan
+flop, and counts macros as placed area. The top's own area is taken at the same 53%
 as the partitions. Starting placement at 53% leaves room for the cell area
 that timing repair and hold buffers add after the scan netlist.
 
@@ -939,7 +939,7 @@ The specification's goal is X x 16 / N of at least 0.97. Utilization has no
 bound. It shows what uneven pairing across the tiles and short B rows cost.
 
 A balanced window loses the fill at its start and the drain start at its end,
-which we estimate at 40 to 50 cycles. X should then be about 0.98 for a
+estimated at 40 to 50 cycles. X should then be about 0.98 for a
 window of 2,048 pairs. The drain itself is left out of X, because the next
 window cannot compute while it runs (see *Drain and egress*). A whole job
 therefore runs well below the busy figure. A stream of balanced windows that

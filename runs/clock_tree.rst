@@ -25,7 +25,7 @@ macros of the tile hung from one leaf far from their pins:
    134.89  network latency u_drain_station.data[109]$_DFF_P_/CLK
    216.00  network latency u_psum_2.u_ram/clk
 
-We now pick the feed by timing. Every net of the ungated tree is a candidate,
+The feed is now picked by timing. Every net of the ungated tree is a candidate,
 the macros' own clock nets aside. Each macro takes the net whose driver's
 arrival, plus the delay of its own buffer and wire, comes closest to the mean
 arrival at the scan flops, with a small weight on distance. Two more rounds
@@ -54,7 +54,7 @@ buffers (area 8,890 um2 placed, 9,575 um2 routed). A tree that leaves the
 macros early, as the tree builder does when they stay on the net (82 ps
 against 142 to 161 ps at the registers), needs almost none there and had
 20 ps more setup slack before repair, but it takes that time from every path
-into the macros. We kept the balanced tree.
+into the macros. The balanced tree stays.
 
 Hold on extracted wires
 -----------------------

@@ -1,7 +1,7 @@
 First routed build of every level
 =================================
 
-We took the three levels from their placement through the clock tree,
+The three levels went from their placement through the clock tree,
 global and detailed routing, the router's own check, extraction, GDS and the
 timing views. Partitions route signals on M1 to M6 and the top on M1 to M7,
 with clock nets on M5 and M6. The router's check must end with no marker,

@@ -1,7 +1,7 @@
 Sign-off of the routed levels
 =============================
 
-We ran the sign-off command on each routed level, partitions first, one
+The sign-off command ran on each routed level, partitions first, one
 whole run at a time. Every miss stands in ``signoff/pending`` with its cause.
 The SRAM paths rest on the kit's typical-only views and are estimates.
 
@@ -46,8 +46,8 @@ The buffers are now named ``..._clock_buffer``. The second whole run:
 
 Note that another build of the same netlist rewrote the tile's database,
 DEF and GDS while this run was going. The flow gave identical figures on
-every rebuild, so we take the run as valid, but it should be repeated on a
-build that is left alone.
+every rebuild, so the run is taken as valid, but it should be repeated on
+a build that is left alone.
 
 Merge partition
 ---------------
@@ -122,7 +122,7 @@ what was done about them:
   not clear. The trial build of all three levels routed with none.
 - The drop misses the top's 2.0% share on both rails, in the top row of a
   channel between value macros, 25 um from the nearest feed point. The feed
-  points (every M9 strap at 25, 75 and 125 um) are our model of the chip
+  points (every M9 strap at 25, 75 and 125 um) are the engine's model of the chip
   grid, which the integration notes leave to be stated with the top's grid.
   The grid there is open.
 
@@ -132,8 +132,8 @@ fan-out belong to the RTL and the configuration, not to the layout.
 Second round
 ------------
 
-We rebuilt every level with ``make flow-all`` from commit ``c4c3f9f`` (the
-RTL last changed in ``a457da4``) and ran the sign-off command on each level
+Every level was rebuilt with ``make flow-all`` from commit ``c4c3f9f`` (the
+RTL last changed in ``a457da4``) and the sign-off command ran on each level
 again, partitions first. Between the rounds the assertions were made to wait
 eight cycles after reset, so that the netlist runs from random power-up
 states no longer stop at time 0 in ``a_queue_room``; the partitions got the

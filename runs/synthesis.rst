@@ -1,7 +1,7 @@
 First synthesis of every level
 ==============================
 
-We synthesized the three levels from the first complete RTL at the slow
+Synthesis took the three levels from the first complete RTL at the slow
 corner (SS, 0.63 V, 100 C), with the functional constraints at 889 ps. The top
 was built with both partitions as black boxes. Registers keep their RTL names
 and polarity, and instantiated clock gates are kept. The netlists carry no
@@ -173,7 +173,7 @@ Observations
 Array size
 ----------
 
-We keep ``MACS_PER_TILE`` at 16. The tile comes out at 13,000 cells with the
+``MACS_PER_TILE`` stays at 16. The tile comes out at 13,000 cells with the
 4x4 array, of which the array is 6,100. A 4x2 array would take about half of
 those away and leave the tile near 10,000 cells, further from the mission's
 23,000 a tile and 122,000 placed, and it would halve the engine's peak rate
@@ -214,8 +214,8 @@ exceptions pass). The first runs had failed for two reasons, both mended:
    * - ``sge_top``
      - sdc failed: "derated 5%, with a typical view only" on every partition
        instance
-     - The flow had written a slow view alone, and we had given it for all
-       three corners. Sign-off takes identical views as typical. With the
+     - The flow had written a slow view alone, and the configuration had
+       given it for all three corners. Sign-off takes identical views as typical. With the
        flow's three views, or with none before they exist, it passes
      - PASS (PARTIAL)
 
