@@ -34,14 +34,22 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) THREADS=$(THREADS) \
   NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SDC_MODE=func
 
+# Each stage reruns when the content of its inputs changes, not their dates:
+# its key file holds their hashes and is rewritten only when one differs
+# (content_key in the Makefile). A stage's inputs are the previous stage's
+# database and the scripts that it sources.
 define level_rules
-$(BUILD)/$(1)/floorplan.odb: $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOORPLAN_FILES) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(2)
+$(BUILD)/$(1)/floorplan.key: $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOORPLAN_FILES) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(2) FORCE
+	@$$(call content_key,$$(filter-out FORCE,$$^),floorplan)
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	@test -n "$$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	mkdir -p $(BUILD)/$(1)
 	$(call stage_env,$(1)) $$(PNR) flow/common/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
-$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/floorplan.odb $(PLACE_FILES)
+$(BUILD)/$(1)/placed.key: $(BUILD)/$(1)/floorplan.odb $(PLACE_FILES) flow/$(1)/setup.tcl $(2) FORCE
+	@$$(call content_key,$$(filter-out FORCE,$$^),place)
+$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/placed.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/place.tcl > $(BUILD)/$(1)/place.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/place.log; exit 1; }
 
@@ -49,17 +57,23 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb flow/common/picture.tcl
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) STAGE=placed QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/placed.odb $(CTS_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/placed.odb $(CTS_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(2) FORCE
+	@$$(call content_key,$$(filter-out FORCE,$$^),cts)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/cts.log; exit 1; }
 
-$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/cts.odb $(ROUTE_FILES)
+$(BUILD)/$(1)/routed.key: $(BUILD)/$(1)/cts.odb $(ROUTE_FILES) flow/$(1)/setup.tcl $(2) FORCE
+	@$$(call content_key,$$(filter-out FORCE,$$^),route)
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/routed.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/route.log; exit 1; }
 
 # ECO edits, the router's check, outputs and extraction
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/routed.odb $(FINISH_FILES) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(2) FORCE
+	@$$(call content_key,$$(filter-out FORCE,$$^),finish)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc &: \
-    $(BUILD)/$(1)/routed.odb $(FINISH_FILES) flow/$(1)/eco.tcl
+    $(BUILD)/$(1)/final.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/finish.log; exit 1; }
 
@@ -75,8 +89,10 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/common/picture.tcl
 
 # Abstract and timing views of the routed level, one corner a session. The
 # slow session writes the abstract too.
+$(BUILD)/$(1)/views.key: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/common/abstract.tcl flow/common/platform.tcl flow/$(1)/setup.tcl $(2) FORCE
+	@$$(call content_key,$$(filter-out FORCE,$$^),views)
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/common/abstract.tcl
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key
 	$(call stage_env,$(1)) CORNER=$$(call upper,$$*) $$(PNR) flow/common/abstract.tcl \
 	  > $(BUILD)/$(1)/abstract_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/abstract_$$*.log; exit 1; }
 views-$(1): $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib)
@@ -96,11 +112,13 @@ check-$(1): $(BUILD)/$(1)/placed.odb
 endef
 
 # The top reads each partition's abstract and timing views, written from its
-# routed database, and merges the partitions' GDS into its own.
+# routed database, at every stage, and merges the partitions' GDS into its
+# own.
 BLOCKS_sge_top := $(PARTITIONS)
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),,)))
 $(eval $(call level_rules,sge_top,\
-  $(foreach level,$(PARTITIONS),$(foreach corner,ss tt ff,$(BUILD)/$(level)/$(level)_$(corner).lib)),\
+  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef \
+    $(foreach corner,ss tt ff,$(BUILD)/$(level)/$(level)_$(corner).lib)),\
   $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)))
 
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
