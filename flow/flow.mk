@@ -6,10 +6,10 @@
 LEVELS := sge_tile sge_merge sge_top
 PARTITIONS := sge_tile sge_merge
 BUILD ?= build
-COMMON := $(addprefix flow/common/,platform.tcl procs.tcl scan.tcl)
+COMMON := $(addprefix flow/common/,stage.tcl platform.tcl procs.tcl scan.tcl)
 FLOORPLAN_FILES := $(COMMON) flow/common/floorplan.tcl flow/common/grid.tcl
 PLACE_FILES := $(COMMON) flow/common/place.tcl
-CTS_FILES := $(COMMON) flow/common/cts.tcl
+CTS_FILES := $(COMMON) flow/common/cts.tcl flow/common/clock.tcl
 ROUTE_FILES := $(COMMON) flow/common/route.tcl
 FINISH_FILES := $(COMMON) flow/common/finish.tcl
 
@@ -57,7 +57,7 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb flow/common/picture.tcl
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) STAGE=placed QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/placed.odb $(CTS_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(2) FORCE
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/placed.odb $(CTS_FILES) flow/$(1)/setup.tcl $(2) FORCE
 	@$$(call content_key,$$(filter-out FORCE,$$^),cts)
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 \
@@ -89,7 +89,7 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/common/picture.tcl
 
 # Abstract and timing views of the routed level, one corner a session. The
 # slow session writes the abstract too.
-$(BUILD)/$(1)/views.key: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/common/abstract.tcl flow/common/platform.tcl flow/$(1)/setup.tcl $(2) FORCE
+$(BUILD)/$(1)/views.key: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/common/abstract.tcl $(COMMON) flow/$(1)/setup.tcl $(2) FORCE
 	@$$(call content_key,$$(filter-out FORCE,$$^),views)
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key

@@ -1,20 +1,7 @@
-set flow_dir [file normalize [file dirname [info script]]/..]
-set level $::env(LEVEL)
-set build_dir $::env(BUILD_DIR)
-source $flow_dir/common/platform.tcl
-source $flow_dir/common/procs.tcl
-source $flow_dir/$level/setup.tcl
-set_thread_count $::env(THREADS)
+source [file dirname [info script]]/stage.tcl
 
 # READ
-read_kit_corners $macro_masters $blocks $::env(BLOCK_DIR)
-read_db $build_dir/routed.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-set_kit_parasitics
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+read_stage $build_dir/routed.odb 1
 
 # ECO
 # Edits on the routed database. A script that changes cells routes them

@@ -1,11 +1,4 @@
-set flow_dir [file normalize [file dirname [info script]]/..]
-set level $::env(LEVEL)
-set build_dir $::env(BUILD_DIR)
-source $flow_dir/common/platform.tcl
-source $flow_dir/common/procs.tcl
-source $flow_dir/common/scan.tcl
-source $flow_dir/$level/setup.tcl
-set_thread_count $::env(THREADS)
+source [file dirname [info script]]/stage.tcl
 
 # READ
 read_kit $macro_masters

@@ -315,3 +315,21 @@ proc route_in_detail {report layers} {
     detailed_route {*}$options
   }
 }
+
+# Reading a saved stage for the clock tree and after it: the kit at every
+# corner with the partitions' views, the database, the constraints (with the
+# tree built, as propagated clocks), the wire values and the layers.
+proc read_stage {database tree_built} {
+  read_kit_corners $::macro_masters $::blocks $::env(BLOCK_DIR)
+  read_db $database
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_kit_parasitics
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
