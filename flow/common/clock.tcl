@@ -13,6 +13,17 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -max_skew $clock_skew
 set_propagated_clock [all_clocks]
 
+# COPIES OF A PARTITION
+# The four tiles are one layout, so their registers should be clocked
+# together. The tree left tile 0, nearest the root, about 20 ps ahead of the
+# other tiles at its pin, and flat timing then put its registers 31.9 ps
+# ahead of the top's own, past the 30 ps bound on insertion across levels.
+# A copy more than 8 ps ahead of the latest one gets a delay buffer at its
+# pin.
+foreach block $blocks {
+  balance_copies $block {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} 8.0
+}
+
 # MACRO CLOCKS ON
 attach_macro_clocks $detached
 global_connect

@@ -333,3 +333,50 @@ proc read_stage {database tree_built} {
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
+
+# Copies of one partition are clocked alike inside, so their clock pins are
+# brought together. The latest copy's pin sets the aim. A copy more than
+# max_gap ps ahead of it gets the one delay buffer, of the cells given, that
+# brings its pin nearest the aim, each cell tried in a trial that is taken
+# back, and none where no cell narrows the gap.
+proc balance_copies {master buffer_cells max_gap} {
+  set copies [instances_of $master]
+  if {[llength $copies] < 2} {
+    return
+  }
+  estimate_parasitics -placement
+  set aim 0.0
+  foreach inst $copies {
+    set aim [expr {max($aim, [late_arrival "[$inst getName]/clk"])}]
+  }
+  foreach inst $copies {
+    set pin "[$inst getName]/clk"
+    set gap [expr {$aim - [late_arrival $pin]}]
+    if {$gap <= $max_gap} {
+      continue
+    }
+    set best ""
+    set best_miss $gap
+    foreach cell $buffer_cells {
+      begin_trial
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin]
+      estimate_parasitics -placement
+      set miss [expr {abs($aim - [late_arrival $pin])}]
+      end_trial -undo
+      if {$miss < $best_miss} {
+        set best $cell
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock: %s is %.1f ps ahead of the latest copy, and no cell narrows that" \
+              [$inst getName] $gap]
+      continue
+    }
+    set name "[$inst getName]_clock_delay"
+    insert_buffer -buffer_cell $best -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    puts [format "clock: %s was %.1f ps ahead of the latest copy; with a %s, %.1f ps" \
+            [$inst getName] $gap $best [expr {$aim - [late_arrival $pin]}]]
+  }
+}
