@@ -36,38 +36,38 @@ Every tile has its stations at the same place, one tile pitch apart.
    * - dispatch register
      - top
      - 268
-     - 136.0
-     - 72.6
+     - 136.4
+     - 74.9
    * - dispatch station, tile k
      - ``u_tile_k``
      - 268
-     - 284.4 + 120.96 k
-     - 55.2
+     - 278.7 + 120.96 k
+     - 55.5
    * - drain station, tile k
      - ``u_tile_k``
      - 257
-     - 246.5 + 120.96 k
-     - 99.0
+     - 247.9 + 120.96 k
+     - 98.3
    * - return station, tile k
      - ``u_tile_k``
      - 8
-     - 248.6 + 120.96 k
-     - 116.8
+     - 271.7 + 120.96 k
+     - 117.5
    * - drain register (with the drain's own counters)
      - top
      - 263
-     - 90.5
-     - 39.8
+     - 91.4
+     - 38.7
    * - return register
      - top
      - 8
-     - 127.4
-     - 69.0
+     - 127.7
+     - 76.9
    * - pair port registers
      - ``u_merge``
      - 31
-     - 182.0
-     - 38.9
+     - 181.7
+     - 37.8
 
 Segment lengths
 ---------------
@@ -79,11 +79,11 @@ station to station. Inside a tile a segment runs from the station to the
 pins on the far edge, and from the near edge to the next station.
 
 The segments that end in the top are longer than a pitch. The placer put the
-top's dispatch register 70 um west of tile 0's west edge, beside the value
-macros that feed it, and the drain register 115 um west of that edge, beside
+top's dispatch register 69 um west of tile 0's west edge, beside the value
+macros that feed it, and the drain register 114 um west of that edge, beside
 the egress FIFO that it feeds. This is further west than the plan's floorplan
-draws them, but both segments keep over 140 ps of setup slack, so the registers stay
-where the placer put them.
+draws them, but both segments keep over 150 ps of setup slack, so the
+registers stay where the placer put them.
 
 Segments
 --------
@@ -110,115 +110,115 @@ hold slack and far more setup slack.
    * - dispatch
      - value macros
      - top dispatch register
-     - 53.5
+     - 54.4
      -
-     - M1 to M7 (not measured)
-     - 236.0 (func SS)
-     - 168.2 (func SS)
+     - M2 to M7 (not measured)
+     - 260.9 (func SS)
+     - 145.0 (func SS)
    * - dispatch
      - top dispatch register
      - tile 0
-     - 169.4
-     - M6 66%, M4 17%, M5 13%
-     - M3 26%, M5 23%, M7 22%, M4 12%, M6 11%
-     - 177.5 (func SS)
-     - 88.7 (func FF)
+     - 161.6
+     - M6 63%, M4 16%, M5 15%
+     - M7 25%, M5 24%, M3 22%, M6 12%, M4 12%
+     - 175.8 (func SS)
+     - 91.3 (func FF)
    * - dispatch
      - tile 0
      - tile 1
      - 121.0
-     - M6 66%, M4 17%, M5 13%
+     - M6 63%, M4 16%, M5 15%
      - M6 100% (channel)
-     - 442.5 (func SS)
-     - 82.0 (func FF)
+     - 425.7 (func SS)
+     - 95.4 (func FF)
    * - dispatch
      - tile 1
      - tile 2
      - 121.0
-     - M6 66%, M4 17%, M5 13%
+     - M6 63%, M4 16%, M5 15%
      - M6 100% (channel)
-     - 437.4 (func SS)
-     - 92.4 (func FF)
+     - 415.4 (func SS)
+     - 94.5 (func FF)
    * - dispatch
      - tile 2
      - tile 3
      - 121.0
-     - M6 66%, M4 17%, M5 13%
+     - M6 63%, M4 16%, M5 15%
      - M6 100% (channel)
-     - 440.2 (func SS)
-     - 86.6 (func FF)
+     - 437.9 (func SS)
+     - 90.8 (func FF)
    * - drain
      - tile 3
      - tile 2
      - 121.0
-     - M6 87%, M4 7%
+     - M6 88%, M4 6%
      - M6 100% (channel)
-     - 380.0 (func SS)
-     - 89.4 (func FF)
+     - 382.6 (func SS)
+     - 95.2 (func FF)
    * - drain
      - tile 2
      - tile 1
      - 121.0
-     - M6 87%, M4 7%
+     - M6 88%, M4 6%
      - M6 100% (channel)
-     - 383.3 (func SS)
-     - 84.8 (func FF)
+     - 389.9 (func SS)
+     - 81.9 (func FF)
    * - drain
      - tile 1
      - tile 0
      - 121.0
-     - M6 87%, M4 7%
+     - M6 88%, M4 6%
      - M6 100% (channel)
-     - 365.4 (func SS)
-     - 86.6 (func FF)
+     - 389.9 (func SS)
+     - 88.3 (func FF)
    * - drain
      - tile 0
      - top drain register
-     - 213.1
-     - M6 87%, M4 7%
-     - M6 72%, M5 14%, M4 5%, M2 5%
-     - 135.1 (func SS)
-     - 82.8 (func FF)
+     - 215.9
+     - M6 88%, M4 6%
+     - M6 70%, M5 14%, M2 6%
+     - 156.1 (func SS)
+     - 93.7 (func FF)
    * - return
      - tile 3
      - tile 2
      - 121.0
-     - M6 95%
+     - M6 89%, M4 9%
      - M6 100% (channel)
-     - 437.7 (func SS)
-     - 119.6 (func FF)
+     - 464.5 (func SS)
+     - 108.2 (func FF)
    * - return
      - tile 2
      - tile 1
      - 121.0
-     - M6 95%
+     - M6 89%, M4 9%
      - M6 100% (channel)
-     - 441.0 (func SS)
-     - 114.2 (func FF)
+     - 471.7 (func SS)
+     - 94.2 (func FF)
    * - return
      - tile 1
      - tile 0
      - 121.0
-     - M6 95%
+     - M6 89%, M4 9%
      - M6 100% (channel)
-     - 423.0 (func SS)
-     - 116.0 (func FF)
+     - 471.8 (func SS)
+     - 100.6 (func FF)
    * - return
      - tile 0
      - top return register
-     - 187.1
-     - M6 95%
-     - M7 40%, M5 23%, M6 15%, M4 12%, M3 6%
-     - 368.1 (func SS)
-     - 125.8 (func FF)
+     - 184.6
+     - M6 89%, M4 9%
+     - M6 89%, M2 6%
+     - 382.1 (func SS)
+     - 86.5 (func FF)
    * - pair
      - ``u_merge``
      - top dispatch queues
-     - 47.0
+     - 46.4
      -
-     - M1 to M7 (not measured)
-     - 285.2 (func SS)
-     - 43.9 (func FF)
+     - M2 to M7 (not measured)
+     - 265.2 (func SS)
+     - 49.8 (func FF)
 
 Layer shares are the routed length of the nets at the bus pins, by layer,
 inside the tile and in the top. Every channel is crossed on straight M6
@@ -226,8 +226,11 @@ alone, between pins at the same height. Over a tile the top has only M7,
 which runs north to south, so no top wire of these buses runs over a tile.
 The M7 share of the top's segments lies in the west end.
 
-The segments between tiles differ by up to 29 ps, because each tile's clock
-pin is reached at a different time by the top's tree.
+The segments between tiles differ by up to 23 ps in setup slack, because
+each tile's clock pin is reached at a slightly different time by the top's
+tree (within 8 ps by design, see *Caverna-SGE design plan*, section *Clocks
+and modes*), and each tile's registers then arrive 3.5 to 19.4 ps ahead of
+the top's.
 
 Feedthrough ports
 -----------------
@@ -279,19 +282,19 @@ A tile stands on the spine, so the engine's y is the tile's y plus 8.64 um.
 How the figures were made
 -------------------------
 
-Every figure comes from ``make flat-timing bus-plan`` on the routed levels
-of the last full build (the build that the README's sign-off figures come
-from), with the router's own extraction of each level and clocks propagated
+Every figure comes from ``make flat-timing bus-plan`` in the run of ``make
+signoff`` on a clean checkout of commit ``bdac365`` (the build that the
+README's sign-off figures come from), with the router's own extraction of each level and clocks propagated
 through the top's tree and the partitions' trees. The sign-off's extraction
 was not read by this run, so these slacks are estimates in that respect:
 
-- The flat run meets setup and hold in both modes: ``func`` setup 30.0 ps at
-  SS, hold 55.0 ps at SS and 25.1 ps at FF, and ``shift`` setup 4,022 ps with
+- The flat run meets setup and hold in both modes: ``func`` setup 25.3 ps at
+  SS, hold 53.5 ps at SS and 25.1 ps at FF, and ``shift`` setup 4,084 ps with
   the same hold figures. No endpoint fails.
-- The partitions' flops are clocked from 10.5 ps before to 7.8 ps after the
-  top's own flops at SS, on average (mean arrivals of 366.7 to 385.0 ps
-  against the top's 377.2 ps). Every segment that starts in one level and
-  ends in another includes that offset.
+- The partitions' flops are clocked from 19.4 ps to 3.5 ps before the top's
+  own flops at SS, on average (mean arrivals of 384.0 to 399.9 ps against
+  the top's 403.4 ps). Every segment that starts in one level and ends in
+  another includes that offset.
 - The macros have a typical view only, which the SDC derates by 10% both
   ways, so the value-read segment rests on that model.
 

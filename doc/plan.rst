@@ -566,8 +566,12 @@ free, and SLVT cells may be at most 35% of the cells.
 - ``clk`` enters at the west edge by the spine. The top's tree feeds the
   top's flops, its macros and the partitions' clock pins, and it balances
   against the partitions' insertion delay as their timing views give it.
-  Macro clock pins hang on the register tree, not on a separate tree, to
-  keep them in step with their flops.
+  The four tiles are copies of one layout, so their clock pins are brought
+  within 8 ps of the latest tile's by a delay buffer at the pin where the
+  tree leaves one ahead. The registers of every partition must arrive
+  within the top's skew bound (30 ps) of the mean arrival at the top's own
+  registers, by flat timing. Macro clock pins hang on the register tree,
+  not on a separate tree, to keep them in step with their flops.
 - ``pclk`` drives only the APB registers and their synchronizers. The only
   paths between the clocks are the handshakes, whose data paths are bounded
   and whose requests pass two-flop synchronizers.

@@ -14,3 +14,13 @@ route-3,sge_top,routed,75.5,0.0,25.4,0,0,85663,routing.rst
 signoff-2,sge_tile,signed off,37.0,0.0,25.3,0,0,9514,signoff_layout.rst
 signoff-2,sge_merge,signed off,96.9,0.0,26.2,0,0,2289,signoff_layout.rst
 signoff-2,sge_top,sign-off run,72.1,0.0,24.9,0,2,85474,signoff_layout.rst
+route-4,sge_tile,routed,25.3,0.0,25.4,0,0,9577,signoff_layout.rst
+route-4,sge_merge,routed,93.1,0.0,26.5,0,0,2312,signoff_layout.rst
+route-4,sge_top,routed,66.7,0.0,25.3,0,0,85672,signoff_layout.rst
+signoff-3,sge_tile,signed off,30.2,0.0,24.4,0,0,9531,signoff_layout.rst
+signoff-3,sge_merge,signed off,90.9,0.0,25.8,0,0,2289,signoff_layout.rst
+signoff-3,sge_top,signed off,72.1,0.0,24.7,0,0,85526,signoff_layout.rst
+route-5,sge_top,routed,83.2,0.0,25.1,0,0,85672,signoff_layout.rst
+signoff-4,sge_tile,signed off,30.2,0.0,24.4,0,0,9531,signoff_layout.rst
+signoff-4,sge_merge,signed off,90.9,0.0,25.8,0,0,2289,signoff_layout.rst
+signoff-4,sge_top,signed off,89.5,0.0,24.4,0,0,85526,signoff_layout.rst

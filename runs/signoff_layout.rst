@@ -217,3 +217,157 @@ it, and the drop on VSS now passes.
   is therefore in the tile's own layout. The tile's run drew other windows
   and passed, so its PASS rests on a sample that missed this spot. Both items
   stand in ``signoff/pending``.
+
+Third round
+-----------
+
+Two layout changes answered the top's two misses:
+
+- **No M1 routing.** In the tile's layout the router had laid an M1 wire,
+  5 nm off a cell's own M1 pin and overlapping it, over the cell's V0, so
+  the union of the two was wider than the V0 (``V0.M1.AUX.3``). Every level
+  now routes signals from M2 up, and detailed routing keeps its V1 vias
+  inside the cells' M1 pins. The rebuilt levels have no M1 wire left (the
+  tile had 5,929 M1 segments, the merge partition 1,594 and the top 10,689).
+- **Denser top mesh.** M8 and M9 are 0.4 ohm a square in the drop analysis,
+  and the drop sat at 1.8 to 2.06% over the whole west end, not only at the
+  north edge. Both layers now carry a strap pair every 10.8 um instead of
+  21.6, with the feed points unchanged. A run of ``signoff run
+  signoff/sge_top.toml --only ir`` on the rebuilt top read 1.18% on VDD and
+  1.38% on VSS.
+
+The whole flow (``make -j2 flow-all THREADS=7``) took 9 minutes, with the
+router's check clean at every level. The two pending rows were removed, and
+``make signoff`` ran from a clean clone of commit ``e0746c1`` (84 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS sge_tile: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS sge_merge: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  drc          3 of 3 items passed, 3182 s
+           note: the deck ran on 224 of the die's 1120 windows; --seed draws others
+   SIGNOFF PASS sge_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FAIL clock skew: sge_top: u_tile_0 is clocked -31.9 ps from the top's flops, bound 30 ps
+   TARGETS FAIL
+   10 passed, 1 failed
+
+``lock`` is not applicable in a clone that has no locked originals beside
+it; in the working tree ``signoff lock`` compares them and passes. The one
+failing step was the project's own target on clock insertion across levels.
+The top's tree had clocked tile 0's pin, nearest the root, about 20 ps ahead
+of the other tiles', and flat timing put tile 0's registers 31.9 ps ahead of
+the mean arrival at the top's own registers, against the top's 30 ps skew
+bound (the other partitions: -7.1 to -18.6 ps). Flat setup and hold were met
+(+25.3 ps, and +53.5 and +25.1 ps).
+
+After the tree, each copy of a partition that is more than 8 ps ahead of the
+latest copy now gets the one delay buffer that brings its pin nearest that
+copy's, chosen by trials that are taken back. A first attempt with a fixed
+cell (BUFx2, LVT) in a loop over the copies added about 32 ps to tile 0 and
+then chased it with every other tile; it was stopped at the tree stage. With
+the trials tile 0 took a BUFx4 (SLVT) and came within 1.2 ps of the latest
+tile. Flat timing then put the partitions' registers 3.5 to 19.4 ps ahead of
+the top's, the spread over all flops fell from 58.7 to 44.7 ps, and ``make
+targets`` passed (2,405 checks).
+
+Fourth round: make signoff from a clean checkout
+------------------------------------------------
+
+``make signoff THREADS=7`` ran from a clean clone of commit ``bdac365`` into
+an empty build folder: synthesis, layout of every level to GDS and hand-off
+views, the three whole sign-off runs (partitions side by side, then the
+top), and the project's own checks. It took 78 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS sge_merge: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS sge_tile: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  ir           2 of 2 items passed, 1330 s
+   PASS  drc          3 of 3 items passed, 3037 s
+           note: the deck ran on 224 of the die's 1120 windows; --seed draws others
+   SIGNOFF PASS sge_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   2405 passed, 0 failed
+   TARGETS PASS
+   11 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (SS)
+     - Hold
+     - Drop (VDD, VSS)
+     - Power
+     - Placed cells
+     - Mutants (all, control)
+     - Lines, branches
+   * - ``sge_tile``
+     - +30.2 ps
+     - +24.4 ps (FF)
+     - 0.455%, 0.457%
+     - 31.5 mW
+     - 22,593
+     - 27 of 30, 20 of 20
+     - 100%, 100%
+   * - ``sge_merge``
+     - +90.9 ps
+     - +25.8 ps (FF)
+     - 0.258%, 0.230%
+     - 17.7 mW
+     - 5,654
+     - 29 of 30, 20 of 20
+     - 99.1%, 99.0%
+   * - ``sge_top``
+     - +89.5 ps
+     - +24.4 ps
+     - 1.17%, 1.38%
+     - 189.0 mW
+     - 45,536
+     - 28 of 30, 18 of 20
+     - 100%, 100%
+
+The project's steps after the sign-off runs: flat timing (``func`` setup
++25.3 ps at SS, hold +53.5 ps at SS and +25.1 ps at FF; ``shift`` setup
++4,084 ps; no failing endpoint), the bus plan's figures (every segment
+positive, worst setup +156.1 ps and worst hold +49.8 ps), the latency
+testbench on the routed top netlist, the targets (partitions' registers 3.5
+to 19.4 ps ahead of the top's, SLVT 7.2%, 2.5% and 3.3% of the cells, 5.7%
+over the engine) and their failing case, the scan flush of all 16 chains and
+its failing case, the four-state reset check, and the latency testbench on
+the RTL.
+
+Every layout output of this run (DEFs, netlists, SPEF, abstracts and timing
+views) is identical to that of the working build, made with seven and eight
+threads; only the GDS files differ, by their time stamps.
+
+Further DRC draws
+-----------------
+
+Each DRC run checks a sample of windows: 36 of the tile's 180 and of the merge
+partition's 48, and 224 of the top's 1,120. Since the first tile sample had
+missed the spot that the top's run found, the same layouts were drawn again
+with ``--seed`` (``signoff run signoff/LEVEL.toml --only drc --seed N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows a draw
+     - Result
+   * - ``sge_tile``
+     - seeds 1 and 2, after the draw of the sign-off run
+     - 36 of 180
+     - PASS, PASS (1,064 s and 960 s at 3 cores)
+   * - ``sge_merge``
+     - seed 1
+     - 36 of 48
+     - PASS (651 s)
+   * - ``sge_top``
+     - seed 1, with both partitions' layouts inside
+     - 224 of 1,120
+     - PASS (3,947 s at 4 cores)
+
+In each top draw a part of the tile's layout has four chances to be drawn,
+one in each tile. The draws overlap, and the windows that no draw covered
+are unchecked; none of the draws found a marker.
