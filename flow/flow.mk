@@ -9,7 +9,7 @@ BUILD ?= build
 COMMON := $(addprefix flow/common/,stage.tcl platform.tcl procs.tcl scan.tcl)
 FLOORPLAN_FILES := $(COMMON) flow/common/floorplan.tcl flow/common/grid.tcl
 PLACE_FILES := $(COMMON) flow/common/place.tcl
-CTS_FILES := $(COMMON) flow/common/cts.tcl flow/common/clock.tcl
+CTS_FILES := $(COMMON) flow/common/cts.tcl
 ROUTE_FILES := $(COMMON) flow/common/route.tcl
 FINISH_FILES := $(COMMON) flow/common/finish.tcl
 
@@ -57,7 +57,7 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb flow/common/picture.tcl
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) STAGE=placed QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
-$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/placed.odb $(CTS_FILES) flow/$(1)/setup.tcl $(2) FORCE
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/placed.odb $(CTS_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(2) FORCE
 	@$$(call content_key,$$(filter-out FORCE,$$^),cts)
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 \
@@ -69,8 +69,15 @@ $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/routed.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/route.log; exit 1; }
 
-# ECO edits, the router's check, outputs and extraction
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/routed.odb $(FINISH_FILES) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(2) FORCE
+# The ECO: the level's own repairs on the extracted routed database
+$(BUILD)/$(1)/eco.key: $(BUILD)/$(1)/routed.odb $(COMMON) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(2) FORCE
+	@$$(call content_key,$$(filter-out FORCE,$$^),eco)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key
+	$(call stage_env,$(1)) $$(PNR) flow/$(1)/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/eco.log; exit 1; }
+
+# The router's check, outputs and extraction
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/eco.odb $(FINISH_FILES) flow/$(1)/setup.tcl $(2) FORCE
 	@$$(call content_key,$$(filter-out FORCE,$$^),finish)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc &: \
     $(BUILD)/$(1)/final.key
@@ -98,6 +105,7 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key
 views-$(1): $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 cts-$(1): $(BUILD)/$(1)/cts.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 # The route is done when the router's own check of the final database finds
 # nothing.
 route-$(1): $(BUILD)/$(1)/final.def
@@ -161,7 +169,7 @@ check-floorplan-fails:
 
 .PHONY: floorplan place check-floorplan check-floorplan-fails \
   route gds handoff pictures \
-  $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) check-$(level) views-$(level) cts-$(level) route-$(level) gds-$(level))
+  $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) check-$(level) views-$(level) cts-$(level) eco-$(level) route-$(level) gds-$(level))
 
 # CI AND FULL BUILD
 # CI takes the main partition through placement and its checks, then proves

@@ -4,7 +4,7 @@ source [file dirname [info script]]/stage.tcl
 read_stage $build_dir/placed.odb 0
 
 # TREE
-source $flow_dir/common/clock.tcl
+source $flow_dir/$level/clock.tcl
 
 # PORT BUDGETS
 # With the tree built, the SDC sets port delays from the mean arrival at the

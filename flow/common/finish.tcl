@@ -1,12 +1,7 @@
 source [file dirname [info script]]/stage.tcl
 
 # READ
-read_stage $build_dir/routed.odb 1
-
-# ECO
-# Edits on the routed database. A script that changes cells routes them
-# again itself (incremental global route, then detailed route).
-source $flow_dir/$level/eco.tcl
+read_stage $build_dir/eco.odb 1
 
 # ROUTER CHECK
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt
@@ -44,4 +39,5 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.rpt
 report_clock_skew
 report_design_area
+write_cell_counts $build_dir/cells.rpt
 exit

@@ -334,12 +334,66 @@ proc read_stage {database tree_built} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# LIBERTY TABLES
+# A value of a cell's arc at the slow corner (cell_rise for the delay,
+# rise_transition for the output slew), looked up in the kit's table at an
+# input slew (ps) and a load (fF), bilinear between the table's points and
+# linear past its edges.
+proc liberty_value {cell table slew load} {
+  global lib_dir
+  set flavour [expr {[string match *_SL $cell] ? "SLVT" : "LVT"}]
+  set file [open "|gzip -dc [glob $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_*.lib.gz]"]
+  set text [read $file]
+  close $file
+  set start [string first "cell ($cell)" $text]
+  if {$start < 0} {
+    error "liberty_value: $cell is not in the $flavour inverter and buffer library"
+  }
+  set table [string range $text [string first "$table (" $text $start] end]
+  regexp {index_1 \("([^"]*)"\)} $table -> slews
+  regexp {index_2 \("([^"]*)"\)} $table -> loads
+  regexp {values \(([^)]*)\)} $table -> rows
+  set slews [split [string map {" " ""} $slews] ,]
+  set loads [split [string map {" " ""} $loads] ,]
+  set values {}
+  foreach {- row} [regexp -all -inline {"([^"]*)"} $rows] {
+    lappend values [split [string map {" " ""} $row] ,]
+  }
+  lassign [table_segment $slews $slew] row slew_share
+  lassign [table_segment $loads $load] column load_share
+  set corners {}
+  foreach r [list $row [expr {$row + 1}]] {
+    set low [lindex $values $r $column]
+    set high [lindex $values $r [expr {$column + 1}]]
+    lappend corners [expr {$low + $load_share * ($high - $low)}]
+  }
+  lassign $corners low high
+  return [expr {$low + $slew_share * ($high - $low)}]
+}
+
+# Lower index of the table segment holding value, and its share along it
+proc table_segment {points value} {
+  set last [expr {[llength $points] - 2}]
+  set index 0
+  while {$index < $last && $value > [lindex $points [expr {$index + 1}]]} {
+    incr index
+  }
+  set low [lindex $points $index]
+  set high [lindex $points [expr {$index + 1}]]
+  return [list $index [expr {($value - $low) / ($high - $low)}]]
+}
+
 # Copies of one partition are clocked alike inside, so their clock pins are
-# brought together. The latest copy's pin sets the aim. A copy more than
-# max_gap ps ahead of it gets the one delay buffer, of the cells given, that
-# brings its pin nearest the aim, each cell tried in a trial that is taken
-# back, and none where no cell narrows the gap.
-proc balance_copies {master buffer_cells max_gap} {
+# brought together. The latest copy's pin sets the aim, and a copy more than
+# max_gap ps ahead of it gets a delay buffer beside its pin. Each cell given
+# is judged by the change it would make at the pin, from the slow corner's
+# tables and the net as it stands: the cell's own delay into the pin's load,
+# at the slew that the net's driver then gives, with the SDC's late derate,
+# less what the driver gains once the pin's load is replaced by the cell's
+# input, and less the share of the wire's delay that the pin's load caused
+# (Elmore, with half the wire's capacitance). The cell whose change comes
+# nearest to the measured gap is inserted. Nothing is tried and taken back.
+proc balance_copies {master buffer_cells max_gap derate} {
   set copies [instances_of $master]
   if {[llength $copies] < 2} {
     return
@@ -349,34 +403,192 @@ proc balance_copies {master buffer_cells max_gap} {
   foreach inst $copies {
     set aim [expr {max($aim, [late_arrival "[$inst getName]/clk"])}]
   }
+  set pin_load [get_property [lindex [get_lib_pins */$master/clk] 0] capacitance]
   foreach inst $copies {
     set pin "[$inst getName]/clk"
     set gap [expr {$aim - [late_arrival $pin]}]
+    puts [format "clock: %s pin %.1f ps ahead of the latest copy" [$inst getName] $gap]
     if {$gap <= $max_gap} {
       continue
     }
+    set net [get_nets -of_objects [get_pins $pin]]
+    set net_load [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+    set driver_slew [get_property [get_pins "[get_full_name [get_cells -of_objects $driver]]/A"] slew_max_rise]
+    set wire_delay [expr {[late_arrival $pin] - [late_arrival [get_full_name $driver]]}]
+    set wire_load [expr {$net_load - $pin_load}]
     set best ""
     set best_miss $gap
     foreach cell $buffer_cells {
-      begin_trial
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin]
-      estimate_parasitics -placement
-      set miss [expr {abs($aim - [late_arrival $pin])}]
-      end_trial -undo
+      set input_load [get_property [lindex [get_lib_pins */$cell/A] 0] capacitance]
+      set lighter [expr {$net_load - $pin_load + $input_load}]
+      set gain [expr {[liberty_value $driver_cell cell_rise $driver_slew $net_load] \
+                      - [liberty_value $driver_cell cell_rise $driver_slew $lighter]}]
+      set slew [liberty_value $driver_cell rise_transition $driver_slew $lighter]
+      set share [expr {($wire_load / 2 + $input_load) / ($wire_load / 2 + $pin_load)}]
+      set wire_gain [expr {$wire_delay * (1 - $share)}]
+      set change [expr {$derate * ([liberty_value $cell cell_rise $slew $pin_load] - $gain) - $wire_gain}]
+      puts [format "clock:   %s would add %.1f ps (driver %s %.1f ps and wire %.1f ps faster)" \
+              $cell $change $driver_cell $gain $wire_gain]
+      set miss [expr {abs($gap - $change)}]
       if {$miss < $best_miss} {
         set best $cell
         set best_miss $miss
       }
     }
     if {$best eq ""} {
-      puts [format "clock: %s is %.1f ps ahead of the latest copy, and no cell narrows that" \
-              [$inst getName] $gap]
+      puts [format "clock: no cell narrows the gap of %s" [$inst getName]]
       continue
     }
     set name "[$inst getName]_clock_delay"
     insert_buffer -buffer_cell $best -load_pins [get_pins $pin] -buffer_name $name -net_name $name
     estimate_parasitics -placement
-    puts [format "clock: %s was %.1f ps ahead of the latest copy; with a %s, %.1f ps" \
-            [$inst getName] $gap $best [expr {$aim - [late_arrival $pin]}]]
+    puts [format "clock: %s takes a %s, and its pin is then %.1f ps ahead" \
+            [$inst getName] $best [expr {$aim - [late_arrival $pin]}]]
   }
+}
+
+# Decap and filler cells in every gap of the rows, then the supplies
+proc fill_rows {} {
+  set masters {}
+  foreach flavour $::threshold_flavours {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${size}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $masters
+  global_connect
+  check_placement -verbose
+}
+
+# ECO FIGURES
+# Timing on the extracted wires, which reach the timer only through a SPEF
+# read back, and each instance's master, so that an ECO can report what it
+# changed.
+proc eco_figures {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return [dict create \
+    setup [worst_slack -max] setup_tns [total_negative_slack -max] \
+    setup_endpoints [sta::endpoint_violation_count max] \
+    hold [worst_slack -min] hold_endpoints [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count] masters $masters]
+}
+
+# ECO OPENING AND CLOSING
+# A level's ECO opens the routed database, measures it, and takes the fill
+# out for the edits. The closing legalizes the changed cells, routes the
+# changed nets incrementally, fills again, measures once more and writes the
+# figures before and after, with the cells added, removed and resized.
+proc eco_open {} {
+  read_stage $::build_dir/routed.odb 1
+  set before [eco_figures $::build_dir/eco_before.spef]
+  remove_fillers
+  global_route -start_incremental
+  return $before
+}
+
+proc eco_close {before} {
+  global build_dir
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+  fill_rows
+  route_in_detail $build_dir/eco_drc.rpt $::signal_layers
+  set after [eco_figures $build_dir/eco_after.spef]
+
+  set old [dict get $before masters]
+  set new [dict get $after masters]
+  set added 0
+  set resized 0
+  set removed 0
+  foreach {name master} $new {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    if {![dict exists $old $name]} {
+      incr added
+    } elseif {[dict get $old $name] ne $master} {
+      incr resized
+    }
+  }
+  foreach {name master} $old {
+    if {![dict exists $new $name] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      incr removed
+    }
+  }
+
+  set file [open $build_dir/eco.rpt w]
+  puts $file [format "%-34s %12s %12s" figure before after]
+  foreach {key label} {setup "worst setup slack (ps)" setup_tns "total negative setup slack (ps)"
+                       setup_endpoints "setup violating endpoints" hold "worst hold slack (ps)"
+                       hold_endpoints "hold violating endpoints" slew "max slew violations"
+                       capacitance "max capacitance violations" fanout "max fanout violations"} {
+    puts $file [format "%-34s %12s %12s" $label [eco_value $before $key] [eco_value $after $key]]
+  }
+  puts $file [format "cells added %d, removed %d, resized %d" $added $removed $resized]
+  close $file
+  puts [read [set file [open $build_dir/eco.rpt]]]
+  close $file
+  write_db $build_dir/eco.odb
+}
+
+proc eco_value {figures key} {
+  set value [dict get $figures $key]
+  return [expr {[string is double -strict $value] && ![string is integer -strict $value] ? [format %.1f $value] : $value}]
+}
+
+# CELL COUNTS
+# Placed cells by kind, named as the flow names what it inserts. Synthesis
+# gives the logic, and physical-only cells (taps, decaps, fillers) serve no
+# net.
+proc write_cell_counts {path} {
+  set kinds {logic ports repair hold clock physical macros}
+  set counts [dict create]
+  foreach kind $kinds {
+    dict set counts $kind 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      set kind physical
+    } elseif {[regexp {^hold[0-9]} $name]} {
+      set kind hold
+    } elseif {[regexp {^(input|output)[0-9]} $name]} {
+      set kind ports
+    } elseif {[regexp {^(load_slew|rebuffer|fanout|max_length|split|wire|gate_clone|max_cap)[0-9]} $name]} {
+      set kind repair
+    } elseif {[regexp {^(clkbuf|clkload|clknet|cts)|_clock(_buffer|_delay)} $name]} {
+      set kind clock
+    } else {
+      set kind logic
+    }
+    dict incr counts $kind
+  }
+  set file [open $path w]
+  foreach kind $kinds {
+    puts $file [format "%-10s %8d" $kind [dict get $counts $kind]]
+  }
+  set placed [expr {[dict get $counts logic] + [dict get $counts ports] + [dict get $counts repair] \
+                    + [dict get $counts hold] + [dict get $counts clock]}]
+  puts $file [format "%-10s %8d" placed $placed]
+  close $file
+}
+
+# The tree's new cells legalized and tied to the supplies, and its figures
+proc settle_tree {} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  report_clock_skew
+  report_clock_latency
 }

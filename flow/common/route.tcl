@@ -23,36 +23,11 @@ report_worst_slack -min
 
 # DECAP AND FILL
 # Decap cells carry M1 inside, so they go in ahead of detailed routing.
-set fill_masters {}
-foreach flavour $threshold_flavours {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${size}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+fill_rows
 
 # DETAILED ROUTE
 # A further pass from the routed state has cleared what the first left in
 # crowded spots by the bus pins, so up to two more run while any is left.
-route_in_detail $build_dir/route_drc.rpt $signal_layers
-
-# HOLD ON EXTRACTED WIRES
-# Extracted, the macros' clock pins came some 15 ps later than estimated,
-# against write-data registers early on gated branches, so hold at the
-# macros is repaired once more on the routed wires and the new buffers are
-# routed in the same way.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -min
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
 route_in_detail $build_dir/route_drc.rpt $signal_layers
 
 # ANTENNAS

@@ -16,8 +16,7 @@ set signal_layers M2-M6
 set clock_layers M5-M6
 set grid_kind partition
 
-# CLOCK TREE
-set clock_skew 30
+# REPAIR
 set hold_margin 25
 
 # SCAN

@@ -1,0 +1,25 @@
+source [file dirname [info script]]/../common/stage.tcl
+
+# OPEN
+set before [eco_open]
+
+# ELECTRICAL
+# The top's long nets are the bus segments between stations and the value
+# macros' read data to the dispatch registers. Detailed routes detour round
+# the partitions' pins, so any net that now breaks a limit is buffered again.
+repair_design
+
+# SETUP
+# The value-macro read to the dispatch register crosses the west end in one
+# cycle, and its slack is repaired again on the extracted wires.
+repair_timing -setup -skip_pin_swap
+
+# HOLD AT THE MACROS AND PARTITION PINS
+# Extracted, the value macros' clock pins come later than the estimate put
+# them, and the partitions' inputs take their hold from views written on
+# routed wires, so hold is repaired again with the full margin.
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+
+# ROUTE THE CHANGES
+eco_close $before
+exit

@@ -20,9 +20,14 @@ set signal_layers M2-M7
 set clock_layers M5-M6
 set grid_kind top
 
-# CLOCK TREE
-set clock_skew 30
+# REPAIR
 set hold_margin 25
+
+# ABSTRACT
+# The chip joins the engine's supplies on the M8 and M9 straps and routes
+# nothing of its own through M1 to M7 over it.
+set abstract_supply_layers {M8 M9}
+set abstract_obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # SCAN
 # The first ten inputs belong to the partitions' own chains.

@@ -113,6 +113,10 @@ def run(levels, clock_file, report_for):
                 break
         else:
             settings = floorplan.read_settings(settings_path)
+            # The skew bound stands in the level's clock tree script.
+            clock_settings = os.path.join(os.path.dirname(settings_path), "clock.tcl")
+            if os.path.exists(clock_settings):
+                settings.update(floorplan.read_settings(clock_settings))
             platform = floorplan.read_settings(os.path.join(FLOW, "common", "platform.tcl"))
             limits = tomllib.load(open(os.path.join(ROOT, "signoff", f"{level}.limits.toml"), "rb"))
             masters = floorplan.read_lef_sizes(lefs)

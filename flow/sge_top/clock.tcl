@@ -1,0 +1,42 @@
+# VALUE MACROS OFF
+# Left on the net, the six value macros would get a tree of their own,
+# clocked well ahead of the dispatch registers that read them.
+set detached [detach_macro_clocks $macro_masters]
+
+# TRUNK AND PARTITION PINS
+# The clock enters on the west edge by the spine. Every partition's clock pin
+# sits on its south edge over the spine, and the spine holds the top's only
+# rows under the tiles, so the tree's trunk to them runs along it. Each
+# partition's timing view carries its insertion delay (max_clock_tree_path),
+# and the tree builder balances the pins against it. Buffers come from the
+# low-threshold set on M5 wires, with the strongest at the root.
+set clock_skew 30
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -max_skew $clock_skew
+set_propagated_clock [all_clocks]
+
+# TILE COPIES
+# The four tiles are one layout, so their registers should be clocked
+# together. The tree builder leaves the tile nearest the root about 20 ps
+# ahead of the others at its pin, and flat timing then put its registers
+# 31.9 ps ahead of the top's own, past the 30 ps bound across levels. A copy
+# more than 8 ps ahead of the latest gets the delay buffer whose change at
+# the pin, worked out from the slow corner's tables and the net's driver and
+# wire (balance_copies), comes nearest to its gap. Against trial insertions
+# of four of the cells on the other three tiles' pins, the working was within
+# 1.1 ps of the change found.
+balance_copies sge_tile {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} 8.0 1.05
+
+# VALUE MACROS ON
+attach_macro_clocks $detached
+settle_tree
+
+# PARTITION CLOCKS
+# Arrival at each partition's pin
+foreach block $blocks {
+  foreach inst [instances_of $block] {
+    puts [format "clock: %s pin at %.1f ps" [$inst getName] [late_arrival "[$inst getName]/clk"]]
+  }
+}
