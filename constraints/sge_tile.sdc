@@ -37,7 +37,7 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the tile's registers. A bus
-# segment runs from one station to the next, about one tile pitch (125 um):
+# segment runs from one station to the next, one tile pitch (120.96 um):
 # half a pitch on each side of the boundary and a channel of at most 12 um
 # between them. Each side gets 45% of the cycle (400 ps in func), and 10%
 # (89 ps) stays for the channel and for the offset between the two

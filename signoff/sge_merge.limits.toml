@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 70.848 x 57.24 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4056

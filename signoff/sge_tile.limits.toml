@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 117.504 x 141.48 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16625

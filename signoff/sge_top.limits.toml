@@ -66,3 +66,8 @@ min = 0.97
 
 [[goal]]
 figure = "bench_utilization_pct"
+
+# Outline at RTL freeze: 692.928 x 150.12 um, from 53% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 104023

@@ -54,10 +54,10 @@ lib = { slow = "$merge_slow", typical = "$merge_typical", fast = "$merge_fast" }
 # 125 um up the strap, about one point for each 21.6 x 50 um patch
 [power]
 # Each partition draws its own sign-off run's power through its M6-M7 joints,
-# so the top's drop counts the partitions' current too (31.43 mW a tile and
-# 17.72 mW for the merge partition, from their whole runs).
-macro_mw.sge_tile = 31.43
-macro_mw.sge_merge = 17.72
+# so the top's drop counts the partitions' current too (31.49 mW a tile and
+# 17.70 mW for the merge partition, from their whole runs).
+macro_mw.sge_tile = 31.49
+macro_mw.sge_merge = 17.70
 sources.VDD = [
   ["M9", 4.6, 25.0], ["M9", 4.6, 75.0], ["M9", 4.6, 125.0],
   ["M9", 26.2, 25.0], ["M9", 26.2, 75.0], ["M9", 26.2, 125.0],
