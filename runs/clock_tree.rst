@@ -61,9 +61,11 @@ Hold on extracted wires
 
 Repaired on estimated wires with a 10 ps margin, hold at FF read -17 ps at the
 tile and -5 ps at the merge partition once the routed layout was extracted,
-all at macro data inputs fed from registers early on gated branches. The
-route stage now repairs hold a second time on the extracted wires, with a
-25 ps margin, and routes the new buffers incrementally.
+all at macro data inputs fed from registers early on gated branches. Hold is
+now repaired a second time on the extracted wires, with a 25 ps margin, and
+the new buffers are routed incrementally. This repair first ran at the end
+of the route stage, and now runs in each level's ECO stage (*ECO stage of
+every level*).
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +96,65 @@ the top's registers. The value macros were hung between 348 and 447 ps.
 Two of them came 80 ps late, because the top's ungated tree has few nets near
 the macro row and the rounds of correction settled on far nets. This is open:
 the choice should keep the best round instead of the last.
+
+Delay buffer for the tile copies, derived
+-----------------------------------------
+
+The tree builder leaves tile 0, nearest the root, 22.7 ps ahead of the
+latest tile at its clock pin. The first fix chose the buffer for that pin by
+trial insertions that were taken back. The top's clock script now works out
+each candidate's change at the pin from the slow corner's tables and the net
+as it stands: the cell's own delay into the tile's clock pin (7.68 fF), at
+the slew that the net's driver gives once it drives only the cell's input,
+with the SDC's 5% late derate, less what that driver gains from the lighter
+load, and less the share of the wire's delay that the pin's load caused.
+The cell whose change comes nearest to the gap is inserted.
+
+For tile 0 (driver BUFx12f, SLVT, over a long wire):
+
+.. code-block:: text
+
+   clock: u_tile_0 pin 22.7 ps ahead of the latest copy
+   clock:   BUFx2_ASAP7_75t_SL would add 24.5 ps (driver BUFx12f_ASAP7_75t_SL 3.2 ps and wire 5.6 ps faster)
+   clock:   BUFx4_ASAP7_75t_SL would add 22.8 ps (driver BUFx12f_ASAP7_75t_SL 3.2 ps and wire 5.6 ps faster)
+   clock:   BUFx6f_ASAP7_75t_SL would add 12.2 ps (driver BUFx12f_ASAP7_75t_SL 2.9 ps and wire 5.1 ps faster)
+   clock:   BUFx2_ASAP7_75t_L would add 31.0 ps (driver BUFx12f_ASAP7_75t_SL 3.2 ps and wire 5.6 ps faster)
+   clock:   BUFx4_ASAP7_75t_L would add 28.6 ps (driver BUFx12f_ASAP7_75t_SL 3.2 ps and wire 5.6 ps faster)
+   clock: u_tile_0 takes a BUFx4_ASAP7_75t_SL, and its pin is then -1.2 ps ahead
+
+The working was held against trial insertions at the other three tiles'
+pins, on the top's clock tree database before the ECO round (placement
+estimate of the wires, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (driver, net load)
+     - Cell
+     - Worked out (ps)
+     - Trial (ps)
+   * - ``u_tile_1`` (BUFx4 SLVT, 7.86 fF)
+     - BUFx4 SLVT
+     - 22.2
+     - 22.5
+   * - ``u_tile_1``
+     - BUFx6f SLVT
+     - 11.9
+     - 12.3
+   * - ``u_tile_2`` (BUFx12f SLVT, 12.28 fF)
+     - BUFx4 SLVT
+     - 22.9
+     - 23.9
+   * - ``u_tile_2``
+     - BUFx6f SLVT
+     - 12.3
+     - 13.2
+   * - ``u_tile_3`` (BUFx12f SLVT, 12.31 fF)
+     - BUFx4 LVT
+     - 28.8
+     - 29.7
+
+Without the wire's share the working was 4.5 ps high on the long-wire pins,
+and without the driver's gain and its sharper slew about 9 ps high on the
+short one. With both it stays within 1.1 ps, well inside the 8 ps that the
+copies are allowed to differ. BUFx2 LVT was not held against a trial.
