@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tests/tests.mk
 -include tests/scan/scan.mk
 -include flow/flat/flat.mk
+-include flow/handoff/handoff.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions $(foreach level,$(LEVELS),signoff-$(level)) FORCE
@@ -127,7 +128,7 @@ ci:
 # project's own checks follow the sign-off runs, and each step runs even when
 # an earlier one failed. Each step's log stays in $(BUILD)/signoff.
 SIGNOFF_STEPS = signoff-partitions signoff-sge_top \
-	flat-timing bus-plan latency-netlist targets targets-fails \
+	flat-timing bus-plan check-model check-model-fails latency-netlist targets targets-fails \
 	scan-shift scan-shift-fails xcheck latency
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
@@ -156,6 +157,8 @@ help:
 	@echo "  floorplan-LEVEL, place-LEVEL, check-LEVEL   layout stages (flow/flow.mk)"
 	@echo "  vectors, bench, bench-sim, latency, latency-sim, xcheck   testbench runs (tests/tests.mk)"
 	@echo "  flat-timing, bus-plan   flat timing of every level and the bus plan's figures"
+	@echo "  handoff            the hand-off folder $(BUILD)/sge_top/handoff and its list of files"
+	@echo "  check-model, check-model-fails   the top's timing models against flat timing, and a damaged copy"
 	@echo "  latency-netlist    latency testbench on the top netlist"
 	@echo "  targets, targets-fails   targets that sign-off does not measure, and their bad case"
 	@echo "  scan-shift, scan-shift-fails   scan chains flushed on the top netlist, and a broken copy"

@@ -147,21 +147,44 @@ doc/images/%.png: $(BUILD)/%/final.def flow/common/picture.tcl
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
 
 # HAND-OFF
-# The engine as the chip top takes it: layout, abstract, timing views by
-# corner, netlist, parasitics and constraints.
+# The engine as the chip top takes it, from the routed databases: the layout
+# with both partitions merged, abstract, timing models by corner, netlist and
+# parasitics of every level, constraints of each mode and the bus plan. The
+# folder holds exactly these files and their list.
 HANDOFF := $(BUILD)/sge_top/handoff
-HANDOFF_FILES := $(addprefix $(BUILD)/sge_top/,final.gds sge_top.lef sge_top_ss.lib sge_top_tt.lib sge_top_ff.lib \
-  final.v final.spef final.sdc) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
-handoff: route $(HANDOFF_FILES)
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/sge_top/final.gds $(HANDOFF)/sge_top.gds
-	cp $(BUILD)/sge_top/sge_top.lef $(BUILD)/sge_top/sge_top_ss.lib $(BUILD)/sge_top/sge_top_tt.lib \
-	  $(BUILD)/sge_top/sge_top_ff.lib $(HANDOFF)/
-	cp $(BUILD)/sge_top/final.v $(HANDOFF)/sge_top.v
-	cp $(BUILD)/sge_top/final.spef $(HANDOFF)/sge_top.spef
-	cp $(BUILD)/sge_top/final.sdc $(HANDOFF)/sge_top.sdc
-	$(foreach level,$(PARTITIONS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v && \
-	  cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level).spef &&) true
+HANDOFF_MODES := func shift
+HANDOFF_FILES := sge_top.gds sge_top.lef $(foreach corner,ss tt ff,sge_top_$(corner).lib) \
+  $(foreach level,$(LEVELS),$(level).v $(level).spef) $(foreach mode,$(HANDOFF_MODES),sge_top_$(mode).sdc) \
+  bus_plan.rst
+
+$(HANDOFF)/sge_top.gds: $(BUILD)/sge_top/final.gds
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/sge_top.lef: $(BUILD)/sge_top/sge_top.lef
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/sge_top_%.lib: $(BUILD)/sge_top/sge_top_%.lib
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.v: $(BUILD)/%/final.v
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.spef: $(BUILD)/%/final.spef
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.rst: doc/%.rst
+	mkdir -p $(@D) && cp $< $@
+
+# One SDC a mode, as the top's final database reads it
+$(HANDOFF)/sge_top_%.sdc: $(BUILD)/sge_top/final.odb $(BUILD)/sge_top/final.spef $(SDC_sge_top) \
+    flow/handoff/write_sdc.tcl $(COMMON) flow/sge_top/setup.tcl \
+    $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level)_ss.lib $(BUILD)/$(level)/$(level)_ff.lib)
+	mkdir -p $(@D)
+	LEVEL=sge_top BUILD_DIR=$(BUILD)/sge_top BLOCK_DIR=$(BUILD) THREADS=$(THREADS) SDC=$(SDC_sge_top) SDC_MODE=$* OUT=$@ \
+	  $(PNR) flow/handoff/write_sdc.tcl > $(BUILD)/sge_top/handoff_$*.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/sge_top/handoff_$*.log; exit 1; }
+
+# Files that are not in the list are removed before it is written.
+$(HANDOFF)/contents.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) flow/handoff/contents.py
+	find $(HANDOFF) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES) contents.txt,! -name $(file)) -delete
+	$(PYTHON) flow/handoff/contents.py --dir $(HANDOFF) --rules $(KIT)/rcx_patterns.rules -o $@ $(HANDOFF_FILES)
+
+handoff: route $(HANDOFF)/contents.txt
 
 # A bad floorplan that the check must refuse, each fault by its own check
 check-floorplan-fails:
