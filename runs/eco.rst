@@ -10,8 +10,8 @@ ends when detailed routing is clean, and each level's own ECO script
 - it extracts the routed wires and reads them back as SPEF, and measures,
 - it takes the fill out and opens an incremental global route,
 - it runs the repairs that the level needs, each with its reason in the
-  script: electrical limits, setup, and hold into the macros with the full
-  25 ps margin,
+  script: hold into the macros with the full 25 ps margin at every level,
+  setup in the tile and at the top, and electrical limits at the top,
 - it legalizes the changed cells, closes the incremental route, fills the
   rows again and routes the changed nets in detail,
 - it extracts and measures again, and writes ``eco.rpt`` beside the database.
@@ -103,6 +103,15 @@ violations and 22 long wires among its own checks on the extracted bus
 segments (the timer's limit checks had counted none), and inserted 75
 buffers in 56 nets and resized 42 cells, which cost 4.6 ps of setup slack.
 Setup repair found nothing to do at any level.
+
+The first ECO round ran the electrical and setup repairs at every level.
+The electrical repair changed nothing in either partition, and setup repair
+nothing anywhere, so the merge partition's script keeps only hold, and the
+tile's setup and hold: the tile's read, add and write-back path has the least
+setup slack of any level (+25.3 ps). A later miss of a step left out would
+show in that level's sign-off run. The layouts with the shorter scripts were
+compared with those of the first round and are identical (DEF, netlist and
+SPEF).
 
 .. code-block:: text
 

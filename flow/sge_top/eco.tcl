@@ -4,9 +4,9 @@ source [file dirname [info script]]/../common/stage.tcl
 set before [eco_open]
 
 # ELECTRICAL
-# The top's long nets are the bus segments between stations and the value
-# macros' read data to the dispatch registers. Detailed routes detour round
-# the partitions' pins, so any net that now breaks a limit is buffered again.
+# The top's long nets are the bus segments across the channels and the value
+# macros' read data to the dispatch registers. Extracted, a few of them are
+# too long or too slow at their far end, so they are buffered again.
 repair_design
 
 # SETUP
