@@ -13,8 +13,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_SDC ?= constraints/sge_top.sdc
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-FLAT_SIGNOFF_CORNER_SS ?= slow
-FLAT_SIGNOFF_CORNER_FF ?= fast
+FLAT_SIGNOFF_CORNER_SS ?= SS
+FLAT_SIGNOFF_CORNER_FF ?= FF
 
 newer = $(shell test -f $(1) && { test ! -f $(2) || test $(1) -nt $(2); } && echo $(1))
 flat_stage = $(if $(call newer,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/placed.v),final,placed)
