@@ -18,6 +18,7 @@ Stations
 
 Locations are the centre of the station's flops in the engine's coordinates
 (origin at the south-west corner), found by query in the DEF of each level.
+For the value macros they are the macros' south-west corners.
 Every tile has its stations at the same place, one tile pitch apart.
 
 .. list-table::
@@ -31,7 +32,7 @@ Every tile has its stations at the same place, one tile pitch apart.
    * - value macros (six ``fakeram_256x128``)
      - top
      - macros
-     - 25.4 to 160.0
+     - 24.6 to 160.8
      - 66.1
    * - dispatch register
      - top
@@ -82,7 +83,7 @@ The segments that end in the top are longer than a pitch. The placer put the
 top's dispatch register 69 um west of tile 0's west edge, beside the value
 macros that feed it, and the drain register 114 um west of that edge, beside
 the egress FIFO that it feeds. This is further west than the plan's floorplan
-draws them, but both segments keep over 150 ps of setup slack, so the
+draws them, but both segments keep over 110 ps of setup slack, so the
 registers stay where the placer put them.
 
 Segments
@@ -113,79 +114,79 @@ hold slack and far more setup slack.
      - 54.4
      -
      - M2 to M7 (not measured)
-     - 260.9 (func SS)
-     - 145.0 (func SS)
+     - 233.9 (func SS)
+     - 145.1 (func SS)
    * - dispatch
      - top dispatch register
      - tile 0
      - 161.6
      - M6 63%, M4 16%, M5 15%
-     - M7 25%, M5 24%, M3 22%, M6 12%, M4 12%
-     - 175.8 (func SS)
-     - 91.3 (func FF)
+     - M7 26%, M5 24%, M3 22%, M6 12%, M4 12%
+     - 119.3 (func SS)
+     - 93.0 (func FF)
    * - dispatch
      - tile 0
      - tile 1
      - 121.0
      - M6 63%, M4 16%, M5 15%
      - M6 100% (channel)
-     - 425.7 (func SS)
-     - 95.4 (func FF)
+     - 437.0 (func SS)
+     - 93.5 (func FF)
    * - dispatch
      - tile 1
      - tile 2
      - 121.0
      - M6 63%, M4 16%, M5 15%
      - M6 100% (channel)
-     - 415.4 (func SS)
-     - 94.5 (func FF)
+     - 424.7 (func SS)
+     - 94.6 (func FF)
    * - dispatch
      - tile 2
      - tile 3
      - 121.0
      - M6 63%, M4 16%, M5 15%
      - M6 100% (channel)
-     - 437.9 (func SS)
-     - 90.8 (func FF)
+     - 447.7 (func SS)
+     - 90.5 (func FF)
    * - drain
      - tile 3
      - tile 2
      - 121.0
      - M6 88%, M4 6%
      - M6 100% (channel)
-     - 382.6 (func SS)
-     - 95.2 (func FF)
+     - 387.7 (func SS)
+     - 94.1 (func FF)
    * - drain
      - tile 2
      - tile 1
      - 121.0
      - M6 88%, M4 6%
      - M6 100% (channel)
-     - 389.9 (func SS)
-     - 81.9 (func FF)
+     - 394.8 (func SS)
+     - 79.7 (func FF)
    * - drain
      - tile 1
      - tile 0
      - 121.0
      - M6 88%, M4 6%
      - M6 100% (channel)
-     - 389.9 (func SS)
-     - 88.3 (func FF)
+     - 393.3 (func SS)
+     - 88.6 (func FF)
    * - drain
      - tile 0
      - top drain register
-     - 215.9
+     - 215.8
      - M6 88%, M4 6%
-     - M6 70%, M5 14%, M2 6%
-     - 156.1 (func SS)
-     - 93.7 (func FF)
+     - M6 71%, M5 14%, M2 6%
+     - 166.4 (func SS)
+     - 98.4 (func FF)
    * - return
      - tile 3
      - tile 2
      - 121.0
      - M6 89%, M4 9%
      - M6 100% (channel)
-     - 464.5 (func SS)
+     - 469.5 (func SS)
      - 108.2 (func FF)
    * - return
      - tile 2
@@ -193,32 +194,32 @@ hold slack and far more setup slack.
      - 121.0
      - M6 89%, M4 9%
      - M6 100% (channel)
-     - 471.7 (func SS)
-     - 94.2 (func FF)
+     - 476.6 (func SS)
+     - 93.0 (func FF)
    * - return
      - tile 1
      - tile 0
      - 121.0
      - M6 89%, M4 9%
      - M6 100% (channel)
-     - 471.8 (func SS)
-     - 100.6 (func FF)
+     - 475.1 (func SS)
+     - 101.9 (func FF)
    * - return
      - tile 0
      - top return register
      - 184.6
      - M6 89%, M4 9%
-     - M6 89%, M2 6%
-     - 382.1 (func SS)
-     - 86.5 (func FF)
+     - M6 88%, M2 6%
+     - 385.3 (func SS)
+     - 89.6 (func FF)
    * - pair
      - ``u_merge``
      - top dispatch queues
      - 46.4
      -
      - M2 to M7 (not measured)
-     - 265.2 (func SS)
-     - 49.8 (func FF)
+     - 283.1 (func SS)
+     - 39.9 (func FF)
 
 Layer shares are the routed length of the nets at the bus pins, by layer,
 inside the tile and in the top. Every channel is crossed on straight M6
@@ -229,8 +230,8 @@ The M7 share of the top's segments lies in the west end.
 The segments between tiles differ by up to 23 ps in setup slack, because
 each tile's clock pin is reached at a slightly different time by the top's
 tree (within 8 ps by design, see *Caverna-SGE design plan*, section *Clocks
-and modes*), and each tile's registers then arrive 3.5 to 19.4 ps ahead of
-the top's.
+and modes*), and each tile's registers then arrive between 10.8 ps ahead of
+the top's and 1.3 ps behind them.
 
 Feedthrough ports
 -----------------
@@ -282,22 +283,22 @@ A tile stands on the spine, so the engine's y is the tile's y plus 8.64 um.
 How the figures were made
 -------------------------
 
-Every figure comes from ``make flat-timing bus-plan`` in the run of ``make
-signoff`` on a clean checkout of commit ``bdac365`` (the build that the
-README's sign-off figures come from), with the router's own extraction of each level and clocks propagated
-through the top's tree and the partitions' trees. The sign-off's extraction
-was not read by this run, so these slacks are estimates in that respect:
+Every figure comes from ``make flat-timing bus-plan`` in the release build,
+which is the ``make signoff`` run on a clean checkout of the release commit.
+Flat timing reads the sign-off runs' own extraction of each level, at SS and
+at FF, and propagates the clocks through the top's tree and the partitions'
+trees.
 
-- The flat run meets setup and hold in both modes: ``func`` setup 25.3 ps at
-  SS, hold 53.5 ps at SS and 25.1 ps at FF, and ``shift`` setup 4,084 ps with
-  the same hold figures. No endpoint fails.
-- The partitions' flops are clocked from 19.4 ps to 3.5 ps before the top's
-  own flops at SS, on average (mean arrivals of 384.0 to 399.9 ps against
-  the top's 403.4 ps). Every segment that starts in one level and ends in
-  another includes that offset.
+- The flat run meets setup and hold in both modes: ``func`` setup 30.2 ps at
+  SS, hold 52.8 ps at SS and 24.4 ps at FF, and ``shift`` setup 4,124.4 ps
+  with the same hold figures. No endpoint fails.
+- The partitions' flops are clocked from 10.8 ps before to 1.3 ps after the
+  top's own flops at SS, on average (mean arrivals of 407.0 to 419.1 ps
+  against the top's 417.8 ps). Every segment that starts in one level and
+  ends in another includes that offset.
 - The macros have a typical view only, which the SDC derates by 10% both
   ways, so the value-read segment rests on that model.
 
-The table is to be refreshed from the sign-off's extracted parasitics of
-every level, with the same two make targets. Every segment's slack must then
-be positive for the bus plan to be complete.
+Every segment's slack is positive at setup and at hold, so the bus plan is
+complete. The table must be refreshed with the same two make targets
+whenever a level is laid out again.

@@ -4,7 +4,8 @@ Caverna-SGE design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding below comes with the case that fails,
 and the plan was fixed for each. No requirement was eased. A later
-review of the changed plan gave the second table.
+review of the changed plan gave the second table. The third table holds the
+findings on the layout flow and its records after the sign-off runs.
 
 Bench runs are named by their plusarg (``+test=...``). The latency bench is
 ``make latency``, which runs on the RTL and on the top netlist.
@@ -161,7 +162,7 @@ Second review
      - medium
      - The top's analysis loads each partition with that partition's full
        power, logic and SRAMs, from the partition's own sign-off run
-       (31.43 mW a tile, 17.72 mW for the merge partition), as the plan
+       (31.49 mW a tile, 17.70 mW for the merge partition), as the plan
        states in section *Layers and power*. A trial run without these
        loads had given the partitions no power at all, and the top's drop
        then passed; with them it misses the top's 2.0% share by 0.06 points.
@@ -195,3 +196,92 @@ Second review
        priority over a normal acknowledge.
      - ``+test=core_reset`` (a reset of about 2 ns during a pending
        ``CTRL`` write)
+
+Layout and sign-off findings
+----------------------------
+
+These findings concern the layout flow, the sign-off limits and the records
+of the ``make signoff`` run on commit ``bdac365``. None of them changes the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 33 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-16
+     - The outline at RTL freeze (692.928 x 150.12 um for the engine,
+       117.504 x 141.48 um a tile, 70.848 x 57.24 um for the merge
+       partition) was not a goal of the sign-off runs. A flow change that
+       widened a level still passed, and the outline given to the chip team
+       could grow unseen.
+     - medium
+     - Each level's limits carry a goal on ``die_area_um2``: at most
+       16,625 um2 a tile, 4,056 um2 for the merge partition and
+       104,023 um2 for the top, the frozen areas rounded up.
+     - make signoff on a clean checkout of the release commit
+   * - DR-17
+     - The ECO stage of every level was empty, and the repair after routing
+       ran at the end of the route stage. The route's figures already held
+       the repair, and no record showed what the repair had changed.
+     - low
+     - Each level runs its own ECO script on the routed database. The run
+       records give the figures before and after it.
+     - make signoff on a clean checkout of the release commit, and *ECO
+       stage of every level*
+   * - DR-18
+     - One clock tree script served all three levels, and the delay buffer
+       that brings the four tile copies together was chosen by trials that
+       were taken back. A setting made for one level moved the others, and
+       the buffer chosen depended on the trials.
+     - medium
+     - A clock script for each level. The top's delay buffer is derived
+       from the measured offsets of the copies' clock pins.
+     - make signoff on a clean checkout of the release commit, and *Clock
+       trees and the macros' clock pins*
+   * - DR-19
+     - The size estimates (23,000 cells a tile, 18,000 for the merge
+       partition, 12,000 for the top) count logic cells, but they were
+       compared with placed counts that held port, repair, hold and clock
+       tree buffers. The top's placed cells (45,585 in the release build)
+       read as almost four times its estimate, while synthesis gives it
+       22,450.
+     - low
+     - The plan compares each estimate with the synthesized count and with
+       the placed cells split into logic, port buffers, timing repair, hold
+       buffers and clock tree (*Caverna-SGE design plan*, section *Size
+       estimates*).
+     - make signoff on a clean checkout of the release commit
+   * - DR-20
+     - DRC ran on a sample of windows in each run, 36 of the tile's 180, 36
+       of the merge partition's 48 and 224 of the top's 1,120. A tile sample
+       missed a ``V0.M1.AUX.3`` marker that the top's sample later found in
+       two copies of the tile.
+     - medium
+     - Further seeded draws of the same layouts. The run records list by
+       count the windows that no draw covered.
+     - DRC draws with seeds, recorded in *Sign-off of the routed levels*
+   * - DR-21
+     - The integration notes still gave the plan's outline estimate (about
+       160 x 730 um, or 790 um of length at 150 um) beside the built outline
+       of 692.928 x 150.12 um, so the chip team could take either.
+     - low
+     - The figures of the integration notes are refreshed against the last
+       make signoff.
+     - make signoff on a clean checkout of the release commit
+   * - DR-22
+     - Flat timing read the router's extraction of every level, although its
+       script meant to read the sign-off runs' own. The sign-off runs name
+       their parasitics by corner (SS, FF), and the names that the script
+       looked for never matched. The flat slacks and the bus plan therefore
+       rested on the router's parasitics.
+     - medium
+     - The script takes the sign-off's names (SS, FF). With the sign-off's
+       extraction the engine gives setup +30.2 ps, and hold +52.8 ps at SS
+       and +24.4 ps at FF, against +25.3, +53.5 and +25.4 ps on the
+       router's.
+     - make flat-timing in the release build

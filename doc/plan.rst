@@ -9,7 +9,10 @@ dense tensor cores.
 
 This plan is the specification of the engine. Everything seen at the ports
 and registers, with all bit fields, is in *Caverna-SGE interface*, and is not
-repeated here.
+repeated here. Sizes and placements marked as estimates date from before the
+RTL. The built figures beside them come from the release build, which is
+the ``make signoff`` run on a clean checkout of the release commit. The
+README names that commit.
 
 Computation
 -----------
@@ -349,7 +352,7 @@ FIFO (11 to the drain register and one more). At most 12 beats are in flight,
 and a block adds two. The FIFO therefore needs at least 14 entries of 257
 bits to keep a ready sink at one beat a cycle. The output register that
 drives ``m_axis_*`` comes after the FIFO. The FIFO is the largest item in the
-top, about 3,600 flops.
+top, with 3,598 flops.
 
 The drain is bounded by the output port at one beat a cycle. A window that
 writes all 512 output blocks takes about 1,030 cycles to drain, and the next
@@ -411,9 +414,9 @@ The rules:
   ``pclk`` side has dropped that request.
 
 A toggle handshake cannot tell the reset of one side from a transfer, which
-is why all three crossings use levels. A snapshot is at most about four
-``pclk`` cycles old when it is read. A ``CTRL`` write completes in about
-four ``pclk`` cycles.
+is why all three crossings use levels. A read returns a snapshot at most 12
+``pclk`` cycles old. A ``CTRL`` write completes in about four ``pclk``
+cycles.
 
 Buses and latencies
 -------------------
@@ -568,9 +571,13 @@ free, and SLVT cells may be at most 35% of the cells.
   against the partitions' insertion delay as their timing views give it.
   The four tiles are copies of one layout, so their clock pins are brought
   within 8 ps of the latest tile's by a delay buffer at the pin where the
-  tree leaves one ahead. The registers of every partition must arrive
-  within the top's skew bound (30 ps) of the mean arrival at the top's own
-  registers, by flat timing. Macro clock pins hang on the register tree,
+  tree leaves one ahead. The top's clock script works that buffer out from
+  the slow corner's tables. In the release build the tree left tile 0's pin
+  22.7 ps ahead, and the buffer chosen (BUFx4, SLVT) was worked out to leave
+  it 1.2 ps behind the latest tile. The registers of every partition must
+  arrive within the top's skew bound (30 ps) of the mean arrival at the top's
+  own registers, by flat timing. The release build put them between 10.8 ps
+  ahead and 1.3 ps behind. Macro clock pins hang on the register tree,
   not on a separate tree, to keep them in step with their flops.
 - ``pclk`` drives only the APB registers and their synchronizers. The only
   paths between the clocks are the handshakes, whose data paths are bounded
@@ -597,41 +604,49 @@ a first global placement. There are 16 chains:
      - Level
      - Clock
      - Flops a chain (estimate)
+     - Flops a chain (built)
    * - 2k + 1 : 2k, for tile k = 0 to 3
      - ``u_tile_k``
      - ``clk``
      - 1,750
+     - 2,148
    * - 9 : 8
      - ``u_merge``
      - ``clk``
      - 900
+     - 626 and 627
    * - 14 : 10
      - top
      - ``clk``
      - 1,200
+     - 1,634
    * - 15
      - top
      - ``pclk``
      - 400
+     - 322
 
+The built lengths are those of the stitched chains in the release build.
 A chain does not mix the clocks and does not end on the first stage of a
 synchronizer. The ASAP7 scan flop has only an inverting output. Each stage of
 a chain therefore inverts, and the shift test takes each chain's parity from
-the stitched netlist. A full load of the longest chain takes about 17.5 us
-at 100 MHz. The scan shift simulation flushes all 16 chains.
+the stitched netlist. A full load of the longest chain (2,148 flops, in each
+tile) takes about 21.5 us at 100 MHz, against 17.5 us estimated. The scan
+shift simulation flushes all 16 chains.
 
 Size estimates
 --------------
 
-These figures are estimates. Measured cell counts and areas at RTL freeze
-replace them, and the outline follows from those.
+The estimates count logic cells and were made before the RTL. The sizes
+built from the frozen RTL replace them as the plan's sizes. Nothing was
+added to or taken out of a level to bring it nearer its estimate.
 
 The estimate counts about 0.11 um2 for a logic cell and 0.36 um2 for a scan
-flop, and counts macros as placed area. The top's own area is taken at the same 53%
-as the partitions. Starting placement at 53% leaves room for the cell area
-that timing repair and hold buffers add after the scan netlist.
+flop, and counts macros as placed area. The top's own area is taken at the
+same 53% as the partitions. Starting placement at 53% leaves room for the
+cell area that timing repair and hold buffers add after the scan netlist.
 
-.. list-table::
+.. list-table:: Estimates
    :header-rows: 1
 
    * - Level
@@ -659,12 +674,49 @@ that timing repair and hold buffers add after the scan netlist.
      - 8,427
      - 22,080
 
-The top's figure rose from 12,000 to about 15,000 cells after the plan review
-(DR-10), because its egress FIFO, address queues, written map and bus
-registers alone are about 6,500 flops. With it the engine has about 56,000
-unique cells and 125,000 placed (four tiles, the merge and the top), against
-53,000 and 122,000 with the first figure. The specification's cell limits are
-46,000 for a tile, 36,000 for the merge partition and 24,000 for the top.
+The top's estimate rose from 12,000 to about 15,000 cells after the plan
+review (DR-10), because its egress FIFO, address queues, written map and bus
+registers alone were counted at about 6,500 flops. The estimates then gave
+the engine about 56,000 unique cells and 125,000 placed (four tiles, the
+merge partition and the top), against 53,000 and 122,000 with the first
+figure.
+
+The built sizes below come from synthesis of the frozen RTL in the release
+build. Cell area includes the growth of every
+flop into a scan flop (0.0729 um2 each), and the top's four reset
+synchronizer flops are left plain.
+
+.. list-table:: Built sizes
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area with scan (um2)
+     - Macro area (um2)
+     - Area at 53% (um2)
+     - Outline (um)
+   * - compute tile
+     - 13,009
+     - 4,296
+     - 2,485.0
+     - 6,224.4
+     - 16,432.8
+     - 117.504 x 141.48
+   * - merge partition
+     - 3,520
+     - 1,253
+     - 693.2
+     - 1,404.5
+     - 3,957.9
+     - 70.848 x 57.24
+   * - top, own logic
+     - 22,450
+     - 8,496
+     - 4,464.2
+     - 8,426.9
+     - 24,322.8
+     - west end 202.176 x 141.48, with the merge partition
 
 .. list-table::
    :header-rows: 1
@@ -692,6 +744,121 @@ unique cells and 125,000 placed (four tiles, the merge and the top), against
 
 The macro pins are on M4 along one edge, the west edge in R0.
 
+The estimates count logic cells, so they compare with the synthesized
+count, and with the placed count only once the buffers that the layout adds
+are taken out. The table gives both, with each level's placed cells split by
+kind.
+
+.. list-table:: Cell counts, release build
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed logic
+     - Port buffers
+     - Timing repair
+     - Hold buffers
+     - Clock tree
+     - Placed in all
+   * - compute tile, each
+     - 23,000
+     - 13,009
+     - 12,962
+     - 1,069
+     - 671
+     - 7,695
+     - 196
+     - 22,593
+   * - merge partition
+     - 18,000
+     - 3,520
+     - 3,518
+     - 103
+     - 166
+     - 1,804
+     - 63
+     - 5,654
+   * - top, own cells
+     - 12,000 (15,000 after DR-10)
+     - 22,450
+     - 22,736
+     - 586
+     - 9,788
+     - 11,974
+     - 501
+     - 45,585
+   * - engine, four tiles, merge partition and top
+     - 122,000 (125,000)
+     - 77,006
+     - 78,102
+     - 4,965
+     - 12,638
+     - 44,558
+     - 1,348
+     - 141,611
+
+Placed counts are taken from the final layout databases and leave out the
+macros, the partitions and the physical-only cells (tap, filler and decap
+cells, of which a tile has 41,413, the merge partition 10,634 and the top
+82,972). The flow's cell count report gives the same split, by instance
+name:
+
+- hold buffers: ``hold*``,
+- port buffers: ``input*`` and ``output*``,
+- timing repair: ``load_slew*``, ``rebuffer*``, ``fanout*``,
+  ``max_length*``, ``max_cap*``, ``split*``, ``wire*`` and ``gate_clone*``,
+- clock tree: ``clkbuf*``, ``clkload*``, ``clknet*``, ``cts*``,
+  ``*_clock_buffer*`` and ``*_clock_delay*``,
+- placed logic: every other cell.
+
+The engine's 141,611 placed cells are 4 x 22,593 + 5,654 + 45,585, with the
+clock tree and every repair and hold buffer included. Compared like for
+like, its placed logic is 78,102 cells against the 122,000 estimated, and
+the other 63,509 are buffers that the layout added, hold buffers above all.
+In the top, timing repair is mostly ``load_slew`` (6,772) and ``rebuffer``
+(2,351) buffers, with 421 ``fanout``, 238 ``max_length`` and 6 ``wire``
+buffers. In the partitions it is ``rebuffer`` and ``fanout`` buffers alone
+(398 and 273 in a tile, 105 and 61 in the merge partition). Placed logic
+is a little below the synthesized count in the partitions (47 cells in a
+tile and 2 in the merge partition), because the layout removed some
+synthesized inverters and ties. In the top it is 286 cells above, mostly
+the 272 tie cells that hold the tile numbers and tile 3's open bus inputs.
+
+Each level differs from its estimate for reasons of its own:
+
+- Compute tile, 13,009 cells against 23,000. The tile is built with the
+  4x4 array of 16 MACs. It holds 4,296 flops, more than the 3,500
+  estimated, so the difference lies wholly in the logic, about 8,700 cells
+  against about 19,500. A PE, with its 8x8 multiplier, its two
+  stages and its 18-bit accumulator, comes out at 271 cells, 68 of them
+  flops and 43 full adders. The 16 PEs with the skew and deskew registers
+  take 6,114 cells, the accumulate pipeline 3,474 and the pair FIFO 1,094,
+  of which 1,056 are its flops. The partial tiles are in the four macros and
+  cost no cells.
+- Merge partition, 3,520 cells against 18,000. Every row pointer and block
+  column index is held in the four macros. The logic around them is narrow:
+  the four row cursors with their index words (1,384 cells), the issue stage
+  of the walker (807) and the fetch of pointer and index words (376). It
+  holds 1,253 flops against the 1,800 estimated.
+- Top, 22,450 cells against 12,000, and against 15,000 after DR-10. The top
+  holds 8,496 flops against the 6,500 that DR-10 counted. Beside the egress
+  FIFO (3,598), the address queues (832) and the written map (512), it
+  registers whole 256-bit beats in the ingress, the drain register and the
+  egress output register, and it holds each of the eight 32-bit counters
+  three times (core count, snapshot hold and APB copy, 768 flops). The
+  multiplexers that read the 14 FIFO entries and the four eight-deep queues
+  add most of the rest, so the egress (6,048 cells) and the dispatcher
+  (5,986) are its largest units. The first synthesis, of a working tree
+  before RTL freeze, had given 22,080 cells.
+
+The locked ``cells`` values of the sign-off limits (46,000 a tile, 36,000
+for the merge partition and 24,000 for the top) are the specification's
+ceilings. They are set at twice each level's first estimate, because
+synthesis settings alone can move a count by about half. They are not
+planned sizes. The sign-off's size check accepts up to 1.5 times that value
+in synthesized cells, which is right as set.
+
 Floorplan
 ---------
 
@@ -706,46 +873,57 @@ merge and the top's own area from the table above). That area alone is a
 4.5 : 1 strip of about 150 x 680 um. The four bus channels and the spine add
 about 16,000 um2 (12 um each, over the partition height and the length). At
 4.5 : 1 the strip becomes about 160 x 730 um. At a height of 150 um the
-same area would need about 790 um of length (5.2 : 1). The outline is set
-from measured area at RTL freeze, and the chip team gets the height then.
+same area would need about 790 um of length (5.2 : 1). The outline was set
+from measured area at RTL freeze. In the release build it is 692.928 x
+150.12 um (104,022 um2, 4.62 : 1), and the three levels take about
+94,000 um2 at 53%.
 
-With the 160 x 730 um estimate:
+The 160 x 730 um estimate beside the built outline:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size (estimate)
-     - Derivation
+     - Derivation of the estimate
+     - Built
    * - spine
      - 12 um high, full length
      - south edge, at most 12 um
+     - 8.64 um
    * - partition height
      - 150 um
      - strip height less the spine
+     - 141.48 um
    * - compute tile
      - 121 x 150 um
      - 18,170 um2 at 150 um
+     - 117.504 x 141.48 um
    * - tile pitch (one bus segment)
      - 133 um
      - tile width plus one channel
+     - 120.96 um
    * - channels
      - 12 um, four
      - west end to tile 0, and between tiles
+     - 3.456 um, four
    * - west end
      - 196 x 150 um
      - top's own area plus the merge, at 150 um
+     - 202.176 x 141.48 um
    * - merge partition
      - 134 x 54 um
      - 7,235 um2 below the value macros
+     - 70.848 x 57.24 um
 
 Outline from measured area. The flow derives every partition's width from
 its synthesized area at each run, so the outline follows the RTL until it is
-frozen. The first placed runs gave the following, on a placement grid of
-1.728 um (the least common multiple of the M5 pitch of 0.048 um, the M7
-pitch of 0.064 um and the site width of 0.054 um), so that partition pins and
-straps land on the top's tracks. A scan flop adds 0.0729 um2 to the flop that
-synthesis maps (SDFHx1 at 0.3645 against DFFHQNx1 at 0.2916).
+frozen. The release build gave the following,
+on a placement grid of 1.728 um (the least common multiple of the M5 pitch
+of 0.048 um, the M7 pitch of 0.064 um and the site width of 0.054 um), so
+that partition pins and straps land on the top's tracks. A scan flop adds
+0.0729 um2 to the flop that synthesis maps (SDFHx1 at 0.3645 against
+DFFHQNx1 at 0.2916).
 
 .. list-table::
    :header-rows: 1
@@ -770,9 +948,10 @@ synthesis maps (SDFHx1 at 0.3645 against DFFHQNx1 at 0.2916).
      - 70.848 x 57.24 um
      - (601.9 + 91.3 + 1,404.5) / 0.53 at 212 rows below the value macros
    * - west end
-     - 200.448 um
-     - (3,830.7 cells + 619.1 scan growth + 8,426.9 macros) / 0.53 plus the
-       merge block's 4,055.3 um2, over 141.48 um
+     - 202.176 um
+     - (3,845.1 cells + 619.1 scan growth + 8,426.9 macros) / 0.53 plus the
+       merge block's 4,055.3 um2, over 141.48 um = 200.58 um, rounded up to
+       the grid
    * - channels
      - 3.456 um
      - two grid steps, whose row halos leave no rows to tap
@@ -783,14 +962,17 @@ synthesis maps (SDFHx1 at 0.3645 against DFFHQNx1 at 0.2916).
        against the die edge)
    * - die
      - 692.928 x 150.12 um
-     - 4.62 : 1
+     - west end, four channels and tiles, and the east strip, 4.62 : 1
 
 The smallest widths that the macros allow are 82.66 um for a tile (two macro
 columns and a 14 um datapath column), 65.76 um for the merge partition and
-170.15 um for the west end. The measured logic is far below the plan's
-estimates (see the synthesis run record), so the strip comes out at the
-estimated 150 um height and 4.62 times that in length, with the utilization
-held at 53% in each partition.
+170.14 um for the west end. The measured logic is far below the plan's
+estimates (see *Size estimates*), so the strip comes out at the estimated
+150 um height and 4.62 times that in length. Placement starts at 53.5% in a
+tile and 52.8% in the merge partition, by the floorplan check, and the west
+end at 59.2% with the merge block counted whole. After routing, with the
+clock tree and the repair and hold buffers, a tile is at 57.6% and the merge
+partition at 57.0%.
 
 Tiles. The tiles lie in a row from west to east, tile 0 nearest the west end.
 They share one LEF and lie in the same orientation (R0).
@@ -800,16 +982,19 @@ They share one LEF and lie in the same orientation (R0).
   column, which holds the array, the accumulate pipeline and the stations.
 - The macro columns stand against the tile's west and east edges and reach
   up to the north edge. This leaves no row narrower than 14 um beside a
-  macro, which would get no tap cells. The two macros of a column take 93.6
-  um of the 150 um height.
-- Each macro keeps a halo of about 5 um on its pin edge for hold buffers
-  (about five on each input at each corner) and about 1 um on its other
-  edges. The central column is then about 45 um wide.
+  macro, which would get no tap cells. The two macros of a column, about 1 um
+  apart, take 94.66 um of the 141.48 um partition height.
+- The plan allowed each macro a halo of about 5 um on its pin edge for hold
+  buffers and about 1 um on its other edges, which gave a central column of
+  about 45 um. The built tile keeps a row halo of 1.08 um on every side of a
+  macro, and its central column is 51.0 um wide between the macro
+  columns.
 - The dispatch, drain and return pins sit on the west and east edges on M6,
   at the same y on both edges. A tile's east pins then meet the next tile's
-  west pins across the channel on straight M6 wires. The 533 bus bits take
-  about 34 um of M6 tracks at a pitch of 64 nm, over the macro columns, which
-  block only M1 to M4.
+  west pins across the channel on straight M6 wires. The 533 bus bits need
+  at least 34 um of M6 tracks at a pitch of 64 nm, over the macro columns,
+  which block only M1 to M4. The built tile puts them on every other track
+  clear of the supply straps, from 29.78 to 109.78 um up its edges.
 - Clock, reset, scan and ``tile_id`` pins sit on the south edge, next to the
   spine. The north edge has no pins.
 
@@ -820,14 +1005,19 @@ partition.
 - The value macros stand in a row along the north edge, in three
   back-to-back pairs (the western macro of a pair in R0 and the eastern one
   in MY). The pins of each macro then face a logic channel, and each of the
-  two channels between pairs serves two macros. Six macros and four
-  channels of about 10 um make the row about 140 um long and 84 um high.
+  two channels between pairs serves two macros. The plan took six macros
+  and four channels of about 10 um, a row about 140 um long and 84 um high.
+  In the built west end the four channels share its whole width, about
+  24.6 um each, and the row runs from x = 24.6 to 177.5 um.
 - The merge partition lies below the value macros, with its pins on the
   edges where the top's logic and the value macros meet it.
-- The dispatch and drain registers lie at the east side of the west end,
-  facing tile 0. A value-macro read crosses up to about 180 um of the west
-  end to reach the dispatch register in one cycle, which the bus plan
-  includes as a segment.
+- The plan put the dispatch and drain registers at the east side of the west
+  end, facing tile 0, where a value-macro read would cross up to about
+  180 um of the west end to reach the dispatch register in one cycle. The
+  placer put the dispatch register at x = 136.4 um, beside the value
+  macros, and the drain register at x = 91.4 um, beside the egress FIFO. The
+  bus plan times both segments and the value read, which keep over 110 ps
+  of setup slack.
 
 Spine. A top-owned channel along the south edge carries the clock trunk, the
 reset pipeline and scan distribution to pins on each partition's south edge.
@@ -869,12 +1059,17 @@ add, and the budget is split between them:
 
    * - Level
      - IR drop limit
+     - Release build (VDD, VSS)
    * - each partition, from its M6 straps
      - 1.0%
+     - tile 0.455%, 0.457%, merge partition 0.258%, 0.230%
    * - top, from its feed points to the partition connections
      - 2.0%
+     - 1.17%, 1.38%
    * - engine, from the feed points to any cell
      - 3.0%
+     - not analysed as one, at most 1.84% on VSS with the top's and a
+       tile's worst drops added
 
 Each analysis adds the macro power of the table in *Size estimates* to the
 power of the workload run.
@@ -883,10 +1078,12 @@ The top's IR analysis must load the M6 to M7 connections of each partition
 with that partition's full power, logic and SRAMs, as the partition's
 sign-off run measured it. A partition counted as an abstract without power
 would hide its current from the top's grid. The top's sign-off
-configuration therefore gives each partition its own run's power (31.43 mW a
-tile, 17.72 mW for the merge partition). A check that fails the top's run
-when a partition has no power assigned is not built yet, so these figures
-must be renewed by hand when a partition's power moves.
+configuration therefore gives each partition its own run's power, 31.49 mW
+a tile and 17.70 mW for the merge partition. The partitions' runs in the
+release build measured the same, and the top's run measured 189.3 mW in
+all. A check that fails the top's run when a partition has no power
+assigned is not built yet, so these figures must be renewed by hand when a
+partition's power moves.
 
 Partition port budgets
 ----------------------
@@ -896,7 +1093,8 @@ share of the cycle of the path it belongs to. The numbers are set in the
 constraints of each level, and this section gives the method.
 
 - A bus segment runs from one station register to the next, across about one
-  tile pitch (133 um). The usable cycle is 889 ps less 25 ps of uncertainty.
+  tile pitch (133 um in the estimate, 120.96 um as built). The usable cycle
+  is 889 ps less 25 ps of uncertainty.
 - The driving side gets the register's clock-to-output and its route to its
   pin. The receiving side gets its route from its pin and the setup of its
   register. The channel is shared equally. Each side's share of the usable
@@ -943,9 +1141,10 @@ The specification's goal is X x 16 / N of at least 0.97. Utilization has no
 bound. It shows what uneven pairing across the tiles and short B rows cost.
 
 A balanced window loses the fill at its start and the drain start at its end,
-estimated at 40 to 50 cycles. X should then be about 0.98 for a
-window of 2,048 pairs. The drain itself is left out of X, because the next
-window cannot compute while it runs (see *Drain and egress*). A whole job
+estimated at 40 to 50 cycles. X should then be about 0.98 for a window of
+2,048 pairs, and the workload run measured 0.9718. The drain itself is left
+out of X, because the next window cannot compute while it runs (see *Drain
+and egress*). A whole job
 therefore runs well below the busy figure. A stream of balanced windows that
 each write all 512 blocks runs at about two thirds of the peak.
 
@@ -954,13 +1153,13 @@ each write all 512 blocks runs at about two thirds of the peak.
 
    * - Figure
      - Target
-     - Measured
+     - Release build
    * - ``busy_pairs_per_cycle`` x 16 / ``macs_per_tile``
      - at least 0.97
-     - not measured yet
+     - 0.9718 (``macs_per_tile`` 16)
    * - ``utilization_pct``
      - reported
-     - not measured yet
+     - 40.5%
 
 Targets and checks
 ------------------
@@ -975,30 +1174,45 @@ rest:
    * - Target
      - Limit
      - Checked by
+     - Release build
    * - partition utilization at the start of placement
      - 53%
      - floorplan check
+     - tile 53.5%, merge partition 52.8%
    * - channel width between partitions
      - at most 12 um
      - floorplan check
+     - 3.456 um, spine 8.64 um
    * - pin sides and macro orientation
      - as in *Floorplan*
      - floorplan check
+     - met at every pin and macro
+   * - partition registers against the top's
+     - within 30 ps of the mean arrival at the top's registers
+     - flat clock arrivals
+     - 10.8 ps ahead to 1.3 ps behind
    * - SLVT share
      - at most 35% of cells
      - synthesis and placement reports
+     - tile 7.2%, merge partition 2.5%, top 3.4%, engine 5.8%
    * - scan chains
      - 16, each flushed
      - scan shift simulation
+     - 16 flushed on the routed netlists
    * - control outputs after reset
      - none unknown
      - four-state reset simulation
+     - none unknown
    * - flat timing across both levels
      - setup at SS, hold at SS and FF, both modes
      - flat timing run
+     - ``func`` setup +30.2 ps, hold +52.8 ps (SS) and +24.4 ps (FF),
+       ``shift`` setup +4,124 ps
    * - dispatch and drain latency
      - 2 + k and k + 2 edges, at most 5
      - latency bench, RTL and top netlist
+     - met on both
    * - busy throughput
      - at least 0.97 of peak
      - workload run
+     - 0.9718
