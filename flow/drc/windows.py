@@ -1,9 +1,11 @@
 """Windows of a level that its sign-off DRC runs have checked.
 
 The DRC of a large die runs on a sample of windows, which each run leaves in
-its drc folder as windowN.gds. Such a file holds every shape that touches the
-window, so long wires and straps reach far past it, but vias don't: a window
-is placed on the die's grid by the middle of its vias.
+its drc folder as windowN.gds. Such a file holds the shapes round the window,
+so the window lies between the low right edges and the high left edges of
+its shapes (and likewise in y). A few shapes reach further, so the edges are
+taken at the 2nd and 98th percentile, and the middle places the window on
+the die's grid.
 """
 import argparse
 import glob
@@ -16,7 +18,6 @@ import klayout.db as db
 
 WINDOW_UM = 10.0
 OUTLINE_LAYER = (235, 0)
-VIA_LAYERS = {18, 21, 25, 35, 45, 55, 65, 75, 85}
 
 
 def window_of(path):
@@ -24,35 +25,46 @@ def window_of(path):
     layout.read(path)
     top = layout.top_cell()
     outline = None
-    vias = db.DBox()
+    rights, tops, lefts, bottoms = [], [], [], []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        box = db.Box()
         for shape in top.shapes(index).each():
-            box += shape.bbox()
-        if box.empty():
-            continue
-        box = box.to_dtype(layout.dbu)
-        if (info.layer, info.datatype) == OUTLINE_LAYER:
-            outline = box
-        elif info.layer in VIA_LAYERS:
-            vias += box
-    if outline is None or vias.empty():
-        raise SystemExit(f"{path}: no outline or no via")
+            box = shape.bbox().to_dtype(layout.dbu)
+            if (info.layer, info.datatype) == OUTLINE_LAYER:
+                # A flattened top holds its partitions' outlines too.
+                if outline is None or box.area() > outline.area():
+                    outline = box
+                continue
+            rights.append(box.right)
+            tops.append(box.top)
+            lefts.append(box.left)
+            bottoms.append(box.bottom)
+    if outline is None or not rights:
+        raise SystemExit(f"{path}: no outline or no shape")
     columns = math.ceil(outline.width() / WINDOW_UM - 1e-6)
     rows = math.ceil(outline.height() / WINDOW_UM - 1e-6)
-    middle = vias.center()
-    column = int(middle.x / (outline.width() / columns))
-    row = int(middle.y / (outline.height() / rows))
-    return (column, row), columns * rows
+    middle_x = (percentile(rights, 2) + percentile(lefts, 98)) / 2
+    middle_y = (percentile(tops, 2) + percentile(bottoms, 98)) / 2
+    column = min(max(int(middle_x / (outline.width() / columns)), 0), columns - 1)
+    row = min(max(int(middle_y / (outline.height() / rows)), 0), rows - 1)
+    return (column, row), columns * rows, (columns, rows)
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, len(ordered) * share // 100)]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders of one level")
+    parser.add_argument("--map", action="store_true",
+                        help="also print the die's windows, north up: times checked, '.' for never")
     args = parser.parse_args()
 
     covered = set()
+    times = {}
+    grid = None
     total = None
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")),
@@ -61,16 +73,22 @@ def main():
             sys.exit(f"{run}: no DRC windows")
         windows = set()
         for path in files:
-            window, count = window_of(path)
+            window, count, grid = window_of(path)
             if total is not None and count != total:
                 sys.exit(f"{path}: a die of {count} windows, not {total}")
             total = count
             windows.add(window)
+            times[window] = times.get(window, 0) + 1
         if len(windows) != len(files):
             sys.exit(f"{run}: {len(files)} files but {len(windows)} distinct windows")
         new = windows - covered
         covered |= windows
         print(f"{run}: {len(windows)} windows, {len(new)} new, {len(covered)} of {total} so far")
+    if args.map:
+        columns, rows = grid
+        for row in reversed(range(rows)):
+            print("".join(str(min(times[(column, row)], 9)) if (column, row) in times else "."
+                          for column in range(columns)))
     print(f"checked {len(covered)} of {total} windows, {total - len(covered)} unchecked")
 
 
