@@ -24,3 +24,12 @@ route-5,sge_top,routed,83.2,0.0,25.1,0,0,85672,signoff_layout.rst
 signoff-4,sge_tile,signed off,30.2,0.0,24.4,0,0,9531,signoff_layout.rst
 signoff-4,sge_merge,signed off,90.9,0.0,25.8,0,0,2289,signoff_layout.rst
 signoff-4,sge_top,signed off,89.5,0.0,24.4,0,0,85526,signoff_layout.rst
+eco-1,sge_tile,ECO,25.3,0.0,25.4,0,0,9531,eco.rst
+eco-1,sge_merge,ECO,93.1,0.0,26.5,0,0,2289,eco.rst
+eco-1,sge_top,ECO,73.8,0.0,25.4,0,0,85529,eco.rst
+signoff-5,sge_tile,signed off,30.2,0.0,24.4,0,0,9531,signoff_layout.rst
+signoff-5,sge_merge,signed off,90.9,0.0,25.8,0,0,2289,signoff_layout.rst
+signoff-5,sge_top,levels failed,76.0,0.0,24.8,0,0,85529,signoff_layout.rst
+release-1,sge_tile,signed off,30.2,0.0,24.4,0,0,9531,signoff_layout.rst
+release-1,sge_merge,signed off,90.9,0.0,25.8,0,0,2289,signoff_layout.rst
+release-1,sge_top,signed off,76.0,0.0,24.8,0,0,85529,signoff_layout.rst

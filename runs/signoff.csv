@@ -36,16 +36,16 @@ sge_top,bench_cycles,24571
 sge_top,bench_macs_per_tile,16
 sge_top,bench_utilization_pct,40.5
 sge_top,busy_throughput_vs_peak,0.9718
-sge_top,cell_area_um2,6545.88
+sge_top,cell_area_um2,6549.13
 sge_top,core_area_um2,104022
 sge_top,die_area_um2,104022
 sge_top,excepted_endpoints,1826
 sge_top,exceptions,12
-sge_top,hold_slack_ns,0.024412
+sge_top,hold_slack_ns,0.024829
 sge_top,max_delays_ns,10.889
 sge_top,period_ns,0.889
-sge_top,power_mw,189.01
-sge_top,setup_slack_ns,0.089535
+sge_top,power_mw,189.252
+sge_top,setup_slack_ns,0.07597
 sge_top,synth_cells,22450
 sge_top,timed_endpoints,40157
-sge_top,wire_length_um,438977
+sge_top,wire_length_um,441116

@@ -340,8 +340,8 @@ Every layout output of this run (DEFs, netlists, SPEF, abstracts and timing
 views) is identical to that of the working build, made with seven and eight
 threads; only the GDS files differ, by their time stamps.
 
-Further DRC draws
------------------
+Further DRC draws of the fourth round
+-------------------------------------
 
 Each DRC run checks a sample of windows: 36 of the tile's 180 and of the merge
 partition's 48, and 224 of the top's 1,120. Since the first tile sample had
@@ -371,3 +371,226 @@ with ``--seed`` (``signoff run signoff/LEVEL.toml --only drc --seed N``):
 In each top draw a part of the tile's layout has four chances to be drawn,
 one in each tile. The draws overlap, and the windows that no draw covered
 are unchecked; none of the draws found a marker.
+
+Fifth round: ECO and clock stages, the chip abstract
+----------------------------------------------------
+
+The flow changed in five ways before the release build, none of them in the
+RTL:
+
+- **ECO stage.** The repair on extracted wires moved out of the route stage
+  into each level's own ECO script on the routed database (*ECO stage of
+  every level*).
+- **Clock scripts.** Each level has its own clock tree script, and tile 0's
+  delay buffer is derived from the measured offset rather than chosen by
+  trials (*Clock trees and the macros' clock pins*, last section). It is the
+  same BUFx4 (SLVT) as before.
+- **Chip abstract.** The engine's LEF keeps obstructions to M1 to M7 and
+  gives every M8 and M9 strap as a supply pin, cut back to the outline.
+- **Outline goal.** Each level's locked limits hold its outline at RTL
+  freeze as a goal on ``die_area_um2``.
+- **Flat timing parasitics.** Flat timing meant to read the sign-off runs'
+  own extraction but looked for ``slow.spef`` and ``fast.spef``, while the
+  runs write ``SS.spef`` and ``FF.spef``, so every flat run so far had read
+  the router's. With the names fixed, the routed engine gives setup
+  +30.2 ps and hold +52.8 ps (SS) and +24.4 ps (FF), against +25.3, +53.5
+  and +25.4 ps on the router's extraction.
+
+The partitions came out identical to the fourth round (DEF, netlist and
+SPEF). The top gained 49 placed cells in its ECO. Sign-off runs on the
+working build gave SIGNOFF PASS for both partitions, with the figures of the
+fourth round, and failed the top on one check:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail sge_tile: no run of its own has judged this GDS; see 'signoff help levels'
+           fail sge_merge: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL sge_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+Both partitions had passed on the same GDS. Seeded DRC draws of the
+partitions (``--only drc``, verdict PARTIAL) had been written under the
+build's sign-off folder meanwhile. With the draws moved out of that folder,
+``signoff run signoff/sge_top.toml --only levels`` passed (2 of 2), so the
+check evidently read the newest run of each partition, a draw, and not the
+whole run that passed. Draws now write outside the build, and the release
+build has none.
+
+Release 1.0
+-----------
+
+``make signoff THREADS=7`` ran from a clean clone of commit ``e8e0301``
+into an empty build folder, in 72.6 minutes: synthesis, layout of every
+level through its ECO stage to GDS, views and the hand-off folder, the three
+sign-off runs (partitions side by side, then the top), and the project's own
+checks. Every DEF, netlist and SPEF equals the working build's.
+
+.. code-block:: text
+
+   SIGNOFF PASS sge_merge: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sge_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 2756 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS sge_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS
+   48 passed, 0 failed
+   MODEL CHECK PASS
+   damaged model (s_axis_tvalid setup +50 ps at SS) refused as expected
+   2405 passed, 0 failed
+   TARGETS PASS
+   TARGETS CASE refused as expected
+   SCAN SHIFT PASS
+   SCAN SHIFT FAILS AS EXPECTED on chains [0, 2, 4, 6, 9]
+   XCHECK PASS
+   LATENCY PASS
+   13 passed, 0 failed
+
+``lock`` and ``record`` are not applicable in the clone, which has no
+locked originals beside it and writes the figures (``--record``). The
+sign-off command was then run with ``--release`` on each level of that
+build, from the working tree at the same commit beside the locked limits,
+with the build folder pointed at the clean build and the recorded
+``runs/signoff.csv`` in place:
+
+.. code-block:: text
+
+   signoff run signoff/LEVEL.toml --release -j N --out build/signoff/release/LEVEL
+   SIGNOFF PASS sge_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sge_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (SS)
+     - Hold (FF)
+     - Drop (VDD, VSS)
+     - Power
+     - Placed cells
+     - Mutants (all, control)
+     - Lines, branches
+   * - ``sge_tile``
+     - +30.2 ps
+     - +24.4 ps
+     - 0.455%, 0.457%
+     - 31.5 mW
+     - 22,593
+     - 27 of 30, 20 of 20
+     - 100%, 100%
+   * - ``sge_merge``
+     - +90.9 ps
+     - +25.8 ps
+     - 0.258%, 0.230%
+     - 17.7 mW
+     - 5,654
+     - 29 of 30, 20 of 20
+     - 99.1%, 99.0%
+   * - ``sge_top``
+     - +76.0 ps
+     - +24.8 ps
+     - 1.17%, 1.38%
+     - 189.3 mW
+     - 45,585
+     - 28 of 30, 18 of 20
+     - 100%, 100%
+
+The top's setup slack is 13.5 ps below the fourth round's (+89.5 ps): its
+ECO now also runs the electrical repair, whose 75 buffers on the bus
+segments cost 4.6 ps on the router's extraction. The project's steps gave:
+flat timing on the sign-off runs' parasitics (``func`` setup +30.2 ps at
+SS, hold +52.8 ps at SS and +24.4 ps at FF; ``shift`` setup +4,124 ps; no
+failing endpoint), the bus plan (every segment positive, worst setup
++119.3 ps from the top to tile 0, worst hold +39.9 ps from the merge
+partition to the pair queues), the model check (48 comparisons, the largest
+difference 2.47 ps, at the ``s_axis_tvalid`` setup at SS, against 10 ps),
+the targets (partitions' registers from 10.8 ps ahead to 1.3 ps behind the
+top's, 40.0 ps spread over every flop, SLVT 7.2%, 2.5% and 3.4% of the
+cells and 5.8% over the engine), the scan flush of all 16 chains, the
+four-state reset check, and the latency testbench on the RTL and on the
+routed top netlist.
+
+The hand-off folder holds the 14 listed files and ``contents.txt``. Its
+``bus_plan.rst`` is the release commit's.
+
+DRC coverage of the release layouts
+-----------------------------------
+
+The kit's DRC runs on a sample of the die's 10 um windows in each sign-off
+run: 36 of the tile's 180, 36 of the merge partition's 48 and 224 of the
+top's 1,120. The release layouts were drawn again with distinct seeds, each
+into a folder of its own outside the build::
+
+    signoff run signoff/LEVEL.toml --only drc --seed N -j J --out DRAWS/LEVEL.seedN
+
+``flow/drc/windows.py`` then counted the windows that the release build's
+run and the draws covered (every run repeats the release run's draw without
+a seed, so that draw is counted once). No draw found a marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Windows
+     - Runs counted
+     - New windows from each seed
+     - Checked
+     - Unchecked
+     - Time a draw
+   * - ``sge_tile``
+     - 180
+     - release run, seeds 1 to 8
+     - 21, 14, 4, 4, 4, 6, 1, 5
+     - 95
+     - 85
+     - 12 to 16 min at 4 cores
+   * - ``sge_merge``
+     - 48
+     - release run, seeds 1 to 7
+     - 4, 4, 2, 0, 1, 0, 0
+     - 47
+     - 1
+     - 14 to 18 min at 2 cores
+   * - ``sge_top``
+     - 1,120
+     - release run, seeds 1 and 2
+     - 97, 72
+     - 393
+     - 727
+     - 26 min at 12 cores
+
+The draws are not spread evenly. After the first two or three draws of a
+partition each further draw found only 0 to 6 new windows, and the windows
+left are mostly over the macro columns and along the edges, where the
+sample rarely falls. The tile's windows, north up, with the times each was
+checked (``flow/drc/windows.py --map``):
+
+.. code-block:: text
+
+   ........1...
+   .....11.....
+   ...223222...
+   ...35354....
+   ...2685721..
+   .11.655511..
+   ...36585111.
+   ...457482...
+   2..4577641..
+   .2.345373.11
+   112746452335
+   111234255432
+   .....164456.
+   .11.1..1....
+   1...........
+
+The top's draws fall mostly on its own logic at the west end. The windows
+over the four tiles hold the tile's layout, which the tile's own draws
+cover as above.
+
+At the rate of the last draws, the tile's 85 remaining windows would take
+some 20 more draws (about five hours at four cores), and the top's 727 more
+than ten draws at 12 cores, with the rate still falling. The merge
+partition's last window was not drawn in four draws. The draws stopped
+there, and the windows that no draw covered are unchecked. Seed 1 of the top
+ran niced at three cores beside the release runs and took 95 minutes.
