@@ -369,7 +369,9 @@ APB registers
 Registers are 32 bits wide at word addresses. Writes to read-only registers
 and accesses to unmapped addresses complete without error and have no
 effect (reads return 0). ``apb_pready`` is high in the first access-phase
-cycle for every register but ``CTRL`` writes.
+cycle for every register but ``CTRL`` writes. This section and the next two
+describe release 1.1. Its changes from release 1.0 are listed at the end of
+the section.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +384,8 @@ cycle for every register but ``CTRL`` writes.
    * - 0x000
      - ``ID``
      - RO
-     - ``0x5C6E0100``
-     - Identity and version.
+     - ``0x5C6E0101``
+     - Identity and version (``0x5C6E0100`` in release 1.0).
    * - 0x004
      - ``CTRL``
      - RW, core
@@ -439,8 +441,20 @@ The core-side registers (marked core) are read from a snapshot. The core
 captures ``STATUS``, ``ERROR`` and the counters into hold registers,
 raises a request, and keeps the hold registers still until the APB side has
 copied them and acknowledged. A new snapshot follows once the handshake is at
-rest, so a read returns values at most 12 ``pclk`` cycles old. After an APB reset the
-snapshot registers read 0 until the next snapshot arrives.
+rest, so a read returns values at most 12 ``pclk`` cycles old.
+
+The snapshot registers are ``STATUS``, ``ERROR`` and ``PAIRS`` to ``STALL3``.
+A flag on the APB side marks that their copy is valid. ``presetn`` clears it,
+and it is set in the ``pclk`` cycle in which a snapshot is copied. While the
+flag is clear, a read of a snapshot register completes in its first
+access-phase cycle with ``apb_pslverr`` and read data 0, and has no effect.
+A read completes normally only from the cycle after the copy. Writes to the
+snapshot registers complete without error and have no effect whether the
+flag is set or clear. Reads of ``ID`` and ``CTRL`` and all ``CTRL`` writes do
+not depend on the flag. The flag is clear after power-on until the first
+snapshot of a running core has been copied, so no read ever returns a value
+that the core did not have. If ``clk`` is stopped, no snapshot arrives and
+the reads keep completing with ``apb_pslverr``.
 
 A ``CTRL`` write is not posted. It completes (``apb_pready`` high,
 ``apb_pslverr`` low) once the core has applied it. A read of ``CTRL`` returns
@@ -448,6 +462,19 @@ the APB side's copy: the value of the last write that completed without
 error, or the reset value after an APB reset. A write that completes with
 ``apb_pslverr`` leaves the copy unchanged. When the APB side acknowledges a
 core reset event, its copy returns to ``0x00000001``, as the core's does.
+
+Changes in release 1.1:
+
+- ``ID`` reads ``0x5C6E0101``.
+- After ``presetn`` is released, reads of the snapshot registers complete
+  with ``apb_pslverr`` and read data 0 until the first snapshot has been
+  copied. Release 1.0 answered them without error with 0 until then, so a
+  driver that reset its APB bridge in mid-job could read ``STATUS`` busy as 0
+  for up to 12 ``pclk`` cycles.
+- Writes to the snapshot registers still complete without error and have no
+  effect, also while no copy is valid.
+- Scan chain 15 (the ``pclk`` chain) holds one more flop, the copy flag, and
+  its parity changes. The integration notes give its length.
 
 Resets
 ------
@@ -476,7 +503,9 @@ Resets
   the event is seen there completes with ``apb_pslverr``, and the core does
   not apply it. A write acknowledged before that completes normally, and the
   reset then returns the core's ``CTRL`` to its reset value. Accesses to
-  ``ID`` always complete normally.
+  ``ID`` always complete normally. The snapshot copy flag is not cleared by
+  the event, and the event ends only after a fresh snapshot has been copied,
+  so when it ends the flag is set.
 
 ``presetn`` alone:
 
@@ -486,6 +515,17 @@ Resets
 - An access in progress is abandoned. The next access may start in the first
   ``pclk`` cycle after ``presetn`` is released. It may take wait states, and a
   ``CTRL`` write completes once the control handshake has returned to rest.
+- The snapshot copy flag is cleared. Reads of the snapshot registers complete
+  with ``apb_pslverr`` and read data 0 until the first snapshot after the
+  release has been copied, at most 12 ``pclk`` cycles after ``presetn``
+  rises while ``clk`` runs. Writes to them, reads of ``ID`` and ``CTRL``, and
+  ``CTRL`` writes are answered as at any other time.
+
+``rst_n`` and ``presetn`` together (power-on):
+
+- Both sides start from their reset values. The snapshot registers answer
+  reads with ``apb_pslverr`` until the core's first snapshot has been copied,
+  whichever reset is released first.
 
 Where requests meet
 -------------------
@@ -514,6 +554,20 @@ Where requests meet
    * - An APB reset during a ``CTRL`` write
      - The write may or may not have been applied in the core. No further
        write reaches the core.
+   * - A read of a snapshot register in the cycle in which a snapshot is
+       copied, while the copy flag is clear
+     - Completes with ``apb_pslverr`` and read data 0. The next read
+       completes normally with the new copy.
+   * - A read of a snapshot register while a core reset event is pending
+       and the copy flag is clear
+     - Completes with ``apb_pslverr`` and read data 0, once for either
+       reason.
+   * - A write to a snapshot register in the first ``pclk`` cycle after
+       ``presetn``
+     - Completes without error and has no effect.
+   * - A write to a snapshot register while a core reset event is pending
+     - Completes with ``apb_pslverr`` and has no effect, as every access to
+       a core-side register does then.
    * - ``CTRL.ENABLE`` cleared inside a packet
      - The packet is taken to its end, and the next header is held.
 
