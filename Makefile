@@ -10,9 +10,11 @@ include tools/tools.mk
 -include tests/scan/scan.mk
 -include flow/flat/flat.mk
 -include flow/handoff/handoff.mk
+-include eco/eco.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions $(foreach level,$(LEVELS),signoff-$(level)) FORCE
+.PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-release-1.0 signoff-partitions \
+  $(foreach config,$(LEVELS) sge_top_eco,signoff-$(config)) FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -98,7 +100,7 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 # layout flow: the main partition through placement and the equivalence of
 # its last netlist. Each step runs even when an earlier one failed, and the
 # last line counts them.
-CI_STEPS = ci-function flow-ci check-floorplan-fails $(EARLY_TARGETS)
+CI_STEPS = ci-function ci-eco flow-ci check-floorplan-fails $(EARLY_TARGETS)
 CI_CHECKS_sge_top = lock,design,bench,coverage,mutants
 CI_CHECKS_sge_tile = lock,design,bench,mutants
 CI_CHECKS_sge_merge = lock,design,bench,mutants
@@ -123,15 +125,22 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# The two partitions are laid out and signed off side by side, and the top
-# after them, because it reads their views and their DRC and LVS runs. The
-# project's own checks follow the sign-off runs, and each step runs even when
-# an earlier one failed. Each step's log stays in $(BUILD)/signoff.
-SIGNOFF_STEPS = signoff-partitions signoff-sge_top \
+# Release 1.0 is rebuilt from its frozen sources and scripts and checked
+# against its recorded checksums. The two partitions are signed off side by
+# side, then release 1.1's ECO is made on the top's final database, signed
+# off, and the project's own checks run on it. Each step runs even when an
+# earlier one failed, and each step's log stays in $(BUILD)/signoff.
+SIGNOFF_STEPS = check-release-1.0 signoff-partitions eco-build signoff-sge_top_eco \
+	eco-flat-timing eco-bus-plan eco-check-model eco-check-model-fails eco-latency-netlist eco-targets targets-fails \
+	eco-scan-shift eco-scan-shift-fails eco-scan-shift-listing eco-xcheck eco-xcheck-netlist eco-latency eco-handoff
+
+# Release 1.0's own top and its checks, as it was signed off
+SIGNOFF_STEPS_1_0 = signoff-partitions signoff-sge_top \
 	flat-timing bus-plan check-model check-model-fails latency-netlist targets targets-fails \
 	scan-shift scan-shift-fails xcheck latency
 
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+SIGNOFF_CONFIGS = $(LEVELS) sge_top_eco
+$(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --record > $(BUILD)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff/$*.log; exit $$status
@@ -139,15 +148,21 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 signoff-partitions:
 	$(MAKE) --no-print-directory -k -j 2 $(foreach level,$(PARTITION_LEVELS),signoff-$(level))
 
-signoff:
-	$(MAKE) -j 2 flow-all
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+run_steps = passed=0; failed=0; \
+	for step in $(1); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "Sign-off step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+signoff:
+	$(MAKE) -j 2 flow-all
+	@$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-release-1.0:
+	$(MAKE) -j 2 flow-all
+	@$(call run_steps,$(SIGNOFF_STEPS_1_0))
 
 help:
 	@echo "Targets:"

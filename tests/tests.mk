@@ -10,6 +10,7 @@ RTL_FILES := rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(sort $(wildcard rtl/*.
 SIM_MODEL_FILES := $(sort $(wildcard tests/models/*.sv))
 BENCH_FILES := $(sort $(wildcard tests/sge_tb_*.sv)) tests/sge_tb.sv
 HARNESS := tests/sge_tb_harness.svh
+BENCH_INC ?= tests
 
 .PHONY: vectors bench bench-sim latency latency-sim xcheck
 
@@ -20,7 +21,7 @@ vectors:
 # BENCH IN VERILATOR
 $(BENCH_BUILD)/sge_tb.f: $(RTL_FILES) $(SIM_MODEL_FILES) $(BENCH_FILES) $(HARNESS)
 	mkdir -p $(@D)
-	printf '%s\n' +incdir+tests $(RTL_FILES) $(SIM_MODEL_FILES) $(BENCH_FILES) > $@
+	printf '%s\n' +incdir+$(BENCH_INC) $(RTL_FILES) $(SIM_MODEL_FILES) $(BENCH_FILES) > $@
 
 $(BENCH_BUILD)/verilator/Vsge_tb: $(BENCH_BUILD)/sge_tb.f
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sge_tb \

@@ -109,6 +109,7 @@ def read_figures(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--top", help="folder of the top's final layout and views, if not BUILD/sge_top (an ECO's)")
     parser.add_argument("--pnr", required=True, help="the router's command line")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--sdc", default="constraints/sge_top.sdc")
@@ -120,10 +121,13 @@ def main():
                         help="pass only if the damaged setup check at SS is the one that fails")
     args = parser.parse_args()
 
-    inputs = {f"{level}.{kind}": os.path.join(args.build, level, f"final.{kind}")
+    folders = {level: os.path.join(args.build, level) for level in LEVELS}
+    if args.top:
+        folders["sge_top"] = args.top
+    inputs = {f"{level}.{kind}": os.path.join(folders[level], f"final.{kind}")
               for level in LEVELS for kind in ("v", "spef")}
-    inputs.update({corner: os.path.join(args.build, "sge_top", f"sge_top_{corner.lower()}.lib") for corner in CORNERS})
-    inputs["abstract"] = os.path.join(args.build, "sge_top", "sge_top.lef")
+    inputs.update({corner: os.path.join(folders["sge_top"], f"sge_top_{corner.lower()}.lib") for corner in CORNERS})
+    inputs["abstract"] = os.path.join(folders["sge_top"], "sge_top.lef")
     missing = [path for path in inputs.values() if not os.path.isfile(path)]
     if missing:
         print(f"model check inputs missing: {' '.join(missing)}")

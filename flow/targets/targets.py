@@ -45,9 +45,9 @@ class TargetReport(floorplan.Report):
             super().check(name, ok, f"{self.level}: {detail}")
 
 
-def newest_def(build, level):
+def newest_def(build, level, folder=None):
     placed = os.path.join(build, level, "placed.def")
-    final = os.path.join(build, level, "final.def")
+    final = os.path.join(folder or os.path.join(build, level), "final.def")
     if os.path.exists(final) and (not os.path.exists(placed) or os.path.getmtime(final) > os.path.getmtime(placed)):
         return final
     return placed
@@ -152,6 +152,7 @@ def run(levels, clock_file, report_for):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--top", help="folder of the top's final layout, if not BUILD/sge_top (an ECO's)")
     parser.add_argument("--clock", help="flop arrivals of the flat run (default BUILD/flat/func_SS.clock)")
     parser.add_argument("--case", help="a folder with case.toml, for a known bad input")
     parser.add_argument("--expect-fail", action="store_true",
@@ -173,7 +174,9 @@ def main():
                   for level, entry in case["levels"].items()]
         clock_file = os.path.join(args.case, case["clock"])
     else:
-        levels = [(level, os.path.join(args.build, level, "placed.def"), newest_def(args.build, level),
+        folders = {"sge_top": args.top} if args.top else {}
+        levels = [(level, os.path.join(args.build, level, "placed.def"),
+                   newest_def(args.build, level, folders.get(level)),
                    os.path.join(FLOW, level, "setup.tcl"),
                    floorplan.lef_files(args.build, BLOCKS.get(level, []))) for level in LEVELS]
         clock_file = args.clock or os.path.join(args.build, "flat", "func_SS.clock")
