@@ -369,7 +369,9 @@ APB registers
 Registers are 32 bits wide at word addresses. Writes to read-only registers
 and accesses to unmapped addresses complete without error and have no
 effect (reads return 0). ``apb_pready`` is high in the first access-phase
-cycle for every register but ``CTRL`` writes. This section and the next two
+cycle for every register but ``CTRL`` writes, except that the first access
+after ``presetn`` may take one wait state. The slave decides its response
+in the setup-phase cycle of an access. This section and the next two
 describe release 1.1. Its changes from release 1.0 are listed at the end of
 the section.
 
@@ -445,10 +447,12 @@ rest, so a read returns values at most 12 ``pclk`` cycles old.
 
 The snapshot registers are ``STATUS``, ``ERROR`` and ``PAIRS`` to ``STALL3``.
 A flag on the APB side marks that their copy is valid. ``presetn`` clears it,
-and it is set in the ``pclk`` cycle in which a snapshot is copied. While the
-flag is clear, a read of a snapshot register completes in its first
-access-phase cycle with ``apb_pslverr`` and read data 0, and has no effect.
-A read completes normally only from the cycle after the copy. Writes to the
+and it is set at the ``pclk`` edge at which a snapshot is copied. The first
+copy after ``presetn`` may hold a snapshot that the core took before the
+release, which is a value that the core had. While the flag is clear, a read
+of a snapshot register completes with ``apb_pslverr`` and read data 0, and
+has no effect. A read whose setup phase comes after the copy's edge
+completes normally with the copy. Writes to the
 snapshot registers complete without error and have no effect whether the
 flag is set or clear. Reads of ``ID`` and ``CTRL`` and all ``CTRL`` writes do
 not depend on the flag. The flag is clear after power-on until the first
@@ -472,7 +476,8 @@ Changes in release 1.1:
   driver that reset its APB bridge in mid-job could read ``STATUS`` busy as 0
   for up to 12 ``pclk`` cycles.
 - Writes to the snapshot registers still complete without error and have no
-  effect, also while no copy is valid.
+  effect, also while no copy is valid. As in release 1.0, every access to a
+  core-side register is refused while a core reset event is pending.
 - Scan chain 15 (the ``pclk`` chain) holds one more flop, the copy flag, and
   its parity changes. The integration notes give its length.
 
@@ -525,7 +530,8 @@ Resets
 
 - Both sides start from their reset values. The snapshot registers answer
   reads with ``apb_pslverr`` until the core's first snapshot has been copied,
-  whichever reset is released first.
+  whichever reset is released first. While ``clk`` runs, that copy comes at
+  most 12 ``pclk`` cycles after the later of the two releases.
 
 Where requests meet
 -------------------

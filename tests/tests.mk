@@ -77,9 +77,10 @@ latency-sim: $(BENCH_BUILD)/latency.f
 	[ $$status -eq 0 ] && tail -n 1 $(BENCH_BUILD)/latency_sim.log | grep -qx 'LATENCY PASS'
 
 # FOUR-STATE RESET CHECK
-$(BENCH_BUILD)/xcheck.f: $(RTL_FILES) $(SIM_MODEL_FILES) tests/xcheck/sge_xcheck_tb.sv $(HARNESS)
+XCHECK_BENCH ?= tests/xcheck/sge_xcheck_tb.sv
+$(BENCH_BUILD)/xcheck.f: $(RTL_FILES) $(SIM_MODEL_FILES) $(XCHECK_BENCH) $(HARNESS)
 	mkdir -p $(@D)
-	printf '%s\n' +incdir+tests/xcheck $(RTL_FILES) $(SIM_MODEL_FILES) tests/xcheck/sge_xcheck_tb.sv > $@
+	printf '%s\n' +incdir+tests/xcheck $(RTL_FILES) $(SIM_MODEL_FILES) $(XCHECK_BENCH) > $@
 
 xcheck: $(BENCH_BUILD)/xcheck.f
 	@test -n "$(SIM)" || { echo "SIM is not set"; exit 1; }
