@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each finding below comes with the case that fails,
 and the plan was fixed for each. No requirement was eased. A later
 review of the changed plan gave the second table. The third table holds the
-findings on the layout flow and its records after the sign-off runs.
+findings on the layout flow and its records after the sign-off runs. The
+last table holds the review of the plan for release 1.1, the ECO on the APB
+snapshot registers.
 
 Bench runs are named by their plusarg (``+test=...``). The latency bench is
 ``make latency``, which runs on the RTL and on the top netlist.
@@ -285,3 +287,62 @@ RTL.
        and +24.4 ps at FF, against +25.3, +53.5 and +25.4 ps on the
        router's.
      - make flat-timing in the release build
+
+Review of the release 1.1 ECO plan
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 33 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - Chain 15 held 322 ``pclk`` flops, and each stage of the kit's scan
+       flop inverts. With the copy flag it holds 323 and its parity flips.
+       A flush that reads release 1.0's chain listing, or a tester program
+       made from release 1.0's scan table, fails on chain 15. Rewriting that
+       listing in place would break release 1.0's own flush.
+     - medium
+     - The ECO writes its own chain listing, which the flush of the ECO
+       netlist reads and the 1.1 hand-off carries. The integration notes
+       give chain 15 as 323 flops, odd. The flag is put between two
+       neighbours in the chain that are not the two stages of a
+       synchronizer.
+     - ``make eco-scan-shift`` (all 16 chains of the ECO netlist, chain 15
+       at 323 and inverted), and ``make eco-scan-shift-listing``, in which
+       release 1.0's listing must fail chain 15 alone
+   * - E-2
+     - The routed database that the flow's repair stage reads is not the
+       signed-off layout, since that stage added 1,813 cells after it. An
+       ECO started there loses those repairs (worst hold from +25.4 back
+       to +21.4 ps). The frozen check against the final database then
+       fails on 1,813 removed cells, and writing the stage's usual output
+       names lets make rebuild release 1.0 from the 1.1 layout.
+     - medium
+     - The ECO starts from a copy of release 1.0's final top database
+       (``build/sge_top_eco/start.odb``) and writes every output beside it,
+       under ``build/sge_top_eco``. Release 1.0's files are only read.
+     - The ECO's ``frozen`` check (no start cell moved or removed) and
+       ``make check-release-1.0`` in the same build
+   * - E-3
+     - The copy flag's clock pin joins a leaf of the ``pclk`` tree as a new
+       sink, so a frozen clock tree fails by construction, while leaving the
+       tree out of the frozen table checks nothing.
+     - low
+     - The frozen table keeps ``clock_tree`` and lists the copy flag alone
+       under ``except``, with its reason.
+     - The ECO's ``frozen`` check
+   * - E-4
+     - "Exactly as during a pending core reset event" would refuse writes to
+       the snapshot registers as well, because that refusal has no write
+       term, while the change is meant for reads.
+     - low
+     - Writes to the snapshot registers complete without error and have no
+       effect, also while no copy is valid (*Caverna-SGE interface*,
+       section *APB registers*).
+     - ``+test=apb_snapshot`` (a ``STATUS`` write in the first ``pclk``
+       cycle after ``presetn``)

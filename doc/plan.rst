@@ -1216,3 +1216,47 @@ rest:
      - at least 0.97 of peak
      - workload run
      - 0.9718
+
+Release 1.1
+-----------
+
+Release 1.0 let a read of ``STATUS`` return busy as 0 for up to 12 ``pclk``
+cycles after an APB reset alone, because that reset clears the snapshot
+copies. A driver that resets its APB bridge in mid-job could then start a
+second job into a busy engine. Release 1.1 adds one ``pclk`` flop that marks
+a valid copy. While it is clear, reads of the snapshot registers complete
+with ``apb_pslverr`` and read data 0 (*Caverna-SGE interface*, section *APB
+registers*). ``ID`` becomes ``0x5C6E0101``. The core side, the crossings and
+the handshakes are unchanged.
+
+We make the change as an ECO on release 1.0's signed-off top, so that the
+chip team's floorplan, pins, partitions and views move as little as possible.
+
+- The frozen RTL, constraints and flow scripts stay as they are, and make
+  still rebuilds release 1.0's databases from them, which are checked
+  against the checksums recorded for that release
+  (``eco/release_1_0.sha256``).
+- The RTL and testbench changes are patches in ``eco/``, applied to a copy
+  in ``build/eco/src``. The patched RTL is synthesized only as the reference
+  for equivalence. It grows the APB slave from 1,101 to 1,117 cells.
+- The ECO (``flow/sge_top/eco_apb.tcl``) starts from a copy of release 1.0's
+  final top database and writes all of its outputs beside it, in
+  ``build/sge_top_eco``. It adds 23 cells in free sites beside the APB
+  slave's cells and legalizes only them, with every start cell locked.
+- The change is mapped onto the existing logic rather than onto a copy of
+  the new synthesis, so that no start cell is removed. A refused read is
+  shown to the old read logic as a read of an unmapped address (address bit
+  11 forced high), which already gives read data 0 and leaves ``pready``,
+  ``CTRL`` and the handshakes as they were. The error is added to the next
+  state of ``apb_pslverr``, and bit 0 of an ``ID`` read to that of
+  ``apb_prdata[0]``. The flag's reset is the same APB reset that the other
+  registers see, with the scan bypass of its synchronizer.
+- The flag is a scan flop on the leaf of the nearest ``pclk`` flop, stitched
+  into chain 15 where it adds the least wire, and never after the first stage
+  of a synchronizer. Chain 15 grows from 322 to 323 flops and its parity
+  flips. The ECO writes its own chain listing.
+- Only the nets whose pins changed lose their wires and are routed again.
+- The partitions are not touched, and their release 1.0 sign-off stands.
+  The ECO has its own sign-off configuration (``signoff/sge_top_eco.toml``)
+  with the top's locked limits, a frozen table against the start and goals
+  on the cells added, moved and removed.
