@@ -132,7 +132,7 @@ ci:
 # earlier one failed, and each step's log stays in $(BUILD)/signoff.
 SIGNOFF_STEPS = check-release-1.0 signoff-partitions eco-build signoff-sge_top_eco \
 	eco-flat-timing eco-bus-plan eco-check-model eco-check-model-fails eco-latency-netlist eco-targets targets-fails \
-	eco-scan-shift eco-scan-shift-fails eco-scan-shift-listing eco-xcheck eco-xcheck-netlist eco-latency eco-handoff
+	eco-scan-shift eco-scan-shift-fails eco-scan-shift-listing eco-xcheck eco-xcheck-netlist eco-latency eco-model-diff eco-handoff
 
 # Release 1.0's own top and its checks, as it was signed off
 SIGNOFF_STEPS_1_0 = signoff-partitions signoff-sge_top \
