@@ -96,11 +96,12 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 # CONTINUOUS INTEGRATION
 # The testbench is the top's, and each partition is tested where it stands in
 # it, with mutants drawn from that level's own RTL. The three levels' function
-# checks run side by side, as each takes minutes. flow-ci comes from the
-# layout flow: the main partition through placement and the equivalence of
-# its last netlist. Each step runs even when an earlier one failed, and the
-# last line counts them.
-CI_STEPS = ci-function ci-eco flow-ci check-floorplan-fails $(EARLY_TARGETS)
+# checks run side by side, as each takes minutes, beside the design and bench
+# checks of release 1.1's configuration on the patched RTL. flow-ci comes
+# from the layout flow: the main partition through placement and the
+# equivalence of its last netlist. Each step runs even when an earlier one
+# failed, and the last line counts them.
+CI_STEPS = ci-function flow-ci check-floorplan-fails $(EARLY_TARGETS)
 CI_CHECKS_sge_top = lock,design,bench,coverage,mutants
 CI_CHECKS_sge_tile = lock,design,bench,mutants
 CI_CHECKS_sge_merge = lock,design,bench,mutants
@@ -113,7 +114,7 @@ $(CI_FUNCTION): ci-function-%:
 	  > $(BUILD)/signoff/$*.ci.log 2>&1; status=$$?; tail -n 15 $(BUILD)/signoff/$*.ci.log; exit $$status
 
 ci-function:
-	$(MAKE) --no-print-directory -j 3 $(CI_FUNCTION)
+	$(MAKE) --no-print-directory -j 4 $(CI_FUNCTION) ci-eco
 
 ci:
 	@passed=0; failed=0; \
