@@ -14,6 +14,84 @@ release commit. That run built the delivered views and signed off every
 level, and the README names the commit. Each later sign-off run replaces
 these figures with its own.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's signed-off top, so the outline, the
+pins and their order, the partitions, the placement and the clock tree are
+release 1.0's. The LEF abstract is byte for byte release 1.0's (the same
+SHA-256 in both releases' ``contents.txt``). What changes for the chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - ``0x5C6E0100``
+     - ``0x5C6E0101``
+   * - Reads of ``STATUS``, ``ERROR`` and ``PAIRS`` to ``STALL3`` after
+       ``presetn``, until the first snapshot has been copied
+     - complete without error, read 0
+     - complete with ``apb_pslverr``, read 0; the driver retries
+   * - Scan chain 15 (``pclk``)
+     - 322 flops, even
+     - 323 flops, odd: its patterns must be made again from the 1.1
+       listing (``sge_top_scan_chains.txt`` in the 1.1 hand-off)
+   * - Timing model
+     - release 1.0's
+     - the arcs listed below moved; every other arc is within 0.5 ps
+   * - Hand-off folder
+     - ``build/sge_top/handoff``
+     - ``build/sge_top_eco/handoff``, with the same files and the chain
+       listing
+
+The APB driver should treat ``apb_pslverr`` on a snapshot read as "not yet
+valid" and read again. After ``presetn`` alone the first valid read comes
+within 12 ``pclk`` cycles while ``clk`` runs (*Caverna-SGE interface*,
+section *Resets*).
+
+``make eco-model-diff`` compares the two releases' models corner by corner
+and lists every arc whose table moved by more than 0.5 ps. The new decode
+and the refused-read logic sit behind the APB address and write inputs, so
+their setup arcs grow. The slave still answers from the setup phase. At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.0 (worst entry)
+     - Release 1.1
+   * - ``apb_paddr`` setup to ``pclk``
+     - up to 638 ps
+     - up to 784 ps (``apb_paddr[3]`` grew most, by 265 ps)
+   * - ``apb_pwrite`` setup to ``pclk``
+     - 189 ps
+     - 681 ps
+   * - ``apb_psel`` setup to ``pclk``
+     - 460 ps
+     - 467 ps
+   * - ``apb_paddr``, ``apb_psel``, ``apb_pwrite`` hold to ``pclk``
+     - -180 to -43 ps
+     - -118 to -11 ps
+   * - ``apb_pready`` clock-to-output
+     - 225 ps
+     - 234 ps
+   * - ``pclk`` minimum period
+     - 1,447 ps
+     - 1,459 ps
+   * - ``apb_prdata``, ``m_axis_tdata``, ``scan_out`` clock-to-output
+     - release 1.0's
+     - within 1.2 ps of release 1.0's, ``scan_out[15]`` within 7.5 ps
+
+At FF the ``apb_paddr`` hold arcs reach +4.1 ps (``apb_paddr[8]``), so the
+APB bridge must hold the address at least that long after ``pclk`` at the
+engine's pins. The APB budget of 4.5 ns in 10 ns leaves every setup arc far
+inside its cycle. A few arcs were written with tables of another size in
+1.1 (``apb_pready``, some bits of ``m_axis_tdata`` and ``scan_out``), and
+those are listed by name in the comparison and not by value.
+
 Deliverables
 ------------
 
@@ -23,6 +101,13 @@ begins with ``make flow-all``, so every sign-off run rebuilds the folder from
 the layout that it signs off. The folder holds exactly the files below, and
 any other file found in it is removed before ``contents.txt`` is written. The
 partition budgets are given in this document.
+
+Release 1.1's folder is ``build/sge_top_eco/handoff``, written by ``make
+eco-handoff`` from the ECO's database, which ``make signoff`` runs. It holds
+the same files, the top's written from the ECO and the partitions' from
+release 1.0, and also ``sge_top_scan_chains.txt``, the top's chain listing
+of release 1.1. The rule that copies the LEF stops unless it equals release
+1.0's recorded checksum.
 
 .. list-table::
    :header-rows: 1
@@ -682,11 +767,16 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
    * - 15
      - top
      - ``pclk``
-     - 322
-     - even
+     - 323 (322 in release 1.0)
+     - odd (even in release 1.0)
 
 The lengths are those of the chain listings that the flow writes when it
 stitches each level (``build/LEVEL/scan_chains.txt``) in the release build.
+Release 1.1's ECO adds the snapshot copy flag to chain 15, between
+``apb_prdata[29]`` and ``apb_prdata[2]``, and writes its own listing of the
+top (``build/sge_top_eco/scan_chains.txt``, in the 1.1 hand-off as
+``sge_top_scan_chains.txt``). Release 1.0's listing no longer fits the 1.1
+netlist.
 The top's listing holds chains 10 to 15 only, because chains 0 to 9 are the
 partitions' own. The top joins ``scan_in[2k+1:2k]`` and
 ``scan_out[2k+1:2k]`` to the ``scan_in[1:0]`` and ``scan_out[1:0]`` pins of
@@ -700,11 +790,14 @@ The ASAP7 scan flop has only an inverting output (QN), so each stage
 inverts. Between stages the chains carry buffers and, in a few places,
 pairs of inverters, which leave the parity unchanged. An even chain
 therefore returns its bits at ``scan_out`` as they went in, and an odd chain
-(only chain 9) returns their complement. Within a chain the flop at position
+(chain 9, and chain 15 from release 1.1) returns their complement. Within a chain the flop at position
 p (1 at ``scan_in``) holds the bit that was shifted in, complemented when p
 is even. The scan flush of the release build (``make scan-shift`` on the routed
 netlists) shifted a pattern through all 16 chains and saw each at its
-listed length and parity.
+listed length and parity. For release 1.1, ``make eco-scan-shift`` does the
+same on the ECO netlist with the ECO's listing, and ``make
+eco-scan-shift-listing`` shows that release 1.0's listing fails on chain 15
+alone.
 
 A full load takes 2,148 shift cycles, 21.5 us at 10 ns. Chains 0 to 14 shift
 on ``clk`` and chain 15 on ``pclk``, and no chain mixes the two.
