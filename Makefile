@@ -178,8 +178,13 @@ help:
 	@echo "  latency-netlist    latency testbench on the top netlist"
 	@echo "  targets, targets-fails   targets that sign-off does not measure, and their bad case"
 	@echo "  scan-shift, scan-shift-fails   scan chains flushed on the top netlist, and a broken copy"
+	@echo "  eco-source, eco-bench   release 1.1's patched RTL and testbench, and its bench runs"
+	@echo "  eco-build          release 1.1's reference synthesis, ECO, views and ECO report"
+	@echo "  eco-flat-timing, eco-targets, eco-scan-shift, eco-handoff ...   the project's checks on release 1.1"
+	@echo "  check-release-1.0  release 1.0's databases against their recorded checksums"
 	@echo "  ci                 what CI runs on every landing"
-	@echo "  signoff            the whole rebuild and sign-off of every level"
+	@echo "  signoff            the whole rebuild, release 1.1's ECO, and the sign-off of release 1.1"
+	@echo "  signoff-release-1.0   the whole rebuild and sign-off of release 1.0"
 	@echo "THREADS (default $(THREADS)) sets the threads of each tool."
 
 FORCE:
