@@ -55,29 +55,34 @@ section *Resets*).
 ``make eco-model-diff`` compares the two releases' models corner by corner
 and lists every arc whose table moved by more than 0.5 ps. The new decode
 and the refused-read logic sit behind the APB address and write inputs, so
-their setup arcs grow. The slave still answers from the setup phase. At SS:
+their setup arcs grow. The slave still answers from the setup phase. The
+table gives the largest entry of each group's tables, at SS unless it says
+FF:
 
 .. list-table::
    :header-rows: 1
 
-   * - Arc
-     - Release 1.0 (worst entry)
+   * - Arcs
+     - Release 1.0
      - Release 1.1
    * - ``apb_paddr`` setup to ``pclk``
-     - up to 638 ps
-     - up to 784 ps (``apb_paddr[3]`` grew most, by 265 ps)
+     - 690 ps
+     - 801 ps
    * - ``apb_pwrite`` setup to ``pclk``
-     - 189 ps
-     - 681 ps
+     - 266 ps
+     - 737 ps
    * - ``apb_psel`` setup to ``pclk``
-     - 460 ps
-     - 467 ps
+     - 508 ps
+     - 514 ps
    * - ``apb_paddr``, ``apb_psel``, ``apb_pwrite`` hold to ``pclk``
-     - -180 to -43 ps
-     - -118 to -11 ps
+     - -6.0 ps
+     - -3.1 ps
+   * - the same hold arcs at FF
+     - +6.5 ps
+     - +11.1 ps
    * - ``apb_pready`` clock-to-output
-     - 225 ps
-     - 234 ps
+     - 439 ps
+     - 447 ps
    * - ``pclk`` minimum period
      - 1,447 ps
      - 1,459 ps
@@ -85,12 +90,12 @@ their setup arcs grow. The slave still answers from the setup phase. At SS:
      - release 1.0's
      - within 1.2 ps of release 1.0's, ``scan_out[15]`` within 7.5 ps
 
-At FF the ``apb_paddr`` hold arcs reach +4.1 ps (``apb_paddr[8]``), so the
-APB bridge must hold the address at least that long after ``pclk`` at the
-engine's pins. The APB budget of 4.5 ns in 10 ns leaves every setup arc far
-inside its cycle. A few arcs were written with tables of another size in
-1.1 (``apb_pready``, some bits of ``m_axis_tdata`` and ``scan_out``), and
-those are listed by name in the comparison and not by value.
+The APB budget of 4.5 ns in 10 ns leaves every setup arc far inside its
+cycle. The bridge's hold time at the engine's pins must cover the larger
+hold arc at FF. A few arcs were written with tables of another size in 1.1
+(``apb_pready``, ``apb_prdata[5]`` and ``[7]``, three bits of
+``m_axis_tdata`` and five of ``scan_out``), and the comparison lists those
+by name and not by value.
 
 Deliverables
 ------------

@@ -33,3 +33,6 @@ signoff-5,sge_top,levels failed,76.0,0.0,24.8,0,0,85529,signoff_layout.rst
 release-1,sge_tile,signed off,30.2,0.0,24.4,0,0,9531,signoff_layout.rst
 release-1,sge_merge,signed off,90.9,0.0,25.8,0,0,2289,signoff_layout.rst
 release-1,sge_top,signed off,76.0,0.0,24.8,0,0,85529,signoff_layout.rst
+release-1.1,sge_tile,signed off,30.2,0.0,24.4,0,0,9531,release_1_1.rst
+release-1.1,sge_merge,signed off,90.9,0.0,25.8,0,0,2289,release_1_1.rst
+release-1.1,sge_top_eco,signed off,76.7,0.0,20.7,0,0,85532,release_1_1.rst
