@@ -10,11 +10,10 @@ include tools/tools.mk
 -include tests/scan/scan.mk
 -include flow/flat/flat.mk
 -include flow/handoff/handoff.mk
--include eco/eco.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-release-1.0 signoff-partitions \
-  $(foreach config,$(LEVELS) sge_top_eco,signoff-$(config)) FORCE
+.PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions \
+  $(foreach level,$(LEVELS),signoff-$(level)) FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -96,8 +95,7 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 # CONTINUOUS INTEGRATION
 # The testbench is the top's, and each partition is tested where it stands in
 # it, with mutants drawn from that level's own RTL. The three levels' function
-# checks run side by side, as each takes minutes, beside the design and bench
-# checks of release 1.1's configuration on the patched RTL. flow-ci comes
+# checks run side by side, as each takes minutes. flow-ci comes
 # from the layout flow: the main partition through placement and the
 # equivalence of its last netlist. Each step runs even when an earlier one
 # failed, and the last line counts them.
@@ -114,7 +112,7 @@ $(CI_FUNCTION): ci-function-%:
 	  > $(BUILD)/signoff/$*.ci.log 2>&1; status=$$?; tail -n 15 $(BUILD)/signoff/$*.ci.log; exit $$status
 
 ci-function:
-	$(MAKE) --no-print-directory -j 4 $(CI_FUNCTION) ci-eco
+	$(MAKE) --no-print-directory -j 3 $(CI_FUNCTION)
 
 ci:
 	@passed=0; failed=0; \
@@ -126,22 +124,14 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Release 1.0 is rebuilt from its frozen sources and scripts and checked
-# against its recorded checksums. The two partitions are signed off side by
-# side, then release 1.1's ECO is made on the top's final database, signed
-# off, and the project's own checks run on it. Each step runs even when an
-# earlier one failed, and each step's log stays in $(BUILD)/signoff.
-SIGNOFF_STEPS = check-release-1.0 signoff-partitions eco-build signoff-sge_top_eco \
-	eco-flat-timing eco-bus-plan eco-check-model eco-check-model-fails eco-latency-netlist eco-targets targets-fails \
-	eco-scan-shift eco-scan-shift-fails eco-scan-shift-listing eco-xcheck eco-xcheck-netlist eco-latency eco-model-diff eco-handoff
-
-# Release 1.0's own top and its checks, as it was signed off
-SIGNOFF_STEPS_1_0 = signoff-partitions signoff-sge_top \
+# The two partitions are signed off side by side, then the top, then the
+# project's own checks. Each step runs even when an earlier one failed, and
+# each step's log stays in $(BUILD)/signoff.
+SIGNOFF_STEPS = signoff-partitions signoff-sge_top \
 	flat-timing bus-plan check-model check-model-fails latency-netlist targets targets-fails \
 	scan-shift scan-shift-fails xcheck latency
 
-SIGNOFF_CONFIGS = $(LEVELS) sge_top_eco
-$(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --record > $(BUILD)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff/$*.log; exit $$status
@@ -161,10 +151,6 @@ signoff:
 	$(MAKE) -j 2 flow-all
 	@$(call run_steps,$(SIGNOFF_STEPS))
 
-signoff-release-1.0:
-	$(MAKE) -j 2 flow-all
-	@$(call run_steps,$(SIGNOFF_STEPS_1_0))
-
 help:
 	@echo "Targets:"
 	@echo "  synth-LEVEL        synthesize LEVEL ($(LEVELS)) into $(BUILD)/LEVEL/synth.v"
@@ -178,13 +164,8 @@ help:
 	@echo "  latency-netlist    latency testbench on the top netlist"
 	@echo "  targets, targets-fails   targets that sign-off does not measure, and their bad case"
 	@echo "  scan-shift, scan-shift-fails   scan chains flushed on the top netlist, and a broken copy"
-	@echo "  eco-source, eco-bench   release 1.1's patched RTL and testbench, and its bench runs"
-	@echo "  eco-build          release 1.1's reference synthesis, ECO, views and ECO report"
-	@echo "  eco-flat-timing, eco-targets, eco-scan-shift, eco-handoff ...   the project's checks on release 1.1"
-	@echo "  check-release-1.0  release 1.0's databases against their recorded checksums"
 	@echo "  ci                 what CI runs on every landing"
-	@echo "  signoff            the whole rebuild, release 1.1's ECO, and the sign-off of release 1.1"
-	@echo "  signoff-release-1.0   the whole rebuild and sign-off of release 1.0"
+	@echo "  signoff            the whole rebuild and sign-off of every level, and the project's checks"
 	@echo "THREADS (default $(THREADS)) sets the threads of each tool."
 
 FORCE:

@@ -75,7 +75,8 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=review"
+      "+test=review",
+      "+test=apb_snapshot"
     ]
   },
   "spec": "doc/interface.rst",
