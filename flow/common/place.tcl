@@ -35,12 +35,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # FIRST PLACEMENT
-# Only to give the flops a location for the chain order. The top's pins
-# then follow its cells along the west edge.
+# Only to give the flops a location for the chain order
 global_placement -density 0.6 -skip_io -skip_nesterov_place
-if {$level eq "sge_top"} {
-  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
-}
 
 # SCAN STITCH
 # The first register of every synchronizer is named meta, and chains run in

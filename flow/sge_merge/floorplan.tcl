@@ -1,34 +1,33 @@
 # OUTLINE
-# Width from the measured area at 53%, with the plain flops counted as scan
-# flops, and at least wide enough for the four macros side by side.
-set rams [instances_of fakeram7_256x32]
-set ram_master [[lindex $rams 0] getMaster]
-set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
-set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
-set area [measured_area]
+# Release 1.1's outline as a fixed figure, so that the abstract and every pin
+# stay as they were. Derived from area at 53%, the width sat 0.8 um2 below a
+# step. The report gives the utilization at this size.
+set die_width 70.848
 set die_height $partition_height
-set die_width [snap_up [expr {max([dict get $area total] / $utilization / $die_height,
-                                  4 * $ram_width + 2 * (14.0 + 2 * $row_halo_x))}] $placement_pitch]
-puts [format "outline: cells %.1f + scan %.1f (%d flops) + macros %.1f = %.1f um2, width %.3f um" \
+set area [measured_area]
+puts [format "outline: cells %.1f + scan %.1f (%d flops) + macros %.1f = %.1f um2 in %.3f x %.3f um, %.1f%% used" \
         [dict get $area cells] [dict get $area uplift] [dict get $area flops] [dict get $area macros] \
-        [dict get $area total] $die_width]
+        [dict get $area total] $die_width $die_height [expr {100.0 * [dict get $area total] / ($die_width * $die_height)}]]
 init_outline $die_width $die_height
 
 # MACROS
-# Along the north edge in two face-to-face pairs, each pair sharing a logic
-# channel: the outer macros sit against the west and east edges and the inner
-# two stand back to back in the middle. Their pins fall on M4 tracks.
-# The middle two stand 1.08 um apart: abutted on the site grid, their
-# obstructions came closer than the minimum spacing.
-set ram_gap 1.08
-set channel [expr {($die_width - 4 * $ram_width - $ram_gap) / 2}]
-set ram_y [snap_down [expr {$die_height - $ram_height}] 0.048]
-set middle_x [snap_down [expr {$ram_width + $channel}] $site_width]
-set ram_x [list 0 $middle_x [snap_up [expr {$middle_x + $ram_width + $ram_gap}] $site_width] \
-             [expr {$die_width - $ram_width}]]
-foreach inst $rams x $ram_x orientation {MY R0 MY R0} {
-  place_fixed $inst [snap_down $x $site_width] $ram_y $orientation
+# Along the north edge in two face-to-face pairs at release 1.1's origins,
+# each pair sharing a logic channel: the outer macros sit against the west and
+# east edges and the inner two stand back to back in the middle, 1.08 um
+# apart, since abutted their obstructions came closer than the minimum
+# spacing. Their pins fall on M4 tracks.
+set block [ord::get_db_block]
+set rams [instances_of fakeram7_256x32]
+set ram_width [ord::dbu_to_microns [[[lindex $rams 0] getMaster] getWidth]]
+foreach {name x y orientation} {
+  u_a_indexes.u_ram  0      15.216 MY
+  u_a_pointers.u_ram 26.514 15.216 R0
+  u_b_indexes.u_ram  35.964 15.216 MY
+  u_b_pointers.u_ram 62.478 15.216 R0
+} {
+  place_fixed [$block findInst $name] $x $y $orientation
 }
+set channel [expr {26.514 - $ram_width}]
 
 # PINS
 # Writes and window controls come from the top's ingress on the west, pairs

@@ -1,33 +1,28 @@
 # OUTLINE
-# Width from the measured area at 53%, with the plain flops counted as scan
-# flops. It never falls below two macro columns and a 14 um datapath column.
-set rams [instances_of fakeram7_64x256]
-set ram_master [[lindex $rams 0] getMaster]
-set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
-set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
-set area [measured_area]
+# Release 1.1's outline as a fixed figure, so that the abstract and every pin
+# stay as they were. Derived from area at 53%, the width sat within one
+# placement pitch of a step. The report gives the utilization at this size.
+set die_width 117.504
 set die_height $partition_height
-set die_width [snap_up [expr {max([dict get $area total] / $utilization / $die_height,
-                                  2 * $ram_width + 14.0 + 2 * $row_halo_x)}] $placement_pitch]
-puts [format "outline: cells %.1f + scan %.1f (%d flops) + macros %.1f = %.1f um2, width %.3f um" \
+set area [measured_area]
+puts [format "outline: cells %.1f + scan %.1f (%d flops) + macros %.1f = %.1f um2 in %.3f x %.3f um, %.1f%% used" \
         [dict get $area cells] [dict get $area uplift] [dict get $area flops] [dict get $area macros] \
-        [dict get $area total] $die_width]
+        [dict get $area total] $die_width $die_height [expr {100.0 * [dict get $area total] / ($die_width * $die_height)}]]
 init_outline $die_width $die_height
 
 # MACROS
-# Two columns of two against the north, west and east edges. The west column
-# is mirrored so that the pins of all four face the datapath column between
-# them. Rows sit on a multiple of 0.048 um so that the M4 pins fall on tracks.
-# The macros' pins run to their corners, so the two of a column stand 1.08 um
-# apart: abutted, the router found no way into the corner pins.
-set ram_gap 1.08
-foreach inst $rams column {west west east east} tier {0 1 0 1} {
-  set y [snap_down [expr {$die_height - ($tier + 1) * $ram_height - $tier * $ram_gap}] 0.048]
-  if {$column eq "west"} {
-    place_fixed $inst 0 $y MY
-  } else {
-    place_fixed $inst [expr {$die_width - $ram_width}] $y R0
-  }
+# Two columns of two against the north, west and east edges, at release 1.1's
+# origins. The west column is mirrored so that the pins of all four face the
+# datapath column between them, and the two of a column stand 1.08 um apart:
+# abutted, the router found no way into the corner pins.
+set block [ord::get_db_block]
+foreach {name x y orientation} {
+  u_psum_0.u_ram 0      94.656 MY
+  u_psum_1.u_ram 0      46.8   MY
+  u_psum_2.u_ram 84.254 94.656 R0
+  u_psum_3.u_ram 84.254 46.8   R0
+} {
+  place_fixed [$block findInst $name] $x $y $orientation
 }
 
 # BUS PINS

@@ -1,75 +1,65 @@
-# PARTITIONS AND MACROS
-set tiles [instances_of sge_tile]
-set merge [lindex [instances_of sge_merge] 0]
-set values [instances_of fakeram_256x128]
-set tile_master [[lindex $tiles 0] getMaster]
-set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
-set merge_master [$merge getMaster]
-set merge_width [ord::dbu_to_microns [$merge_master getWidth]]
-set merge_area [master_area [$merge_master getName]]
-set value_master [[lindex $values 0] getMaster]
-set value_width [ord::dbu_to_microns [$value_master getWidth]]
-set value_height [ord::dbu_to_microns [$value_master getHeight]]
-set value_area [expr {[llength $values] * [master_area [$value_master getName]]}]
-
 # OUTLINE
-# The west end holds the merge partition as a block, and the top's own cells
-# (plain flops counted as scan flops) and value macros at 53%. It is never
-# narrower than the macro row with four channels of 14 um of rows.
-set partition_height [expr {$die_height - $spine_height}]
+# Release 1.1's outline as a fixed figure, so that the abstract and every pin
+# stay as they were: the west end holds the merge partition as a block and the
+# top's own cells and value macros, the tiles follow with a channel before
+# each, and a strip closes the east end. Derived from area at 53%, the west
+# end sat within one placement pitch of a step. The report gives the
+# utilization of the west end at this size.
+set west_width 202.176
+set tile_width 117.504
+set die_width [expr {$west_width + 4 * ($channel_width + $tile_width) + $east_strip}]
 set area [measured_area]
-set own_area [expr {[dict get $area cells] + [dict get $area uplift] + $value_area}]
-set west_width [snap_up [expr {max(($own_area / $utilization + $merge_area) / $partition_height,
-                                   [llength $values] * $value_width + 4 * ($least_macro_channel + 2 * $row_halo_x))}] \
-                  $placement_pitch]
-set die_width [expr {$west_width + [llength $tiles] * ($channel_width + $tile_width) + $east_strip}]
-puts [format "outline: top cells %.1f + scan %.1f (%d flops) + value macros %.1f, merge %.1f um2, west end %.3f um, %.1f%% used" \
-        [dict get $area cells] [dict get $area uplift] [dict get $area flops] $value_area $merge_area $west_width \
-        [expr {100.0 * ($own_area + $merge_area) / ($west_width * $partition_height)}]]
+set partition_height [expr {$die_height - $spine_height}]
+puts [format "outline: top cells %.1f + scan %.1f (%d flops) + macros and blocks %.1f um2, die %.3f x %.3f um, west end %.3f um" \
+        [dict get $area cells] [dict get $area uplift] [dict get $area flops] [dict get $area macros] \
+        $die_width $die_height $west_width]
 init_outline $die_width $die_height
 
-# TILES
-# In a row east of the west end, all R0, above the spine.
-set x [expr {$west_width + $channel_width}]
-foreach inst $tiles {
-  place_fixed $inst $x $spine_height R0
-  set x [expr {$x + $tile_width + $channel_width}]
-}
-
-# MERGE
-# Under the value macros, against the channel to tile 0, where its pairs
-# meet the dispatcher.
-place_fixed $merge [expr {$west_width - $merge_width}] $spine_height R0
-
-# VALUE MACROS
-# A row against the north edge in back-to-back pairs, so that each channel
-# between pairs is shared by the pins of two macros. The row sits 0.024 um
-# low so that the M4 pins fall on tracks. The two of a pair stand 1.08 um
-# apart: abutted on the site grid, their obstructions came closer than the
-# minimum spacing.
-set pair_gap 1.08
-set pairs [expr {[llength $values] / 2}]
-set gap [expr {($west_width - [llength $values] * $value_width - $pairs * $pair_gap) / 4}]
-set value_y [snap_down [expr {$die_height - $value_height}] 0.048]
-set x $gap
-foreach {west east} $values {
-  set west_x [snap_down $x $site_width]
-  place_fixed $west $west_x $value_y R0
-  place_fixed $east [snap_up [expr {$west_x + $value_width + $pair_gap}] $site_width] $value_y MY
-  set x [expr {$x + 2 * $value_width + $pair_gap + $gap}]
+# PARTITIONS AND MACROS
+# Release 1.1's origins. The tiles lie in a row east of the west end above the
+# spine, all R0. The merge partition sits under the value macros, against the
+# channel to tile 0, where its pairs meet the dispatcher. The value macros
+# stand in a row against the north edge in back-to-back pairs, so that each
+# channel between pairs is shared by the pins of two macros; the two of a
+# pair stand 1.08 um apart, since abutted on the site grid their obstructions
+# came closer than the minimum spacing. The row sits 0.024 um low so that the
+# M4 pins fall on tracks.
+set block [ord::get_db_block]
+foreach {name x y orientation} {
+  u_tile_0            205.632 8.64   R0
+  u_tile_1            326.592 8.64   R0
+  u_tile_2            447.552 8.64   R0
+  u_tile_3            568.512 8.64   R0
+  u_merge             131.328 8.64   R0
+  u_a_values_0.u_ram  24.624  66.096 R0
+  u_a_values_1.u_ram  42.444  66.096 MY
+  u_b_values_0.u_ram  83.808  66.096 R0
+  u_b_values_1.u_ram  101.628 66.096 MY
+  u_b_values_2.u_ram  142.992 66.096 R0
+  u_b_values_3.u_ram  160.812 66.096 MY
+} {
+  place_fixed [$block findInst $name] $x $y $orientation
 }
 
 # PINS
-# Every signal pin on the west edge. Clocks, resets and test controls enter
-# at the spine, where their trees and pipelines start.
-set spine_pins [concat [port_bits clk] [port_bits pclk] [port_bits rst_n] [port_bits presetn] \
-                  [port_bits scan_en] [port_bits scan_mode]]
-set_io_pin_constraint -pin_names $spine_pins -region left:0-[expr {$spine_height - 0.5}]
-set other_pins {}
-foreach name [port_bits *] {
-  if {$name ni $spine_pins} {
-    lappend other_pins $name
+# Release 1.1's pin shapes, from a table written out of its final DEF, so that
+# the abstract stays as it was. Every signal pin is on the west edge.
+set tech [ord::get_db_tech]
+set table [open $flow_dir/sge_top/pins_1_1.txt]
+set placed 0
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
   }
+  lassign $line name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIXED
+  incr placed
 }
-set_io_pin_constraint -pin_names $other_pins -region left:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+close $table
+set ports [llength [port_bits *]]
+if {$placed != $ports} {
+  error "pin table holds $placed pins for $ports ports"
+}
