@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tests/scan/scan.mk
 -include flow/flat/flat.mk
 -include flow/handoff/handoff.mk
+-include flow/power/breakdown.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions \
