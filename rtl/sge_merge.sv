@@ -354,6 +354,7 @@ module sge_merge
 
   sge_sram_256x32 u_a_pointers (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write_enable[SEL_A_POINTERS] || pointer_read),
     .write(write_enable[SEL_A_POINTERS]),
     .address(write_enable[SEL_A_POINTERS] ? write_address : {window_number, phase[1:0]}),
@@ -363,6 +364,7 @@ module sge_merge
 
   sge_sram_256x32 u_a_indexes (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write_enable[SEL_A_INDEXES] || index_read),
     .write(write_enable[SEL_A_INDEXES]),
     .address(write_enable[SEL_A_INDEXES] ? write_address : {1'b0, index_address}),
@@ -372,6 +374,7 @@ module sge_merge
 
   sge_sram_256x32 u_b_pointers (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write_enable[SEL_B_POINTERS] || step),
     .write(write_enable[SEL_B_POINTERS]),
     .address(write_enable[SEL_B_POINTERS] ? write_address : minimum),
@@ -381,6 +384,7 @@ module sge_merge
 
   sge_sram_256x32 u_b_indexes (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(write_enable[SEL_B_INDEXES] || word_read),
     .write(write_enable[SEL_B_INDEXES]),
     .address(write_enable[SEL_B_INDEXES] ? write_address : word_address),

@@ -1,6 +1,7 @@
-// Single-port 64 x 256 SRAM behind the kit's macro pins.
+// Single-port 64 x 256 SRAM behind the kit's macro pins, clocked only when accessed.
 module sge_sram_64x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]  address,
@@ -8,8 +9,19 @@ module sge_sram_64x256 (
   output logic [255:0] read_data
 );
 
-  fakeram7_64x256 u_ram (
+  logic ram_clk;
+
+  // The macro's view charges its clock pin on every edge, so the macro is
+  // clocked only in cycles that read or write it
+  sge_clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable),
+    .scan_en(scan_en),
+    .gated_clk(ram_clk)
+  );
+
+  fakeram7_64x256 u_ram (
+    .clk(ram_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -175,6 +175,7 @@ module sge_tile
 
   sge_sram_64x256 u_psum_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(g_psum[0].accumulate_read_hit || g_psum[0].accumulate_write_hit || g_psum[0].drain_hit),
     .write(g_psum[0].accumulate_write_hit),
     .address(g_psum[0].address),
@@ -184,6 +185,7 @@ module sge_tile
 
   sge_sram_64x256 u_psum_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(g_psum[1].accumulate_read_hit || g_psum[1].accumulate_write_hit || g_psum[1].drain_hit),
     .write(g_psum[1].accumulate_write_hit),
     .address(g_psum[1].address),
@@ -193,6 +195,7 @@ module sge_tile
 
   sge_sram_64x256 u_psum_2 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(g_psum[2].accumulate_read_hit || g_psum[2].accumulate_write_hit || g_psum[2].drain_hit),
     .write(g_psum[2].accumulate_write_hit),
     .address(g_psum[2].address),
@@ -202,6 +205,7 @@ module sge_tile
 
   sge_sram_64x256 u_psum_3 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(g_psum[3].accumulate_read_hit || g_psum[3].accumulate_write_hit || g_psum[3].drain_hit),
     .write(g_psum[3].accumulate_write_hit),
     .address(g_psum[3].address),

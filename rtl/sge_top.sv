@@ -192,6 +192,7 @@ module sge_top
   // Loads and pair reads never meet, because packets wait while a window computes.
   sge_sram_256x128 u_a_values_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(a_write[0] | a_read[0]),
     .write(a_write[0]),
     .address(a_write[0] ? value_address : a_read_address),
@@ -201,6 +202,7 @@ module sge_top
 
   sge_sram_256x128 u_a_values_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(a_write[1] | a_read[1]),
     .write(a_write[1]),
     .address(a_write[1] ? value_address : a_read_address),
@@ -210,6 +212,7 @@ module sge_top
 
   sge_sram_256x128 u_b_values_0 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(b_write[0] | b_read[0]),
     .write(b_write[0]),
     .address(b_write[0] ? value_address : b_read_address),
@@ -219,6 +222,7 @@ module sge_top
 
   sge_sram_256x128 u_b_values_1 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(b_write[1] | b_read[1]),
     .write(b_write[1]),
     .address(b_write[1] ? value_address : b_read_address),
@@ -228,6 +232,7 @@ module sge_top
 
   sge_sram_256x128 u_b_values_2 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(b_write[2] | b_read[2]),
     .write(b_write[2]),
     .address(b_write[2] ? value_address : b_read_address),
@@ -237,6 +242,7 @@ module sge_top
 
   sge_sram_256x128 u_b_values_3 (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(b_write[3] | b_read[3]),
     .write(b_write[3]),
     .address(b_write[3] ? value_address : b_read_address),

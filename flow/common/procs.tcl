@@ -127,11 +127,31 @@ proc detach_macro_clocks {masters} {
   foreach master $masters {
     foreach inst [instances_of $master] {
       set pin [$inst findITerm clk]
-      lappend detached [list $inst [$pin getNet]]
+      set gate [macro_clock_gate $inst]
+      if {$gate ne ""} {
+        set pin [$gate findITerm CLK]
+      }
+      lappend detached [list $inst [$pin getNet] $gate]
       $pin disconnect
     }
   }
   return $detached
+}
+
+# The clock gate of a macro that is clocked only when accessed: the gate
+# that drives its clock pin alone
+proc macro_clock_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+  }
+  return ""
 }
 
 # Nets of the tree above the clock gates, which the tree builder made of
@@ -187,16 +207,26 @@ proc mean_register_arrival {} {
 proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
   set attached {}
   foreach entry $detached {
-    lassign $entry inst root
+    lassign $entry inst root gate
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    if {$gate ne ""} {
+      # The macro's own clock gate takes the place of the buffer, sized like
+      # it for the macro's clock pin
+      $gate swapMaster $gate_master
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      lappend attached [list $inst $gate $root 30.0 "" 0.0]
+      continue
+    }
     set name "[$inst getName]_clock"
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     [$inst findITerm clk] connect $net
-    lassign [[$inst findITerm clk] getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend attached [list $inst $buffer $root 30.0 "" 0.0]
@@ -210,7 +240,7 @@ proc attach_macro_clocks {detached} {
     set next {}
     foreach entry $attached {
       lassign $entry inst buffer root stage best best_error
-      set input [$buffer findITerm A]
+      set input [stage_input $buffer]
       if {[$input getNet] ne "NULL"} {
         set feed [$input getNet]
         set arrival [late_arrival "[$inst getName]/clk"]
@@ -265,8 +295,13 @@ proc attach_macro_clocks {detached} {
   foreach entry $attached {
     lassign $entry inst buffer
     puts [format "clock: %s from %s, %.1f ps against a register mean of %.1f ps" [$inst getName] \
-            [[[$buffer findITerm A] getNet] getName] [late_arrival "[$inst getName]/clk"] $target]
+            [[[stage_input $buffer] getNet] getName] [late_arrival "[$inst getName]/clk"] $target]
   }
+}
+
+proc stage_input {inst} {
+  set input [$inst findITerm A]
+  return [expr {$input eq "NULL" ? [$inst findITerm CLK] : $input}]
 }
 
 proc feed_arrival {net} {
