@@ -372,8 +372,8 @@ effect (reads return 0). ``apb_pready`` is high in the first access-phase
 cycle for every register but ``CTRL`` writes, except that the first access
 after ``presetn`` may take one wait state. The slave decides its response
 in the setup-phase cycle of an access. This section and the next two
-describe release 1.1. Its changes from release 1.0 are listed at the end of
-the section.
+describe releases 1.1 and 1.2, which are the same at the ports. The changes
+of release 1.1 from release 1.0 are listed at the end of the section.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +480,13 @@ Changes in release 1.1:
   core-side register is refused while a core reset event is pending.
 - Scan chain 15 (the ``pclk`` chain) holds one more flop, the copy flag, and
   its parity changes. The integration notes give its length.
+
+Release 1.2 changes nothing that is seen at the ports or in the registers.
+``ID`` still reads ``0x5C6E0101``, since software sees no change. Every
+transfer, response and cycle count is as in release 1.1. The clock gates
+that release 1.2 adds to the SRAMs and to some register groups change only
+which clock edges reach them, and scan chains change length (the
+integration notes give the lengths).
 
 Resets
 ------

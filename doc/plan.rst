@@ -593,7 +593,8 @@ all paths that cross a partition boundary.
 Scan
 ----
 
-All flops except those of the reset synchronizers are scan flops. The flow
+All flops except those of the reset synchronizers and the spare flops
+(section *Release 1.2*) are scan flops. The flow
 swaps the flops after the floorplan and stitches the chains by location after
 a first global placement. There are 16 chains:
 
@@ -1229,34 +1230,154 @@ with ``apb_pslverr`` and read data 0 (*Caverna-SGE interface*, section *APB
 registers*). ``ID`` becomes ``0x5C6E0101``. The core side, the crossings and
 the handshakes are unchanged.
 
-We make the change as an ECO on release 1.0's signed-off top, so that the
-chip team's floorplan, pins, partitions and views move as little as possible.
+Release 1.1 was made as an ECO on release 1.0's signed-off top: 23 cells
+added beside the APB slave, every other cell of release 1.0 left in place,
+and its own sign-off configuration with a frozen table against the start.
+The flop was stitched into chain 15, which grew from 322 to 323 flops with
+its parity flipped. The ECO's scripts and patches stand in commit
+``bd00041``, which rebuilds release 1.1 (and release 1.0 from its frozen
+sources beside it). From release 1.2 on, the change is part of the RTL and
+the testbench, and every level is built from them.
 
-- The frozen RTL, constraints and flow scripts stay as they are, and make
-  still rebuilds release 1.0's databases from them, which are checked
-  against the checksums recorded for that release
-  (``eco/release_1_0.sha256``).
-- The RTL and testbench changes are patches in ``eco/``, applied to a copy
-  in ``build/eco/src``. The patched RTL is synthesized only as the reference
-  for equivalence. It grows the APB slave from 1,101 to 1,117 cells.
-- The ECO (``flow/sge_top/eco_apb.tcl``) starts from a copy of release 1.0's
-  final top database and writes all of its outputs beside it, in
-  ``build/sge_top_eco``. It adds 23 cells in free sites beside the APB
-  slave's cells and legalizes only them, with every start cell locked.
-- The change is mapped onto the existing logic rather than onto a copy of
-  the new synthesis, so that no start cell is removed. A refused read is
-  shown to the old read logic as a read of an unmapped address (address bit
-  11 forced high), which already gives read data 0 and leaves ``pready``,
-  ``CTRL`` and the handshakes as they were. The error is added to the next
-  state of ``apb_pslverr``, and bit 0 of an ``ID`` read to that of
-  ``apb_prdata[0]``. The flag's reset is the same APB reset that the other
-  registers see, with the scan bypass of its synchronizer.
-- The flag is a scan flop on the leaf of the nearest ``pclk`` flop, stitched
-  into chain 15 where it adds the least wire, and never after the first stage
-  of a synchronizer. Chain 15 grows from 322 to 323 flops and its parity
-  flips. The ECO writes its own chain listing.
-- Only the nets whose pins changed lose their wires and are routed again.
-- The partitions are not touched, and their release 1.0 sign-off stands.
-  The ECO has its own sign-off configuration (``signoff/sge_top_eco.toml``)
-  with the top's locked limits, a frozen table against the start and goals
-  on the cells added, moved and removed.
+Release 1.2
+-----------
+
+The engine is placed 32 times on the accelerator, and release 1.1 measured
+189.3 mW at TT on the workload. Release 1.2 is a new base-layer build of
+every level that lowers this to at most 160.0 mW and places spare cells for
+later metal-only fixes. Function, cycle counts, outline, pins and the
+sign-off bars are those of release 1.1, and ``ID`` stays ``0x5C6E0101``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 1.1 (run record *Power breakdown of release 1.1*)
+splits the 189.3 mW as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Movable
+   * - SRAM allowance of the specification (16 x 3, 6 x 2.5, 4 x 1 mW)
+     - 67.0
+     - no
+   * - SRAM clock energy (1.345 pJ each edge of the macro's clock, estimate)
+     - 78.6
+     - yes, by clocking a macro only when it is accessed
+   * - SRAM leakage and other internal power
+     - 4.8
+     - no
+   * - Clock tree
+     - 7.7
+     - in part
+   * - Registers
+     - 16.0
+     - in part, about 5.4 mW on registers that are not clock-gated
+   * - Combinational and standard-cell leakage
+     - 15.1
+     - little
+
+The macros are accessed on a small share of cycles on the workload: 0.105
+(partial-tile macros), 0.23 (A values), 0.11 (B values) and 0.016 to 0.050
+(merge index and pointer macros). Clocking each macro only in those cycles
+saves about 70 mW by these ratios. The SRAM views are typical-only, so this
+figure is an estimate.
+
+Power design
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Level
+     - Clock gate
+     - Enable
+   * - Every SRAM (26 macros)
+     - all
+     - ``u_clock_gate`` in ``sge_sram_*``
+     - the macro's chip enable, which is high exactly in the cycles that
+       read or write it
+   * - Address queues of the dispatcher (4 x 8 entries of 26 bits)
+     - top
+     - ``u_dispatch.g_queue[t].u_queue_gate``
+     - a push to tile t's queue
+   * - Written map (4 window rows of 128 bits)
+     - top
+     - ``u_dispatch.g_written[r].u_written_gate``
+     - reset, map clear, or a write to window row r
+
+- Every gate is an ``ICGx*`` cell behind ``sge_clock_gate`` with SE on
+  ``scan_en``, so that scan shift clocks every gated register and macro.
+- An SRAM's gate stands beside the macro's clock pin, in place of the clock
+  buffer that fed the pin in release 1.1, and the clock script hangs it on
+  the register tree's leaf that keeps the macro in step with its flops.
+  The read data of an SRAM that is not clocked holds its last value, where
+  the ungated macro's view made it unknown. The design reads a macro's data
+  only in the cycle after an access, so this changes no cycle.
+- A group with a reset or a clear has both in its gate's enable, so that a
+  core reset alone, a map clear and a power-up still reach every bit. Groups
+  without one (the queue entries) hold data only.
+- The register groups that release 1.1 already gates stay as they were
+  (stations, dispatch and drain registers, the array's operand shift, the
+  ingress and egress registers, the merge partition's fetch and issue
+  registers). The array's operand shift keeps its hold on array idle, never
+  on an empty FIFO, whose last pair is still shifting.
+- Not gated: the counters and registers of the core-side register block
+  (0.74 mW at most), the ingress control (0.64 mW) and the drain control
+  (0.41 mW). Each is below 1 mW at an upper bound, each has a synchronous
+  reset or clear, and together they are under 1% of the engine's power.
+
+Each power change must leave every cycle as it was. A comparison of every
+bench run's outputs and cycle counts between release 1.1's RTL and release
+1.2's checks that it does.
+
+The partitions' power in the top's sign-off run is taken from their own
+release 1.2 runs, written by make, never typed in. A check fails the top's
+run unless its macro power equals four tiles, the merge partition and six
+value macros. The tile's own run takes its activity from ``u_tile_0``, which
+carries the drain beats of all four tiles, so the engine figure counts tile
+0 four times. The run record gives each tile instance measured on the
+top's workload beside it.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare groups for metal-only fixes. A group holds two
+inverters, two NAND2, two NOR2, one AOI22, one OAI21, one buffer and one scan
+flop, all LVT, and two tie-low cells, one for the flop and one for the gates.
+
+- Instances are named ``spare_<group>_<kind>_<index>``. No other instance
+  may match ``spare_*``.
+- Every input is tied low and every output is left open. The spare flop's
+  clock, scan enable, scan input and data pins are tied, so it is on no
+  clock tree and no scan chain.
+- Groups are placed and fixed after the power grid and before global
+  placement, on a grid over the level's rows, so that every row point is at
+  most 50 um (Manhattan) from a group. That leaves 10 um of the 60 um reach
+  for the spread of a group's own cells, and every register of a level lies
+  within 60 um of a group of its own level. Repair and legalization leave
+  them in place.
+- Spare cells count in the level's cell figures. Each level's hand-off lists
+  them with cell and location.
+
+The spare flop is the one exception to full scan: it is unclocked and on no
+chain, because it serves only a later metal fix. The project's scan and
+constraint checks exempt exactly the ``spare_*`` instances after confirming
+that their inputs are tied, so any other unclocked or unchained register
+still fails them.
+
+Outline
+~~~~~~~
+
+The outline, origins and pins are fixed figures from release 1.1 (die
+692.928 x 150.12 um, tile 117.504 x 141.48 um, merge partition 70.848 x
+57.24 um, west end 202.176 um), written into the floorplan scripts instead
+of being derived from synthesized area, which sat within one placement pitch
+of a step at every level. The top's pin shapes are read from a table written
+out of release 1.1's final DEF. The floorplan check compares each level's
+outline, origins and pins with release 1.1's and holds the partitions'
+utilization within 3 points of 53%, and the top's abstract must equal
+release 1.1's by checksum.
