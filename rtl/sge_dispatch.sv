@@ -177,12 +177,26 @@ module sge_dispatch
   end
 
   // QUEUES
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
+  // Entries hold between pushes, so each tile's queue is clocked only on a
+  // push to it
+  for (genvar t = 0; t < 4; t++) begin : g_queue
+    logic queue_clk;
+    logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] entries;
+
+    sge_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(push[t]),
+      .scan_en(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
       if (push[t]) begin
-        queue[t][write_pointer[t]] <= {in_a, in_b, in_row, in_column};
+        entries[write_pointer[t]] <= {in_a, in_b, in_row, in_column};
       end
     end
+
+    assign queue[t] = entries;
   end
 
   always_ff @(posedge clk) begin
@@ -274,12 +288,31 @@ module sge_dispatch
   assign b_read_address = read_b[9:2];
 
   // WRITTEN MAP
-  always_ff @(posedge clk) begin
-    if (!rst_n | map_clear) begin
-      written <= '0;
-    end else if (read_valid) begin
-      written[read_slot[6:5]][{read_slot[4:0], read_tile}] <= 1'b1;
+  // One clock gate a window row. Its enable holds the reset and the clear, so
+  // that both still reach every bit.
+  for (genvar r = 0; r < 4; r++) begin : g_written
+    logic row_write;
+    logic row_clk;
+    logic [127:0] row_bits;
+
+    assign row_write = read_valid & (read_slot[6:5] == 2'(r));
+
+    sge_clock_gate u_written_gate (
+      .clk(clk),
+      .enable(!rst_n | map_clear | row_write),
+      .scan_en(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (!rst_n | map_clear) begin
+        row_bits <= '0;
+      end else if (row_write) begin
+        row_bits[{read_slot[4:0], read_tile}] <= 1'b1;
+      end
     end
+
+    assign written[r] = row_bits;
   end
 
   // DATA STAGE
