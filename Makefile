@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/flat/flat.mk
 -include flow/handoff/handoff.mk
 -include flow/power/breakdown.mk
+-include flow/spare.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions \
@@ -100,7 +101,7 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 # from the layout flow: the main partition through placement and the
 # equivalence of its last netlist. Each step runs even when an earlier one
 # failed, and the last line counts them.
-CI_STEPS = ci-function flow-ci check-floorplan-fails $(EARLY_TARGETS)
+CI_STEPS = ci-function flow-ci check-floorplan-fails check-spare-fails $(EARLY_TARGETS)
 CI_CHECKS_sge_top = lock,design,bench,coverage,mutants
 CI_CHECKS_sge_tile = lock,design,bench,mutants
 CI_CHECKS_sge_merge = lock,design,bench,mutants

@@ -7,6 +7,8 @@ import re
 import sys
 import tomllib
 
+from outline import check_outline
+
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 FLOW = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FLOW)
@@ -37,6 +39,16 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 MAX_CHANNEL = 12.0
 LEAST_ROW = 14.0
+
+# SPARE CELLS
+# Instances named spare_<group>_<kind>_<index>; a group holds these kinds,
+# LVT at the sizes given, and one or more tie cells.
+SPARE = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)")
+SPARE_GROUP = {"inv": ("INVx1", 2), "nand2": ("NAND2x1", 2), "nor2": ("NOR2x1", 2), "aoi22": ("AOI22x1", 1),
+               "oai21": ("OAI21x1", 1), "buf": ("BUFx2", 1), "flop": ("SDFHx1", 1)}
+SPARE_TIES = {"tielo": "TIELOx1", "tiehi": "TIEHIx1"}
+SPARE_REACH = 60.0
+REGISTER = re.compile(r"(DFF|SDF)")
 
 
 def unescape(name):
@@ -77,7 +89,16 @@ def read_lef_sizes(paths):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": ""}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "inputs": set()}
+                pin = None
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[:1] == ["DIRECTION"] and words[1] == "INPUT":
+                masters[name]["inputs"].add(pin)
+            elif name and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                masters[name]["inputs"].discard(pin)
+            elif name and pin and words[:2] == ["END", pin]:
+                pin = None
             elif name and words[:1] == ["CLASS"]:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[:1] == ["SIZE"]:
@@ -98,9 +119,9 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
                           entry, re.S)
         if match:
-            name, master, _, x, y, orient = match.groups()
+            name, master, status, x, y, orient = match.groups()
             design["components"][unescape(name)] = {
-                "master": master, "x": int(x) / units, "y": int(y) / units, "orient": orient}
+                "master": master, "x": int(x) / units, "y": int(y) / units, "orient": orient, "status": status}
 
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     for entry in (section.group(1).split(";") if section else []):
@@ -317,15 +338,40 @@ def check_level(level, def_path, settings, platform, limits, masters, report):
     report.check("grid layers", grid_top == limits["routing"]["top_supply_layer"],
                  f"the grid ends on {grid_top or 'nothing'}, the limit is {limits['routing']['top_supply_layer']}")
 
-    # SCAN
-    check_scan(design, settings, components, report)
+    # SCAN AND SPARE CELLS
+    tied = check_spare(design, masters, report)
+    check_scan(design, settings, components, report, tied)
+    return tied
 
 
-def check_constraints(folder, report):
+def check_setup_report(path, tied, report):
+    """The timer's check_setup report is empty but for tied spare flops.
+
+    The report lists a warning line and its pins indented below it. A warning
+    drops out only when every pin it lists is on a spare cell whose inputs are
+    confirmed tied."""
+    if not os.path.exists(path):
+        report.check("input", False, f"{path} is missing")
+        return
+    blocks = []
+    for line in open(path):
+        if not line.strip():
+            continue
+        if line[0].isspace() and blocks:
+            blocks[-1][1].append(line.strip())
+        else:
+            blocks.append((line.strip(), []))
+    left = []
+    for heading, items in blocks:
+        spare = [item for item in items if item.split("/")[0] in tied]
+        if not items or len(spare) < len(items):
+            left.append(f"{heading} {[item for item in items if item not in spare][:3]}")
+    report.check("constraints complete", not left, "; ".join(left[:2]))
+
+
+def check_constraints(folder, tied, report):
     """The stage's check_setup report is empty, and no constraint matched nothing."""
-    setup = os.path.join(folder, "check_setup.rpt")
-    lines = [line for line in open(setup)] if os.path.exists(setup) else ["no check_setup.rpt"]
-    report.check("constraints complete", not lines, lines[0].strip() if lines else "")
+    check_setup_report(os.path.join(folder, "check_setup.rpt"), tied, report)
     unmatched = []
     for log in ("floorplan.log", "place.log"):
         path = os.path.join(folder, log)
@@ -367,23 +413,108 @@ def scan_loads(design, net, loads, drivers):
     return ends, followers
 
 
-def check_scan(design, settings, components, report):
-    chains = chain_ports(settings["scan_chains"])
-    pin_net = {}
-    drivers = {}
+def connections(design):
+    """Each input pin's net, each net's driver and each driver's nets."""
+    if "inputs" in design:
+        return
+    design["pin_net"] = {}
+    design["drivers"] = {}
     design["inputs"] = {}
-    for net, connections in design["nets"].items():
-        for comp, pin in connections:
+    for net, ends in design["nets"].items():
+        for comp, pin in ends:
             if comp == "PIN":
-                pin_net[pin] = net
-            elif pin in OUTPUT_PINS:
-                drivers[net] = comp
+                design["pin_net"][pin] = net
+            elif pin in OUTPUT_PINS or pin in ("L", "H"):
+                design["drivers"][net] = comp
             else:
                 design["inputs"][(comp, pin)] = net
     design["outputs"] = {}
-    for net, comp in drivers.items():
+    for net, comp in design["drivers"].items():
         design["outputs"].setdefault(comp, []).append(net)
-    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+
+
+def check_spare(design, masters, report):
+    """Spare groups: complete, fixed, inputs tied, and near every register.
+
+    Returns the spare cells whose every input is on a net driven by a tie
+    cell. Only these are exempt from the scan and constraint checks. The reach
+    is measured from a register's centre to the centre of the box around its
+    nearest group."""
+    connections(design)
+    components = design["components"]
+    groups = {}
+    for name, component in components.items():
+        found = SPARE.fullmatch(name)
+        if found:
+            groups.setdefault(int(found.group(1)), []).append((found.group(2), name))
+
+    tied, untied = set(), []
+    for members in groups.values():
+        for kind, name in members:
+            inputs = masters[components[name]["master"]]["inputs"]
+            loose = []
+            for pin in sorted(inputs):
+                net = design["inputs"].get((name, pin))
+                driver = design["drivers"].get(net)
+                if driver is None or not components[driver]["master"].startswith(("TIELO", "TIEHI")):
+                    loose.append(pin)
+            if loose:
+                untied.append(f"{name} {'/'.join(loose)}")
+            else:
+                tied.add(name)
+    report.check("spare cells tied", not untied, f"{len(untied)} spare cells with inputs not tied, such as {untied[:3]}")
+
+    loose = [name for members in groups.values() for _, name in members if components[name]["status"] != "FIXED"]
+    report.check("spare cells fixed", not loose, f"{len(loose)} not FIXED, such as {loose[:3]}")
+    wrong = []
+    for group, members in sorted(groups.items()):
+        kinds = {}
+        for kind, name in members:
+            kinds.setdefault(kind, []).append(components[name]["master"])
+        for kind, (cell, count) in SPARE_GROUP.items():
+            if kinds.get(kind, []) != [f"{cell}_ASAP7_75t_L"] * count:
+                wrong.append(f"group {group} {kind}: {kinds.get(kind, [])}")
+        for kind, cells in kinds.items():
+            if kind in SPARE_TIES and cells != [f"{SPARE_TIES[kind]}_ASAP7_75t_L"] * len(cells):
+                wrong.append(f"group {group} {kind}: {cells}")
+            elif kind not in SPARE_TIES and kind not in SPARE_GROUP:
+                wrong.append(f"group {group} has cells of kind {kind}")
+        if not any(kind in SPARE_TIES for kind in kinds):
+            wrong.append(f"group {group} has no tie cell")
+    report.check("spare groups", not wrong, "; ".join(wrong[:3]))
+
+    def centre(name):
+        width, height = masters[components[name]["master"]]["size"]
+        return components[name]["x"] + width / 2, components[name]["y"] + height / 2
+
+    centres = []
+    for members in groups.values():
+        boxes = [box(components[name], masters) for _, name in members]
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    registers = [name for name, c in components.items() if REGISTER.match(c["master"]) and not SPARE.fullmatch(name)]
+    worst, far = 0.0, []
+    for name in registers:
+        x, y = centre(name)
+        distance = min((abs(x - gx) + abs(y - gy) for gx, gy in centres), default=float("inf"))
+        worst = max(worst, distance)
+        if distance > SPARE_REACH:
+            far.append(f"{name} {distance:.1f} um")
+    report.check("spare coverage", not far,
+                 f"{len(far)} of {len(registers)} registers more than {SPARE_REACH:.0f} um from a spare group, "
+                 f"such as {far[:3]}")
+    cells = sum(len(members) for members in groups.values())
+    print(f"spare: {len(groups)} groups, {cells} cells, {len(registers)} registers, farthest {worst:.1f} um from a group")
+    return tied
+
+
+def check_scan(design, settings, components, report, tied):
+    chains = chain_ports(settings["scan_chains"])
+    connections(design)
+    pin_net = design["pin_net"]
+    drivers = design["drivers"]
+    # Spare flops are off the chains, but only once their pins are tied
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and n not in tied}
     plain = [n for n, c in components.items() if c["master"].startswith("DFFHQN")]
     report.check("scan swap", not plain, f"{len(plain)} plain flops left, such as {plain[:3]}")
 
@@ -469,9 +600,22 @@ def main():
     masters = read_lef_sizes(lefs)
 
     report = Report()
-    check_level(level, def_path, settings, platform, limits, masters, report)
+    if args.case and case.get("scope") == "spare":
+        # An excerpt: only its spare cells, chains and check_setup report
+        design = read_def(def_path)
+        tied = check_spare(design, masters, report)
+        check_scan(design, settings, design["components"], report, tied)
+        if "check_setup" in case:
+            check_setup_report(os.path.join(args.case, case["check_setup"]), tied, report)
+    elif args.case and case.get("scope") == "outline":
+        # An excerpt: only its outline, origins and pins
+        tied = set()
+        check_outline(level, read_def(def_path), report)
+    else:
+        tied = check_level(level, def_path, settings, platform, limits, masters, report)
+        check_outline(level, read_def(def_path), report)
     if not args.case:
-        check_constraints(os.path.dirname(def_path), report)
+        check_constraints(os.path.dirname(def_path), tied or set(), report)
     if args.expect_fail:
         expected = set(case["expect"])
         found = set(report.failures)

@@ -7,7 +7,7 @@ LEVELS := sge_tile sge_merge sge_top
 PARTITIONS := sge_tile sge_merge
 BUILD ?= build
 COMMON := $(addprefix flow/common/,stage.tcl platform.tcl procs.tcl scan.tcl)
-FLOORPLAN_FILES := $(COMMON) flow/common/floorplan.tcl flow/common/grid.tcl
+FLOORPLAN_FILES := $(COMMON) flow/common/floorplan.tcl flow/common/grid.tcl flow/common/spare.tcl
 PLACE_FILES := $(COMMON) flow/common/place.tcl
 CTS_FILES := $(COMMON) flow/common/cts.tcl
 ROUTE_FILES := $(COMMON) flow/common/route.tcl
@@ -189,6 +189,7 @@ handoff: route $(HANDOFF)/contents.txt
 # A bad floorplan that the check must refuse, each fault by its own check
 check-floorplan-fails:
 	python3 flow/check_floorplan.py --case tests/cases/floorplan_bad --expect-fail
+	python3 flow/check_floorplan.py --case tests/cases/outline_moved --expect-fail
 
 .PHONY: floorplan place check-floorplan check-floorplan-fails \
   route gds handoff pictures \

@@ -27,6 +27,12 @@ source $flow_dir/common/grid.tcl
 # SCAN SWAP
 scan_swap scan_en
 
+# SPARE CELLS
+# Fixed before global placement. Groups stand at most 50 um from any row
+# point, which leaves 10 um of the 60 um reach for the group's own spread.
+source $flow_dir/common/spare.tcl
+add_spare_groups 60.0 10.0 $build_dir/spare_cells.txt
+
 # REPORT
 report_design_area
 

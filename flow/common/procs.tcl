@@ -190,7 +190,8 @@ proc mean_register_arrival {} {
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {![string match SDFH* [get_property $cell ref_name]]} {
+    # Spare flops have their clock pins tied and no arrival
+    if {![string match SDFH* [get_property $cell ref_name]] || [string match spare_* [get_full_name $cell]]} {
       continue
     }
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
@@ -199,7 +200,8 @@ proc mean_register_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# Each macro gets a buffer of its own beside its clock pin. Its feed is the
+# Each macro gets a buffer of its own beside its clock pin, or its own clock
+# gate where it has one. Its feed is the
 # net of the ungated tree, other macros' own nets aside, that brings the pin
 # closest to the mean arrival at the registers, nearer nets first. Two more
 # rounds correct the estimate of the buffer and its wire with the arrival

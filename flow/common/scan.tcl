@@ -113,6 +113,10 @@ proc scan_stitch {chains sync_pattern band listing} {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
+    # Spare flops stay off the chains, their pins tied low
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+      continue
+    }
     set clock [clock_port [$inst findITerm CLK]]
     if {![dict exists $chains $clock]} {
       error "scan: [$inst getName] is clocked by '$clock', which has no chain"

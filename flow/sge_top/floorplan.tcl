@@ -55,7 +55,7 @@ foreach line [split [read $table] "\n"] {
   set bterm [$block findBTerm $name]
   set pin [odb::dbBPin_create $bterm]
   odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  $pin setPlacementStatus FIXED
+  $pin setPlacementStatus FIRM
   incr placed
 }
 close $table
