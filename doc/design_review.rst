@@ -291,6 +291,9 @@ RTL.
 Review of the release 1.1 ECO plan
 ----------------------------------
 
+The targets named in this table are those of commit ``bd00041``, which
+builds release 1.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 33 19
@@ -346,3 +349,86 @@ Review of the release 1.1 ECO plan
        section *APB registers*).
      - ``+test=apb_snapshot`` (a ``STATUS`` write in the first ``pclk``
        cycle after ``presetn``)
+
+Review of the release 1.2 plan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 33 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P-1
+     - The plan's power split was wrong. The sign-off analysis adds the
+       SRAM allowance to each macro's own view, and every view charges
+       1.345 pJ on each edge of its clock, accessed or not: about 3.0 mW a
+       macro, 82 mW over 26 macros with leakage. With about 40 mW of
+       standard-cell power left, most of it in register groups that release
+       1.1 already gates, a cut of 10% could not be reached by logic alone.
+     - high
+     - The breakdown counts SRAM clock energy apart. Each macro is clocked
+       only when it is read or written, by a gate in its wrapper with SE on
+       ``scan_en``. The gain rests on typical-only SRAM views and is stated
+       as an estimate. The target is 160.0 mW.
+     - ``make power-breakdown`` on release 1.1's runs (run record *Power
+       breakdown of release 1.1*), then the top's sign-off power of release
+       1.2 against it
+   * - P-2
+     - The top's configuration typed in each partition's power (31.49 and
+       17.70 mW), so no partition saving would reach the engine figure, and
+       a top run that lost them would read about 46 mW and seem to pass.
+       The tile run's activity is ``u_tile_0``, which drains all four
+       tiles, so savings east of tile 0 never show.
+     - medium
+     - make writes the partition entries from the partitions' own runs
+       before the top's run. A check fails the top's run unless its macro
+       power adds up to four tiles, the merge partition and six value
+       macros. All four tile instances are measured on the top's workload
+       beside the engine figure.
+     - ``make partition-power``, ``make check-top-power`` and
+       ``make check-top-power-fails`` (a top run with the merge entry
+       missing must fail), ``make tile-instances``
+   * - P-3
+     - A clock gate enabled by a valid bit alone never clocks a synchronous
+       reset or clear. After a core reset alone the counters would keep
+       their counts, a counter clear would be lost and a gated merge cursor
+       would stay active. Holding the array's operand shift on an empty
+       FIFO would freeze the last pair's operands while they still shift.
+     - medium
+     - A gate's enable on a group with a reset or a clear holds both (the
+       written map), or the group stays on the free clock (the counters and
+       the core-side registers). The array keeps its hold on array idle.
+     - ``+test=core_reset`` of the testbench, the counter-clear and
+       core-reset tests in ``tests/power``, gate-level simulation from
+       random starts in every level's sign-off run, ``make xcheck-netlist``
+       on the 1.2 netlists
+   * - P-4
+     - The floorplan scripts derived each outline from synthesized area at
+       53%, and every level sat within one placement pitch of a step (the
+       merge partition by 0.8 um2). Folding in the 1.1 patch, or any power
+       change, would move the merge partition and with it the whole top by
+       1.728 um, and change the abstract.
+     - high
+     - Release 1.1's sizes, origins and the top's pin shapes are fixed
+       figures in the floorplan scripts. The floorplan check compares them
+       with release 1.1's and holds the partitions' utilization within 3
+       points of 53%.
+     - ``make check-floorplan`` (outline, origins and pins of release 1.1),
+       ``make check-floorplan-fails`` (a moved outline, macro and pin),
+       ``make check-abstract`` and ``make check-abstract-fails``
+   * - P-5
+     - A spare flop with its clock tied fails the project's own checks that
+       every scan flop is on a chain and that no endpoint is unclocked, on
+       every landing, and contradicts the full-scan rule.
+     - medium
+     - Spare instances follow one name pattern (``spare_*``), the plan
+       states the exception and its reason, and the checks exempt exactly
+       those instances after confirming that their inputs are tied.
+     - ``make check-floorplan`` (spare cells tied, spare groups, spare
+       coverage), ``make check-spare-fails`` (an untied spare flop, a
+       stray spare name, a group out of reach and an incomplete group)
+

@@ -149,13 +149,14 @@ pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
 # HAND-OFF
 # The engine as the chip top takes it, from the routed databases: the layout
 # with both partitions merged, abstract, timing models by corner, netlist and
-# parasitics of every level, constraints of each mode and the bus plan. The
-# folder holds exactly these files and their list.
+# parasitics of every level, constraints of each mode, the bus plan, and each
+# level's scan chains and spare cells. The folder holds exactly these files
+# and their list.
 HANDOFF := $(BUILD)/sge_top/handoff
 HANDOFF_MODES := func shift
 HANDOFF_FILES := sge_top.gds sge_top.lef $(foreach corner,ss tt ff,sge_top_$(corner).lib) \
   $(foreach level,$(LEVELS),$(level).v $(level).spef) $(foreach mode,$(HANDOFF_MODES),sge_top_$(mode).sdc) \
-  bus_plan.rst
+  bus_plan.rst $(foreach level,$(LEVELS),$(level)_scan_chains.txt $(level)_spare_cells.txt)
 
 $(HANDOFF)/sge_top.gds: $(BUILD)/sge_top/final.gds
 	mkdir -p $(@D) && cp $< $@
@@ -169,6 +170,10 @@ $(HANDOFF)/%.spef: $(BUILD)/%/final.spef
 	mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/%.rst: doc/%.rst
 	mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%_scan_chains.txt: $(BUILD)/%/final.def
+	mkdir -p $(@D) && cp $(BUILD)/$*/scan_chains.txt $@
+$(HANDOFF)/%_spare_cells.txt: $(BUILD)/%/final.def
+	mkdir -p $(@D) && cp $(BUILD)/$*/spare_cells.txt $@
 
 # One SDC a mode, as the top's final database reads it
 $(HANDOFF)/sge_top_%.sdc: $(BUILD)/sge_top/final.odb $(BUILD)/sge_top/final.spef $(SDC_sge_top) \
@@ -191,7 +196,18 @@ check-floorplan-fails:
 	python3 flow/check_floorplan.py --case tests/cases/floorplan_bad --expect-fail
 	python3 flow/check_floorplan.py --case tests/cases/outline_moved --expect-fail
 
-.PHONY: floorplan place check-floorplan check-floorplan-fails \
+# The top's abstracts, the build's and the hand-off's, equal release 1.1's by
+# checksum. The failing case is a copy of both with one line added.
+check-abstract: $(HANDOFF)/sge_top.lef
+	python3 flow/outline.py --build $(BUILD)
+
+check-abstract-fails: $(HANDOFF)/sge_top.lef
+	rm -rf $(BUILD)/abstract_case && mkdir -p $(BUILD)/abstract_case/sge_top/handoff
+	for lef in sge_top/sge_top.lef sge_top/handoff/sge_top.lef; do \
+	  { cat $(BUILD)/$$lef; echo "# changed"; } > $(BUILD)/abstract_case/$$lef; done
+	python3 flow/outline.py --build $(BUILD)/abstract_case --expect-fail
+
+.PHONY: floorplan place check-floorplan check-floorplan-fails check-abstract check-abstract-fails \
   route gds handoff pictures \
   $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) check-$(level) views-$(level) cts-$(level) eco-$(level) route-$(level) gds-$(level))
 

@@ -88,16 +88,38 @@ def check_outline(level, design, report):
     report.check("pins of release 1.1", not differ, f"{len(differ)} of {len(table)} differ, such as {differ[:2]}")
 
 
-def check_abstract(root, report):
+def check_abstract(build, report):
     """The top's abstracts against release 1.1's recorded checksums."""
     path = os.path.join(FLOW, "release_1_1.sha256")
     for line in open(path):
         if not line.strip() or line.startswith("#"):
             continue
         digest, name = line.split()
-        built = os.path.join(root, name)
+        built = os.path.join(build, name)
         if not os.path.exists(built):
             report.check("abstract of release 1.1", False, f"{name} is missing")
             continue
         found = hashlib.sha256(open(built, "rb").read()).hexdigest()
         report.check("abstract of release 1.1", found == digest, f"{name} differs from release 1.1's")
+
+
+def main():
+    import argparse
+    import sys
+    sys.path.insert(0, FLOW)
+    from check_floorplan import Report
+    parser = argparse.ArgumentParser(description="The top's abstracts against release 1.1's checksums")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--expect-fail", action="store_true")
+    args = parser.parse_args()
+    report = Report()
+    check_abstract(args.build, report)
+    if args.expect_fail:
+        print(f"ABSTRACT CASE {'refused as expected' if report.failures else 'not refused'}")
+        return 0 if report.failures else 1
+    print(f"ABSTRACT {'FAIL' if report.failures else 'PASS'}: {report.passed} equal to release 1.1's")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())

@@ -8,7 +8,9 @@ set before [eco_open]
 # access is the tile's longest path, with the least slack of any level, so it
 # is repaired again on the extracted wires. Electrical limits have held after
 # routing in every run of the tile, and no repair is run for them.
-repair_timing -setup -skip_pin_swap
+# The specification's floor is +20 ps at sign-off, so 30 ps are kept in hand
+# on the router's extraction, which reads a few ps off sign-off's either way.
+repair_timing -setup -setup_margin 30 -skip_pin_swap
 
 # HOLD AT THE MACROS
 # Extracted, the partial-tile macros' clock pins come some 15 ps later than

@@ -12,7 +12,9 @@ repair_design
 # SETUP
 # The value-macro read to the dispatch register crosses the west end in one
 # cycle, and its slack is repaired again on the extracted wires.
-repair_timing -setup -skip_pin_swap
+# The specification's floor is +20 ps at sign-off, so 30 ps are kept in hand
+# on the router's extraction, which reads a few ps off sign-off's either way.
+repair_timing -setup -setup_margin 30 -skip_pin_swap
 
 # HOLD AT THE MACROS AND PARTITION PINS
 # Extracted, the value macros' clock pins come later than the estimate put
