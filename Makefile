@@ -7,6 +7,9 @@ PYTHON = python3
 include tools/tools.mk
 -include flow/flow.mk
 -include tests/tests.mk
+-include tests/compare/compare.mk
+-include tests/power/power.mk
+-include tests/xcheck/netlist.mk
 -include tests/scan/scan.mk
 -include flow/flat/flat.mk
 -include flow/handoff/handoff.mk

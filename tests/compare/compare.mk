@@ -1,0 +1,75 @@
+# CYCLE COMPARISON WITH RELEASE 1.1
+# Every bench run and the latency bench run on release 1.1's RTL and on another
+# copy, and the traces of stream beats and APB responses must match exactly.
+COMPARE_BUILD ?= $(BENCH_BUILD)/compare
+COMPARE_RELEASE ?= 37684db
+COMPARE_JOBS ?= 4
+COMPARE_BUILD_THREADS ?= 4
+COMPARE_TIMEOUT ?= 900
+COMPARE_PLANTED ?= tests/compare/planted_window_start.patch
+
+COMPARE_MONITOR := tests/compare/sge_compare_monitor.sv
+COMPARE_BENCH_FILES := $(SIM_MODEL_FILES) $(BENCH_FILES) $(HARNESS) $(COMPARE_MONITOR) tests/compare/sge_compare_tb.sv
+COMPARE_LATENCY_FILES := $(SIM_MODEL_FILES) $(LATENCY_FILES) $(COMPARE_MONITOR) tests/compare/sge_compare_latency_tb.sv
+
+.PHONY: compare-cycles compare-cycles-fails
+
+# RTL COPIES
+# Each side gets its own rtl folder, so that every side is built the same way.
+$(COMPARE_BUILD)/release/rtl.stamp:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive -o $(@D)/rtl.tar $(COMPARE_RELEASE) rtl
+	tar -xf $(@D)/rtl.tar -C $(@D)
+	touch $@
+
+$(COMPARE_BUILD)/current/rtl.stamp: $(RTL_FILES)
+	rm -rf $(@D)/rtl && mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	touch $@
+
+$(COMPARE_BUILD)/planted/rtl.stamp: $(RTL_FILES) $(COMPARE_PLANTED)
+	rm -rf $(@D)/rtl && mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -p1 --batch --forward -d $(@D) < $(COMPARE_PLANTED)
+	touch $@
+
+# FILE LISTS
+compare_rtl_list = { ls $(1)/sge_pkg.sv && ls $(1)/*.sv | grep -v '/sge_pkg\.sv$$' | LC_ALL=C sort; }
+
+$(COMPARE_BUILD)/%/bench.f: $(COMPARE_BUILD)/%/rtl.stamp $(COMPARE_BENCH_FILES)
+	{ echo +incdir+$(BENCH_INC) && $(call compare_rtl_list,$(@D)/rtl) && \
+	  printf '%s\n' $(SIM_MODEL_FILES) $(BENCH_FILES) $(COMPARE_MONITOR) tests/compare/sge_compare_tb.sv; } > $@
+
+$(COMPARE_BUILD)/%/latency.f: $(COMPARE_BUILD)/%/rtl.stamp $(COMPARE_LATENCY_FILES)
+	{ echo +incdir+tests/latency && $(call compare_rtl_list,$(@D)/rtl) && \
+	  printf '%s\n' $(SIM_MODEL_FILES) tests/latency/sge_latency_tb.sv $(COMPARE_MONITOR) \
+	    tests/compare/sge_compare_latency_tb.sv; } > $@
+
+# BENCHES IN VERILATOR
+# The C++ is compiled without optimization: the bench took five minutes to
+# compile at the default level, and every run still ends within seconds.
+COMPARE_CXX_OPT ?= OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+compare_verilate = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style $(2) --top-module $(1) \
+	-j $(COMPARE_BUILD_THREADS) --MAKEFLAGS "$(COMPARE_CXX_OPT)" --Mdir $(@D) -f $< \
+	> $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+$(COMPARE_BUILD)/%/bench/Vsge_compare_tb: $(COMPARE_BUILD)/%/bench.f
+	rm -rf $(@D)
+	$(call compare_verilate,sge_compare_tb,)
+
+$(COMPARE_BUILD)/%/latency/Vsge_compare_latency_tb: $(COMPARE_BUILD)/%/latency.f
+	rm -rf $(@D)
+	$(call compare_verilate,sge_compare_latency_tb,$(LATENCY_DEFINES))
+
+compare_binaries = $(COMPARE_BUILD)/$(1)/bench/Vsge_compare_tb $(COMPARE_BUILD)/$(1)/latency/Vsge_compare_latency_tb
+compare_runs = $(PYTHON) tests/compare/compare_runs.py --reference $(COMPARE_BUILD)/release \
+	--candidate $(COMPARE_BUILD)/$(1) --out $(COMPARE_BUILD)/runs_$(1) --tests "$(BENCH_TESTS)" \
+	--period $(BENCH_PERIOD_NS) --jobs $(COMPARE_JOBS) --timeout $(COMPARE_TIMEOUT)
+
+# CHECKS
+compare-cycles: $(call compare_binaries,release) $(call compare_binaries,current)
+	@$(call compare_runs,current)
+
+# The planted patch delays the merge's window start by one cycle and must be caught.
+compare-cycles-fails: $(call compare_binaries,release) $(call compare_binaries,planted)
+	@$(call compare_runs,planted) --expect-difference
