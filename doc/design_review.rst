@@ -402,10 +402,13 @@ Review of the release 1.2 plan
      - A gate's enable on a group with a reset or a clear holds both (the
        written map), or the group stays on the free clock (the counters and
        the core-side registers). The array keeps its hold on array idle.
-     - ``+test=core_reset`` of the testbench, the counter-clear and
-       core-reset tests in ``tests/power``, gate-level simulation from
-       random starts in every level's sign-off run, ``make xcheck-netlist``
-       on the 1.2 netlists
+     - ``+test=core_reset`` of the testbench; ``make bench-power`` (a core
+       reset alone with every counter non-zero and a window in flight, then
+       counters, ``STATUS`` and ``ERROR`` read as 0 and the next job exact;
+       a counter clear while counting and while a window computes) and
+       ``make bench-power-fails`` (three planted faults, each caught);
+       gate-level simulation from random starts in every level's sign-off
+       run; ``make xcheck-netlist`` on the 1.2 netlists
    * - P-4
      - The floorplan scripts derived each outline from synthesized area at
        53%, and every level sat within one placement pitch of a step (the

@@ -9,19 +9,29 @@ set before [eco_open]
 # too long or too slow at their far end, so they are buffered again.
 repair_design
 
-# SETUP
-# The value-macro read to the dispatch register crosses the west end in one
-# cycle, and its slack is repaired again on the extracted wires.
-# The specification's floor is +20 ps at sign-off, so 30 ps are kept in hand
-# on the router's extraction, which reads a few ps off sign-off's either way.
-repair_timing -setup -setup_margin 30 -skip_pin_swap
-
 # HOLD AT THE MACROS AND PARTITION PINS
 # Extracted, the value macros' clock pins come later than the estimate put
 # them, and the partitions' inputs take their hold from views written on
 # routed wires, so hold is repaired again with the full margin.
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 
+# SETUP
+# The value-macro read to the dispatch register crosses the west end in one
+# cycle, and its slack is repaired again on the extracted wires. The
+# specification's floor is +20 ps at sign-off, so 30 ps are kept in hand on
+# the router's extraction, which reads a few ps off sign-off's either way.
+repair_timing -setup -setup_margin 30 -skip_pin_swap
+
 # ROUTE THE CHANGES
+eco_close $before
+
+# SECOND ROUND
+# The ingress select runs from the west pins to its registers and back. Its
+# wires, buffered again by the electrical repair, came out 56 ps slower as
+# routed than the estimate that the setup repair saw, so setup is repaired
+# once more on the wires as routed and extracted.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 30 -skip_pin_swap
 eco_close $before
 exit
