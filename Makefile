@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/handoff/handoff.mk
 -include flow/power/breakdown.mk
 -include flow/spare.mk
+-include flow/power/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions \
@@ -92,7 +93,7 @@ view_files = $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib)
 view_words = $(if $(filter $(words $(wildcard $(call view_files,$(2)))),3),\
 	-D $(1)_slow=$(BUILD)/$(2)/$(2)_ss.lib -D $(1)_typical=$(BUILD)/$(2)/$(2)_tt.lib -D $(1)_fast=$(BUILD)/$(2)/$(2)_ff.lib,\
 	-D $(1)_slow= -D $(1)_typical= -D $(1)_fast=)
-EARLY_VARS_sge_top = $(call view_words,tile,sge_tile) $(call view_words,merge,sge_merge)
+EARLY_VARS_sge_top = $(call view_words,tile,sge_tile) $(call view_words,merge,sge_merge) $(POWER_VARS_sge_top)
 
 $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(EARLY_VARS_$*) --early $(call early_input,$*) --out $(BUILD)/signoff/$*.early
@@ -113,7 +114,7 @@ CI_FUNCTION = $(foreach level,$(LEVELS),ci-function-$(level))
 
 $(CI_FUNCTION): ci-function-%:
 	@mkdir -p $(BUILD)/signoff
-	@$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(CI_CHECKS_$*) --out $(BUILD)/signoff/$*.ci \
+	@$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(POWER_VARS_$*) --only $(CI_CHECKS_$*) --out $(BUILD)/signoff/$*.ci \
 	  > $(BUILD)/signoff/$*.ci.log 2>&1; status=$$?; tail -n 15 $(BUILD)/signoff/$*.ci.log; exit $$status
 
 ci-function:
@@ -132,9 +133,11 @@ ci:
 # The two partitions are signed off side by side, then the top, then the
 # project's own checks. Each step runs even when an earlier one failed, and
 # each step's log stays in $(BUILD)/signoff.
-SIGNOFF_STEPS = signoff-partitions signoff-sge_top \
+SIGNOFF_STEPS = signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
 	flat-timing bus-plan check-model check-model-fails latency-netlist targets targets-fails \
-	scan-shift scan-shift-fails xcheck latency
+	check-floorplan check-floorplan-fails check-spare-fails check-abstract check-abstract-fails \
+	scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails latency \
+	compare-cycles compare-cycles-fails bench-power bench-power-fails power-breakdown
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
@@ -169,6 +172,15 @@ help:
 	@echo "  latency-netlist    latency testbench on the top netlist"
 	@echo "  targets, targets-fails   targets that sign-off does not measure, and their bad case"
 	@echo "  scan-shift, scan-shift-fails   scan chains flushed on the top netlist, and a broken copy"
+	@echo "  partition-power    the top's power entries from the partitions' sign-off runs"
+	@echo "  check-top-power, check-top-power-fails   the top's macro power against the partitions' runs, and a run without the merge entry"
+	@echo "  tile-instances     the tile's power run for each of the four tiles, and their table"
+	@echo "  compare-cycles, compare-cycles-fails   every bench run on release 1.1's RTL and this one, and a planted one-cycle change"
+	@echo "  bench-power, bench-power-fails   core reset and counter clear bench, and three planted faults"
+	@echo "  xcheck-netlist, xcheck-netlist-fails   four-state reset check on the routed netlists, and a broken copy"
+	@echo "  check-abstract, check-abstract-fails   the top's abstracts against release 1.1's checksums"
+	@echo "  check-spare-fails  spare groups that the floorplan check must refuse"
+	@echo "  power-breakdown    power by unit and group from each level's sign-off run"
 	@echo "  ci                 what CI runs on every landing"
 	@echo "  signoff            the whole rebuild and sign-off of every level, and the project's checks"
 	@echo "THREADS (default $(THREADS)) sets the threads of each tool."

@@ -1,5 +1,9 @@
 include = "signoff/sge_tile.limits.toml"
-design = "designs/sge_tile.json"
+design = "$tile_design"
+
+# make tile-instances points this at copies whose bench names another tile
+[vars]
+tile_design = "designs/sge_tile.json"
 
 [files]
 synth = "build/sge_tile/synth.v"

@@ -1,4 +1,4 @@
-include = ["signoff/sge_top.limits.toml"]
+include = ["signoff/sge_top.limits.toml", "$partition_power"]
 design = "designs/sge_top.json"
 
 [files]
@@ -15,6 +15,9 @@ tile_fast = "build/sge_tile/sge_tile_ff.lib"
 merge_slow = "build/sge_merge/sge_merge_ss.lib"
 merge_typical = "build/sge_merge/sge_merge_tt.lib"
 merge_fast = "build/sge_merge/sge_merge_ff.lib"
+
+# The partitions' macro_mw entries, written by make partition-power
+partition_power = "build/sge_top/partition_power.toml"
 
 [[mode]]
 name = "func"
@@ -53,11 +56,8 @@ lib = { slow = "$merge_slow", typical = "$merge_typical", fast = "$merge_fast" }
 # Feed points of the chip grid: every M9 strap of the engine, at 25, 75 and
 # 125 um up the strap, about one point for each 21.6 x 50 um patch
 [power]
-# Each partition draws its own sign-off run's power through its M6-M7 joints,
-# so the top's drop counts the partitions' current too (31.49 mW a tile and
-# 17.70 mW for the merge partition, from their whole runs).
-macro_mw.sge_tile = 31.49
-macro_mw.sge_merge = 17.70
+# Each partition draws its own sign-off run's power (the included entries)
+# through its M6-M7 joints, so the top's drop counts the partitions' current too.
 sources.VDD = [
   ["M9", 4.6, 25.0], ["M9", 4.6, 75.0], ["M9", 4.6, 125.0],
   ["M9", 26.2, 25.0], ["M9", 26.2, 75.0], ["M9", 26.2, 125.0],
