@@ -425,7 +425,9 @@ def sram_table(data):
         if enable is None or write is None:
             raise Failure(f"no activity on {name}.ce_in or {name}.we_in")
         clock_watts = data["split"][name]["sram_clock"]
-        saving = clock_watts * (1 - enable[1])
+        # A macro behind its own clock gate already sees only its access edges
+        edges = clock[0] / 2 / frequency
+        saving = clock_watts * max(0.0, 1 - enable[1] / edges) if edges else 0.0
         items[cell] += saving
         body.append([name, cell, f"{clock[0] / 2 / frequency:.3f}", f"{enable[1]:.3f}", f"{enable[0] / frequency:.3f}",
                      f"{write[1]:.3f}", mw(clock_watts), mw(saving)])
@@ -448,8 +450,10 @@ def register_group(name):
 def gate_tables(data):
     rows, activity, frequency = data["rows"], data["activity"], data["frequency"]
     gate_of, leaves = trace_clocks(data["pins"], rows, data["groups"], data["clocks"])
+    # Spare flops have their clock pins tied and belong to no group
     registers = [name for name, kind in data["groups"].items()
-                 if kind == "sequential" and name in rows and STANDARD_CELL.search(rows[name][0])]
+                 if kind == "sequential" and name in rows and STANDARD_CELL.search(rows[name][0])
+                 and not name.startswith("spare_")]
     missing = [name for name in registers if name not in gate_of]
     if missing:
         raise Failure(f"{len(missing)} registers not reached from a clock source, such as {missing[0]}")
