@@ -53,18 +53,52 @@ def read_model(path):
     return tables, capacitance
 
 
+def port_group(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def largest(tables):
+    """Largest table entry of each port group, related pin, timing type and table kind."""
+    result = {}
+    for (pin, related, kind, table), values in tables.items():
+        key = (port_group(pin), related, kind.split()[0] if kind else kind, table)
+        if values:
+            result[key] = max(result.get(key, float("-inf")), max(values))
+    return result
+
+
+def compare_groups(args, old_tables, new_tables):
+    old, new = largest(old_tables), largest(new_tables)
+    lines = [f"old {args.old}", f"new {args.new}", "",
+             "largest entry of each port group's tables, in ps: before, after, change"]
+    for key in sorted(set(old) | set(new), key=str):
+        if key not in old or key not in new:
+            lines.append(f"  only in {'old' if key in old else 'new'}: {' '.join(str(part) for part in key)}")
+            continue
+        lines.append(f"  {key[0]} from {key[1]} ({key[2]}, {key[3]}): {old[key]:.1f} -> {new[key]:.1f} "
+                     f"({new[key] - old[key]:+.1f})")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if any(line.startswith("  only in") for line in lines) else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--threshold", type=float, default=0.5, help="ps, or fF for capacitance")
     parser.add_argument("-o", "--out", required=True)
+    parser.add_argument("--groups", action="store_true",
+                        help="the largest entry of each port group's arcs instead, for a new layout")
     args = parser.parse_args()
 
     old_tables, old_caps = read_model(args.old)
     new_tables, new_caps = read_model(args.new)
     if not old_tables or not new_tables:
         sys.exit("compare models: no timing tables read")
+    if args.groups:
+        return compare_groups(args, old_tables, new_tables)
     lines = [f"old {args.old}", f"new {args.new}", ""]
     missing = sorted(set(old_tables) ^ set(new_tables), key=str)
     for key in missing:

@@ -26,3 +26,17 @@ check-model:
 check-model-fails:
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	$(model_check) --out $(MODEL_CHECK_BUILD)/fails --damage s_axis_tvalid --shift 50 --expect-fail
+
+# RELEASE COMPARISON
+# The largest entry of each port group's arcs, corner by corner, against an
+# earlier release's hand-off folder, which is built from that release's own
+# commit (OLD_HANDOFF).
+.PHONY: compare-models
+compare-models:
+	@test -n "$(OLD_HANDOFF)" || { echo "OLD_HANDOFF is not set: an earlier release's hand-off folder"; exit 1; }
+	mkdir -p $(BUILD)/sge_top/model_compare
+	for corner in ss tt ff; do \
+	  $(PYTHON) flow/handoff/compare_models.py --groups --old $(OLD_HANDOFF)/sge_top_$$corner.lib \
+	    --new $(HANDOFF)/sge_top_$$corner.lib -o $(BUILD)/sge_top/model_compare/$$corner.txt > /dev/null || exit 1; \
+	done
+	@echo "model comparison in $(BUILD)/sge_top/model_compare"
