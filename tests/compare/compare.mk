@@ -10,7 +10,7 @@ COMPARE_PLANTED ?= tests/compare/planted_window_start.patch
 
 COMPARE_MONITOR := tests/compare/sge_compare_monitor.sv
 COMPARE_BENCH_FILES := $(SIM_MODEL_FILES) $(BENCH_FILES) $(HARNESS) $(COMPARE_MONITOR) tests/compare/sge_compare_tb.sv
-COMPARE_LATENCY_FILES := $(SIM_MODEL_FILES) $(LATENCY_FILES) $(COMPARE_MONITOR) tests/compare/sge_compare_latency_tb.sv
+COMPARE_LATENCY_FILES := $(SIM_MODEL_FILES) $(LATENCY_FILES) $(COMPARE_MONITOR) tests/compare/sge_compare_tb.sv
 
 .PHONY: compare-cycles compare-cycles-fails
 
@@ -43,7 +43,7 @@ $(COMPARE_BUILD)/%/bench.f: $(COMPARE_BUILD)/%/rtl.stamp $(COMPARE_BENCH_FILES)
 $(COMPARE_BUILD)/%/latency.f: $(COMPARE_BUILD)/%/rtl.stamp $(COMPARE_LATENCY_FILES)
 	{ echo +incdir+tests/latency && $(call compare_rtl_list,$(@D)/rtl) && \
 	  printf '%s\n' $(SIM_MODEL_FILES) tests/latency/sge_latency_tb.sv $(COMPARE_MONITOR) \
-	    tests/compare/sge_compare_latency_tb.sv; } > $@
+	    tests/compare/sge_compare_tb.sv; } > $@
 
 # BENCHES IN VERILATOR
 # The C++ is compiled without optimization: the bench took five minutes to
@@ -57,11 +57,11 @@ $(COMPARE_BUILD)/%/bench/Vsge_compare_tb: $(COMPARE_BUILD)/%/bench.f
 	rm -rf $(@D)
 	$(call compare_verilate,sge_compare_tb,)
 
-$(COMPARE_BUILD)/%/latency/Vsge_compare_latency_tb: $(COMPARE_BUILD)/%/latency.f
+$(COMPARE_BUILD)/%/latency/Vsge_compare_tb: $(COMPARE_BUILD)/%/latency.f
 	rm -rf $(@D)
-	$(call compare_verilate,sge_compare_latency_tb,$(LATENCY_DEFINES))
+	$(call compare_verilate,sge_compare_tb,$(LATENCY_DEFINES) +define+SGE_COMPARE_BENCH=sge_latency_tb)
 
-compare_binaries = $(COMPARE_BUILD)/$(1)/bench/Vsge_compare_tb $(COMPARE_BUILD)/$(1)/latency/Vsge_compare_latency_tb
+compare_binaries = $(COMPARE_BUILD)/$(1)/bench/Vsge_compare_tb $(COMPARE_BUILD)/$(1)/latency/Vsge_compare_tb
 compare_runs = $(PYTHON) tests/compare/compare_runs.py --reference $(COMPARE_BUILD)/release \
 	--candidate $(COMPARE_BUILD)/$(1) --out $(COMPARE_BUILD)/runs_$(1) --tests "$(BENCH_TESTS)" \
 	--period $(BENCH_PERIOD_NS) --jobs $(COMPARE_JOBS) --timeout $(COMPARE_TIMEOUT)

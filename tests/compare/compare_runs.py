@@ -77,7 +77,7 @@ def main():
     runs.append(("latency", "latency", []))
     binaries = {
         "bench": "bench/Vsge_compare_tb",
-        "latency": "latency/Vsge_compare_latency_tb",
+        "latency": "latency/Vsge_compare_tb",
     }
     sides = {"reference": options.reference, "candidate": options.candidate}
     for side, folder in sides.items():

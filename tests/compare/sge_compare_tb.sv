@@ -1,8 +1,13 @@
 `timescale 1ns/1ps
 
+// The bench under comparison: the testbench, or the latency bench
+`ifndef SGE_COMPARE_BENCH
+`define SGE_COMPARE_BENCH sge_tb
+`endif
+
 module sge_compare_tb;
 
-  sge_tb bench ();
+  `SGE_COMPARE_BENCH bench ();
 
   sge_compare_monitor monitor (
     .clk(bench.clk),
