@@ -37,38 +37,38 @@ Every tile has its stations at the same place, one tile pitch apart.
    * - dispatch register
      - top
      - 268
-     - 136.4
-     - 74.9
+     - 134.3
+     - 73.8
    * - dispatch station, tile k
      - ``u_tile_k``
      - 268
-     - 278.7 + 120.96 k
-     - 55.5
+     - 286.4 + 120.96 k
+     - 55.6
    * - drain station, tile k
      - ``u_tile_k``
      - 257
-     - 247.9 + 120.96 k
-     - 98.3
+     - 244.0 + 120.96 k
+     - 98.4
    * - return station, tile k
      - ``u_tile_k``
      - 8
-     - 271.7 + 120.96 k
-     - 117.5
+     - 265.9 + 120.96 k
+     - 116.5
    * - drain register (with the drain's own counters)
      - top
      - 263
-     - 91.4
-     - 38.7
+     - 89.7
+     - 39.9
    * - return register
      - top
      - 8
-     - 127.7
-     - 76.9
+     - 126.4
+     - 83.6
    * - pair port registers
      - ``u_merge``
-     - 31
-     - 181.7
-     - 37.8
+     - 30
+     - 180.5
+     - 39.8
 
 Segment lengths
 ---------------
@@ -80,10 +80,10 @@ station to station. Inside a tile a segment runs from the station to the
 pins on the far edge, and from the near edge to the next station.
 
 The segments that end in the top are longer than a pitch. The placer put the
-top's dispatch register 69 um west of tile 0's west edge, beside the value
-macros that feed it, and the drain register 114 um west of that edge, beside
+top's dispatch register 71 um west of tile 0's west edge, beside the value
+macros that feed it, and the drain register 116 um west of that edge, beside
 the egress FIFO that it feeds. This is further west than the plan's floorplan
-draws them, but both segments keep over 110 ps of setup slack, so the
+draws them, but both segments keep over 120 ps of setup slack, so the
 registers stay where the placer put them.
 
 Segments
@@ -111,115 +111,115 @@ hold slack and far more setup slack.
    * - dispatch
      - value macros
      - top dispatch register
-     - 54.4
+     - 51.1
      -
      - M2 to M7 (not measured)
-     - 233.9 (func SS)
-     - 145.1 (func SS)
+     - 250.8 (func SS)
+     - 186.2 (func FF)
    * - dispatch
      - top dispatch register
      - tile 0
-     - 161.6
-     - M6 63%, M4 16%, M5 15%
-     - M7 26%, M5 24%, M3 22%, M6 12%, M4 12%
-     - 119.3 (func SS)
-     - 93.0 (func FF)
+     - 170.3
+     - M6 73%, M5 12%, M4 11%
+     - M5 26%, M3 25%, M7 18%, M6 14%, M4 13%
+     - 125.1 (func SS)
+     - 84.8 (func FF)
    * - dispatch
      - tile 0
      - tile 1
      - 121.0
-     - M6 63%, M4 16%, M5 15%
+     - M6 73%, M5 12%, M4 11%
      - M6 100% (channel)
-     - 437.0 (func SS)
-     - 93.5 (func FF)
+     - 425.2 (func SS)
+     - 94.7 (func FF)
    * - dispatch
      - tile 1
      - tile 2
      - 121.0
-     - M6 63%, M4 16%, M5 15%
+     - M6 73%, M5 12%, M4 11%
      - M6 100% (channel)
-     - 424.7 (func SS)
-     - 94.6 (func FF)
+     - 439.1 (func SS)
+     - 94.9 (func FF)
    * - dispatch
      - tile 2
      - tile 3
      - 121.0
-     - M6 63%, M4 16%, M5 15%
+     - M6 73%, M5 12%, M4 11%
      - M6 100% (channel)
-     - 447.7 (func SS)
-     - 90.5 (func FF)
+     - 430.3 (func SS)
+     - 98.5 (func FF)
    * - drain
      - tile 3
      - tile 2
      - 121.0
-     - M6 88%, M4 6%
+     - M6 87%, M4 7%
      - M6 100% (channel)
-     - 387.7 (func SS)
-     - 94.1 (func FF)
+     - 423.1 (func SS)
+     - 88.4 (func FF)
    * - drain
      - tile 2
      - tile 1
      - 121.0
-     - M6 88%, M4 6%
+     - M6 87%, M4 7%
      - M6 100% (channel)
-     - 394.8 (func SS)
-     - 79.7 (func FF)
+     - 414.2 (func SS)
+     - 92.3 (func FF)
    * - drain
      - tile 1
      - tile 0
      - 121.0
-     - M6 88%, M4 6%
+     - M6 87%, M4 7%
      - M6 100% (channel)
-     - 393.3 (func SS)
-     - 88.6 (func FF)
+     - 416.4 (func SS)
+     - 84.6 (func FF)
    * - drain
      - tile 0
      - top drain register
-     - 215.8
-     - M6 88%, M4 6%
-     - M6 71%, M5 14%, M2 6%
-     - 166.4 (func SS)
-     - 98.4 (func FF)
+     - 212.4
+     - M6 87%, M4 7%
+     - M6 73%, M5 11%, M7 5%, M2 5%
+     - 173.8 (func SS)
+     - 94.4 (func FF)
    * - return
      - tile 3
      - tile 2
      - 121.0
-     - M6 89%, M4 9%
+     - M6 95%
      - M6 100% (channel)
-     - 469.5 (func SS)
-     - 108.2 (func FF)
+     - 496.6 (func SS)
+     - 96.1 (func FF)
    * - return
      - tile 2
      - tile 1
      - 121.0
-     - M6 89%, M4 9%
+     - M6 95%
      - M6 100% (channel)
-     - 476.6 (func SS)
-     - 93.0 (func FF)
+     - 488.1 (func SS)
+     - 100.0 (func FF)
    * - return
      - tile 1
      - tile 0
      - 121.0
-     - M6 89%, M4 9%
+     - M6 95%
      - M6 100% (channel)
-     - 475.1 (func SS)
-     - 101.9 (func FF)
+     - 490.2 (func SS)
+     - 92.3 (func FF)
    * - return
      - tile 0
      - top return register
-     - 184.6
-     - M6 89%, M4 9%
-     - M6 88%, M2 6%
-     - 385.3 (func SS)
-     - 89.6 (func FF)
+     - 172.3
+     - M6 95%
+     - M6 85%, M4 10%
+     - 394.7 (func SS)
+     - 126.1 (func FF)
    * - pair
      - ``u_merge``
      - top dispatch queues
-     - 46.4
+     - 84.3
      -
      - M2 to M7 (not measured)
-     - 283.1 (func SS)
-     - 39.9 (func FF)
+     - 280.9 (func SS)
+     - 51.9 (func FF)
 
 Layer shares are the routed length of the nets at the bus pins, by layer,
 inside the tile and in the top. Every channel is crossed on straight M6
@@ -227,11 +227,11 @@ alone, between pins at the same height. Over a tile the top has only M7,
 which runs north to south, so no top wire of these buses runs over a tile.
 The M7 share of the top's segments lies in the west end.
 
-The segments between tiles differ by up to 23 ps in setup slack, because
+The segments between tiles differ by up to 14 ps in setup slack, because
 each tile's clock pin is reached at a slightly different time by the top's
 tree (within 8 ps by design, see *Caverna-SGE design plan*, section *Clocks
-and modes*), and each tile's registers then arrive between 10.8 ps ahead of
-the top's and 1.3 ps behind them.
+and modes*), and each tile's registers then arrive between 0.3 and 6.2 ps
+ahead of the top's.
 
 Feedthrough ports
 -----------------
@@ -289,13 +289,13 @@ Flat timing reads the sign-off runs' own extraction of each level, at SS and
 at FF, and propagates the clocks through the top's tree and the partitions'
 trees.
 
-- The flat run meets setup and hold in both modes: ``func`` setup 30.2 ps at
-  SS, hold 52.8 ps at SS and 24.4 ps at FF, and ``shift`` setup 4,124.4 ps
+- The flat run meets setup and hold in both modes: ``func`` setup 49.1 ps at
+  SS, hold 51.3 ps at SS and 24.0 ps at FF, and ``shift`` setup 4,120.6 ps
   with the same hold figures. No endpoint fails.
-- The partitions' flops are clocked from 10.8 ps before to 1.3 ps after the
-  top's own flops at SS, on average (mean arrivals of 407.0 to 419.1 ps
-  against the top's 417.8 ps). Every segment that starts in one level and
-  ends in another includes that offset.
+- The partitions' flops are clocked from 9.7 ps to 0.3 ps before the top's
+  own flops at SS, on average (mean arrivals of 400.0 to 409.4 ps against
+  the top's 409.7 ps). Every segment that starts in one level and ends in
+  another includes that offset.
 - The macros have a typical view only, which the SDC derates by 10% both
   ways, so the value-read segment rests on that model.
 
