@@ -14,6 +14,156 @@ release commit. That run built the delivered views and signed off every
 level, and the README names the commit. Each later sign-off run replaces
 these figures with its own.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new base-layer build of every level that lowers the
+engine's power and places spare cells for later metal-only changes. The
+outline, every pin and the LEF abstract are those of release 1.1 (the
+abstract is byte for byte release 1.1's), and the ports, registers, ``ID``
+(``0x5C6E0101``) and every cycle count are unchanged. What changes for the
+chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Engine power at TT on the workload
+     - 189.3 mW
+     - 115.2 mW (SRAM figures are estimates, typical-only views)
+   * - Power of a tile and of the merge partition
+     - 31.5 and 17.7 mW
+     - 20.36 and 5.94 mW
+   * - SRAM clocks
+     - every macro clocked on every edge
+     - each macro clocked only in the cycles that read or write it, by a
+       clock gate beside its clock pin (SE on ``scan_en``)
+   * - Scan chains
+     - 16 chains, lengths and parities in *Scan*
+     - unchanged; the spare flops are on no chain
+   * - Spare cells
+     - none
+     - 9 groups a tile, 4 in the merge partition and 26 at the top
+   * - Timing model
+     - release 1.1's
+     - a new layout; the arcs that moved most are listed below
+   * - Hand-off folder
+     - ``build/sge_top_eco/handoff`` (from commit ``bd00041``)
+     - ``build/sge_top/handoff``, with each level's chain listing and spare
+       cell list
+
+The clock gates change only which edges reach the SRAMs and a few register
+groups of the dispatcher. In ``shift`` every gate is open, so scan sees the
+same chains as in release 1.1 and the patterns of release 1.1 apply.
+
+Timing arcs
+~~~~~~~~~~~
+
+Every level was placed and routed again, so every table of the model has
+new values, and most tables have new index points. ``make compare-models
+OLD_HANDOFF=...`` compares the largest entry of each port group's tables
+with an earlier release's hand-off folder. Against release 1.1, at SS unless
+the row says FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.1
+     - Release 1.2
+   * - ``apb_pwrite`` setup to ``pclk``
+     - 737 ps
+     - 354 ps
+   * - ``apb_paddr`` setup to ``pclk``
+     - 801 ps
+     - 662 ps
+   * - ``apb_psel`` setup to ``pclk``
+     - 514 ps
+     - 445 ps
+   * - ``apb_paddr`` hold to ``pclk`` at FF
+     - +8.9 ps
+     - -0.4 ps
+   * - ``s_axis_tdata`` setup to ``clk``
+     - 45 ps
+     - 20 ps
+   * - ``s_axis_tlast`` setup to ``clk``
+     - 57 ps
+     - 54 ps
+   * - ``s_axis_*`` hold to ``clk`` at FF
+     - 205 ps
+     - 202 ps
+   * - ``m_axis_tdata`` clock-to-output
+     - 885 ps
+     - 854 ps
+   * - ``s_axis_tready`` clock-to-output
+     - 897 ps
+     - 913 ps
+   * - ``clk`` minimum period
+     - 815 ps
+     - 827 ps
+   * - ``pclk`` minimum period
+     - 1,459 ps
+     - 1,606 ps
+   * - ``clk`` insertion, largest
+     - 458 ps
+     - 459 ps
+
+Every setup arc stays inside its port budget (360 ps on the stream ports,
+4.5 ns on APB). The APB hold arcs at FF are at most +4.5 ps
+(``apb_pwrite``), which the bridge's hold time at the engine's pins must
+cover, as in release 1.1.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level holds spare groups for a change made in metal alone. A group
+holds two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one
+``OAI21x1``, one ``BUFx2``, one ``SDFHx1`` and two ``TIELOx1``, all LVT.
+Every spare instance is named ``spare_<group>_<kind>_<index>``. Every
+register of a level lies within 60 um of a group of its own level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - List in the hand-off
+   * - ``sge_tile`` (each of four)
+     - 9
+     - 108
+     - ``sge_tile_spare_cells.txt``
+   * - ``sge_merge``
+     - 4
+     - 48
+     - ``sge_merge_spare_cells.txt``
+   * - ``sge_top``
+     - 26
+     - 312
+     - ``sge_top_spare_cells.txt``
+
+The lists give instance, cell and location in um in the level's own
+coordinates. A tile's or the merge partition's spare cells sit at the
+partition's origin (*Outline and pins*) plus that location.
+
+Every spare input is tied low by the group's tie cells, and every output is
+open. The spare flop's clock, scan enable, scan input and data are tied, so
+it is on no clock tree and no scan chain. To use a spare in a metal-only
+change:
+
+- Cut the spare input's wire to its tie cell and connect the input to the
+  new driver, in metal and vias only. An unused input of a used gate stays
+  on the tie cell, or is tied to the level it needs from the other tie cell
+  of a group that is no longer used.
+- Route the spare output to its loads.
+- A spare flop needs its clock from the nearest leaf net of the register
+  tree, and its scan input and enable from a neighbour in its chain if it
+  is to be on a chain; otherwise it stays off scan and is listed as such.
+- The change is then timed flat with the level's new parasitics, and the
+  level's sign-off runs again.
+
 Release 1.1
 -----------
 
@@ -107,12 +257,9 @@ the layout that it signs off. The folder holds exactly the files below, and
 any other file found in it is removed before ``contents.txt`` is written. The
 partition budgets are given in this document.
 
-Release 1.1's folder is ``build/sge_top_eco/handoff``, written by ``make
-eco-handoff`` from the ECO's database, which ``make signoff`` runs. It holds
-the same files, the top's written from the ECO and the partitions' from
-release 1.0, and also ``sge_top_scan_chains.txt``, the top's chain listing
-of release 1.1. The rule that copies the LEF stops unless it equals release
-1.0's recorded checksum.
+Release 1.1's folder was ``build/sge_top_eco/handoff``, written from its
+ECO's database by commit ``bd00041``. Release 1.2's folder also holds each
+level's chain listing and spare cell list.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +296,13 @@ of release 1.1. The rule that copies the LEF stops unless it equals release
    * - ``bus_plan.rst``
      - *Caverna-SGE bus plan*: stations, owners, layers, feedthroughs and
        the worst flat slack of each segment of the buses
+   * - ``sge_top_scan_chains.txt``, ``sge_tile_scan_chains.txt``,
+       ``sge_merge_scan_chains.txt``
+     - each level's scan chains as stitched: scan input, clock, position
+       and flop
+   * - ``sge_top_spare_cells.txt``, ``sge_tile_spare_cells.txt``,
+       ``sge_merge_spare_cells.txt``
+     - each level's spare cells: instance, cell and location in um
    * - ``contents.txt``
      - the list of the files above with the size in bytes and the SHA-256
        of each, generated by ``make handoff``
@@ -200,34 +354,34 @@ largest differences (model less flat):
      - At
    * - SS
      - setup slack of the inputs
-     - -2.47 ps
+     - -0.71 ps
      - ``s_axis_tvalid``
    * - SS
      - hold slack of the inputs
-     - +2.34 ps
-     - ``s_axis_tvalid``
+     - +0.92 ps
+     - ``s_axis_tdata``
    * - SS
      - clock-to-output at setup
-     - +0.87 ps
-     - ``apb_pslverr``
+     - +0.80 ps
+     - ``apb_pready``, ``apb_pslverr``
    * - SS
      - clock-to-output at hold
-     - +0.55 ps
+     - +0.42 ps
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
    * - FF
      - hold slack of the inputs
-     - +2.37 ps
-     - ``s_axis_tvalid``
+     - -0.49 ps
+     - ``apb_pwrite``
    * - FF
      - clock-to-output at hold
-     - +0.62 ps
-     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - +0.42 ps
+     - ``apb_pready``, ``apb_pslverr``
 
 ``apb_penable`` reaches no timed endpoint in either session, which the check
 counts as agreement. ``make check-model-fails`` runs the same check on a
 copy of the SS model whose setup arcs at ``s_axis_tvalid`` are 50 ps late,
 and it passes only when that figure alone fails. In the release build the
-damaged figure differed by 52.47 ps, and every other figure agreed as
+damaged figure differed by 50.71 ps, and every other figure agreed as
 before. The two reports are ``build/sge_top/model_check/model/check_model.txt``
 and ``build/sge_top/model_check/fails/check_model.txt``.
 
@@ -363,7 +517,7 @@ path from ``rst_n`` to one core cycle (889 ps) and every path from
 ``presetn`` to one APB cycle (10 ns), with no hold check, because both pins
 assert at once and release through a synchronizer. The Liberty model
 carries the assertion arcs from ``rst_n`` to ``s_axis_tready`` and
-``m_axis_tvalid`` (209 to 247 ps at SS for a sharp edge and the lightest
+``m_axis_tvalid`` (218 to 254 ps at SS for a sharp edge and the lightest
 load of the table). Its setup arcs from ``rst_n`` to ``clk`` and from
 ``presetn`` to ``pclk`` are the recovery checks of the synchronizers' first
 stages.
@@ -377,21 +531,21 @@ charged to the 360 ps. The SDC takes the reference from ``at_mean_arrival``,
 an SDC procedure of the sign-off command, which names the register whose
 clock arrival is nearest the mean at every corner that the session has
 read. The hand-off SDCs of the release build are written in one session
-with SS and FF, and they name ``u_egress.g_entry[4].stored[42]`` for
-``clk`` and ``u_regs.u_apb.copy_counters[221]`` for ``pclk``. The sign-off
+with SS and FF, and they name ``u_egress.g_entry[9].stored[217]`` for
+``clk`` and ``u_regs.u_apb.apb_prdata[19]`` for ``pclk``. The sign-off
 runs time each corner in a session of its own and name the register nearest
 the mean at that corner. The 531 ``clk`` port registers arrive within
-8.7 ps of the mean at every corner in ``func`` (15.0 ps in ``shift``, where
-541 registers count as port registers).
+33.5 ps of the mean at every corner in ``func`` (the same 33.5 ps in
+``shift``, where 541 registers count as port registers).
 
 The Liberty model has none of these registers, so a chip run that times the
 model against the hand-off SDCs must re-reference the port budgets. Each
 budget then counts from the clock edge at the engine's pin, plus the clock
 arrival at the reference register, as in the model check (see *Timing model
 check*). In the flat timing of the release build, with the router's
-parasitics, that arrival is 343.0 ps (early) and 396.0 ps (late) for ``clk``
-and 66.2 and 79.2 ps for ``pclk`` at SS, and 231.8 and 263.8 ps for ``clk``
-and 42.2 and 49.6 ps for ``pclk`` at FF.
+parasitics, that arrival is 336.2 ps (early) and 386.2 ps (late) for ``clk``
+and 63.6 and 76.4 ps for ``pclk`` at SS, and 227.5 and 262.6 ps for ``clk``
+and 41.2 and 48.6 ps for ``pclk`` at FF.
 
 The router's stream registers must therefore be clocked one engine
 insertion delay after the engine's ``clk`` pin. The Liberty model states
@@ -411,29 +565,29 @@ transition of 20 ps at the pin, the models of the release build give:
      - ``pclk`` latest
      - ``clk`` mean in sign-off
    * - SS
-     - 343.7 ps
-     - 399.1 ps
-     - 371.4 ps
-     - 57.4 ps
-     - 65.8 ps
-     - 390.4 ps
+     - 337.2 ps
+     - 405.4 ps
+     - 371.3 ps
+     - 53.2 ps
+     - 66.8 ps
+     - 382.4 ps
    * - TT
-     - 272.2 ps
-     - 314.1 ps
-     - 293.1 ps
-     - 45.3 ps
-     - 52.0 ps
-     - 307.2 ps
+     - 266.0 ps
+     - 314.9 ps
+     - 290.4 ps
+     - 41.2 ps
+     - 53.6 ps
+     - 303.8 ps
    * - FF
-     - 233.1 ps
-     - 270.9 ps
-     - 252.0 ps
-     - 38.6 ps
-     - 44.7 ps
-     - 262.8 ps
+     - 225.9 ps
+     - 268.2 ps
+     - 247.0 ps
+     - 34.6 ps
+     - 46.7 ps
+     - 262.7 ps
 
-The arcs are tables over the input transition (0 to 320 ps) and grow by 8.5
-to 20 ps across it, so the chip team reads them at its own transition. The
+The arcs are tables over the input transition (0 to 320 ps) and grow by 8.9
+to 20.2 ps across it, so the chip team reads them at its own transition. The
 means measured by the sign-off run include the delay of the
 ``BUFx4_ASAP7_75t_L`` that its SDC places on ``clk``, which the model leaves
 out.
@@ -459,11 +613,11 @@ the SDC takes from the sign-off command's procedure
 (``at_mean_arrival clk``). The procedure names the clock pin of the register
 nearest that mean at every corner, and before the clock tree is built it
 gives the ideal clock. At the end of the layout flow of the release build
-it named ``u_pair_fifo.g_entry[0].entry[163]`` in the tile and
-``g_row[0].u_cursor.head_index[3]`` in the merge partition. The sign-off
+it named ``u_accumulate.write_data[100]`` in the tile and
+``g_row[0].u_cursor.g_slot[0].word[0]`` in the merge partition. The sign-off
 runs time each corner in a session of its own and name the register nearest
-the mean at that corner. The means were 141.7 ps (SS), 108.0 ps (TT) and
-89.9 ps (FF) in the tile and 97.6, 74.3 and 61.8 ps in the merge partition.
+the mean at that corner. The means were 154.7 ps (SS), 117.4 ps (TT) and
+97.5 ps (FF) in the tile and 105.9, 80.5 and 67.0 ps in the merge partition.
 The SDC rounds each budget to a whole picosecond. The shares are of the 889 ps cycle of ``func``, and
 ``shift`` applies the same shares to 10 ns.
 
@@ -787,9 +941,9 @@ partitions' own. The top joins ``scan_in[2k+1:2k]`` and
 ``scan_out[2k+1:2k]`` to the ``scan_in[1:0]`` and ``scan_out[1:0]`` pins of
 ``u_tile_k``, and bits 9:8 to those of ``u_merge``, through buffers alone.
 No flop or inverter lies between, so each of these chains has the length
-and parity of its partition chain. The 26,929 flops on the chains are the
+and parity of its partition chain. The 26,930 flops on the chains are the
 registers that the sign-off runs count (4,296 a tile, 1,253 in the merge
-partition and 8,496 in the top) less the four synchronizer flops.
+partition and 8,497 in the top) less the four synchronizer flops.
 
 The ASAP7 scan flop has only an inverting output (QN), so each stage
 inverts. Between stages the chains carry buffers and, in a few places,
@@ -799,10 +953,8 @@ therefore returns its bits at ``scan_out`` as they went in, and an odd chain
 p (1 at ``scan_in``) holds the bit that was shifted in, complemented when p
 is even. The scan flush of the release build (``make scan-shift`` on the routed
 netlists) shifted a pattern through all 16 chains and saw each at its
-listed length and parity. For release 1.1, ``make eco-scan-shift`` does the
-same on the ECO netlist with the ECO's listing, and ``make
-eco-scan-shift-listing`` shows that release 1.0's listing fails on chain 15
-alone.
+listed length and parity. Release 1.2 keeps release 1.1's chains, with
+chain 15 at 323 flops, and the listings of every level are in the hand-off.
 
 A full load takes 2,148 shift cycles, 21.5 us at 10 ns. Chains 0 to 14 shift
 on ``clk`` and chain 15 on ``pclk``, and no chain mixes the two.
@@ -839,22 +991,22 @@ is left out.
      - Power in ``func``
      - SRAM macros in it
    * - compute tile, each
-     - 31.5 mW
-     - 24.9 mW
+     - 20.4 mW
+     - 13.9 mW
    * - merge partition
-     - 17.7 mW
-     - 16.6 mW
+     - 5.9 mW
+     - 4.9 mW
    * - top, own cells and value macros
-     - 45.6 mW
-     - 34.1 mW
+     - 27.8 mW
+     - 18.6 mW
    * - engine
-     - 189.3 mW
+     - 115.2 mW
      - see below
 
 The top's run gives the engine's figure. It counts each partition at the
-power that the top's configuration assigns to it (31.49 mW a tile and
-17.70 mW for the merge partition, as the partitions' own runs measured
-them), 143.7 mW in all, and adds its own cells (11.5 mW) and the six value
+power that the top's configuration assigns to it (20.36 mW a tile and
+5.94 mW for the merge partition, as the partitions' own runs measured
+them), 87.4 mW in all, and adds its own cells (9.2 mW) and the six value
 macros.
 
 The macro figures rest on the kit's typical-only SRAM views. The analysis
@@ -865,7 +1017,7 @@ engine's 26 macros, and the figures above include it.
 No figure exists for ``shift``. The sign-off power analysis runs only the
 workload in ``func``, and the scan flush is not analysed for power. The
 ``func`` figure cannot be taken as a bound for ``shift``, where a random
-pattern toggles about half of the 26,929 chain flops on every edge,
+pattern toggles about half of the 26,930 chain flops on every edge,
 although at 10 ns.
 
 IR drop
@@ -884,28 +1036,29 @@ locked limits share the 3% out between them. The analysis runs at 0.7 V.
      - VSS (release build)
    * - compute tile, from its M6 straps
      - 1.0%
-     - 0.455% (3.18 mV)
-     - 0.457% (3.20 mV)
+     - 0.224% (1.57 mV)
+     - 0.333% (2.33 mV)
    * - merge partition, from its M6 straps
      - 1.0%
-     - 0.258% (1.81 mV)
-     - 0.230% (1.61 mV)
+     - 0.402% (2.81 mV)
+     - 0.403% (2.82 mV)
    * - top, from the feed points to the partition joints
      - 2.0%
-     - 1.170% (8.19 mV), at ``u_tile_1``
-     - 1.379% (9.65 mV), at ``u_merge``
+     - 0.845% (5.92 mV), beside ``u_merge``
+     - 0.808% (5.65 mV), beside ``u_merge``
    * - engine, from the feed points to any cell
      - 3.0%
-     - at most 1.62%
-     - at most 1.84%
+     - at most 1.25%
+     - at most 1.21%
 
 The engine's figures add the top's worst drop to the worst partition's on
-each rail. This overstates VSS, because the top's worst VSS point is at the
-merge partition, where the sum is 1.61%.
+each rail. On both rails the top's worst point is a clock buffer just west
+of the merge partition, which also has the larger of the two partitions'
+drops.
 
 By budget the engine's limits take the whole 3%, and nothing in it is set
 aside for the chip grid. The drop in the chip grid above the feed points is
 outside this budget and must be covered by the chip's own. By measurement
-the engine leaves 1.38 points of the 3% unused on VDD and 1.16 points on
+the engine leaves 1.75 points of the 3% unused on VDD and 1.79 points on
 VSS. The chip team can rely on that margin only for the release that it
 integrates, because a later layout may use the full limits.

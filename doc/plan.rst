@@ -570,14 +570,16 @@ free, and SLVT cells may be at most 35% of the cells.
   top's flops, its macros and the partitions' clock pins, and it balances
   against the partitions' insertion delay as their timing views give it.
   The four tiles are copies of one layout, so their clock pins are brought
-  within 8 ps of the latest tile's by a delay buffer at the pin where the
+  within 8 ps of the latest tile's by a delay buffer at each pin where the
   tree leaves one ahead. The top's clock script works that buffer out from
   the slow corner's tables. In the release build the tree left tile 0's pin
-  22.7 ps ahead, and the buffer chosen (BUFx4, SLVT) was worked out to leave
-  it 1.2 ps behind the latest tile. The registers of every partition must
-  arrive within the top's skew bound (30 ps) of the mean arrival at the top's
-  own registers, by flat timing. The release build put them between 10.8 ps
-  ahead and 1.3 ps behind. Macro clock pins hang on the register tree,
+  21.3 ps, tile 1's 14.7 ps and tile 2's 10.1 ps ahead of tile 3's, and the
+  buffers chosen (BUFx4 for tile 0, BUFx6f for tiles 1 and 2, all SLVT)
+  were worked out to leave them between 4.2 ps behind and 0.7 ps ahead. The
+  registers of every partition must arrive within the top's skew bound
+  (30 ps) of the mean arrival at the top's own registers, by flat timing.
+  The release build put them between 9.7 ps and 0.3 ps ahead. Macro clock
+  pins hang on the register tree,
   not on a separate tree, to keep them in step with their flops.
 - ``pclk`` drives only the APB registers and their synchronizers. The only
   paths between the clocks are the handshakes, whose data paths are bounded
@@ -625,9 +627,12 @@ a first global placement. There are 16 chains:
      - top
      - ``pclk``
      - 400
-     - 322
+     - 323
 
 The built lengths are those of the stitched chains in the release build.
+Release 1.1 added the snapshot copy flag to chain 15, and release 1.2 left
+every chain at the length and parity of release 1.1, since it adds clock
+gates but no flop to any chain.
 A chain does not mix the clocks and does not end on the first stage of a
 synchronizer. The ASAP7 scan flop has only an inverting output. Each stage of
 a chain therefore inverts, and the shift test takes each chain's parity from
@@ -698,25 +703,25 @@ synchronizer flops are left plain.
      - Area at 53% (um2)
      - Outline (um)
    * - compute tile
-     - 13,009
+     - 13,080
      - 4,296
-     - 2,485.0
+     - 2,479.7
      - 6,224.4
-     - 16,432.8
+     - 16,422.8
      - 117.504 x 141.48
    * - merge partition
-     - 3,520
+     - 3,547
      - 1,253
-     - 693.2
+     - 695.9
      - 1,404.5
-     - 3,957.9
+     - 3,963.0
      - 70.848 x 57.24
    * - top, own logic
-     - 22,450
-     - 8,496
-     - 4,464.2
+     - 22,763
+     - 8,497
+     - 4,467.6
      - 8,426.9
-     - 24,322.8
+     - 24,329.2
      - west end 202.176 x 141.48, with the merge partition
 
 .. list-table::
@@ -764,45 +769,45 @@ kind.
      - Placed in all
    * - compute tile, each
      - 23,000
-     - 13,009
-     - 12,962
+     - 13,080
+     - 13,168
      - 1,069
-     - 671
-     - 7,695
-     - 196
-     - 22,593
+     - 731
+     - 7,992
+     - 235
+     - 23,195
    * - merge partition
      - 18,000
-     - 3,520
-     - 3,518
+     - 3,547
+     - 3,595
      - 103
-     - 166
-     - 1,804
-     - 63
-     - 5,654
+     - 156
+     - 1,821
+     - 49
+     - 5,724
    * - top, own cells
      - 12,000 (15,000 after DR-10)
-     - 22,450
-     - 22,736
-     - 586
-     - 9,788
-     - 11,974
-     - 501
-     - 45,585
+     - 22,763
+     - 23,361
+     - 584
+     - 9,957
+     - 12,063
+     - 470
+     - 46,435
    * - engine, four tiles, merge partition and top
      - 122,000 (125,000)
-     - 77,006
-     - 78,102
-     - 4,965
-     - 12,638
-     - 44,558
-     - 1,348
-     - 141,611
+     - 78,630
+     - 79,628
+     - 4,963
+     - 13,037
+     - 45,852
+     - 1,459
+     - 144,939
 
 Placed counts are taken from the final layout databases and leave out the
 macros, the partitions and the physical-only cells (tap, filler and decap
-cells, of which a tile has 41,413, the merge partition 10,634 and the top
-82,972). The flow's cell count report gives the same split, by instance
+cells, of which a tile has 41,364, the merge partition 10,745 and the top
+82,416). The flow's cell count report gives the same split, by instance
 name:
 
 - hold buffers: ``hold*``,
@@ -813,44 +818,46 @@ name:
   ``*_clock_buffer*`` and ``*_clock_delay*``,
 - placed logic: every other cell.
 
-The engine's 141,611 placed cells are 4 x 22,593 + 5,654 + 45,585, with the
+The engine's 144,939 placed cells are 4 x 23,195 + 5,724 + 46,435, with the
 clock tree and every repair and hold buffer included. Compared like for
-like, its placed logic is 78,102 cells against the 122,000 estimated, and
-the other 63,509 are buffers that the layout added, hold buffers above all.
-In the top, timing repair is mostly ``load_slew`` (6,772) and ``rebuffer``
-(2,351) buffers, with 421 ``fanout``, 238 ``max_length`` and 6 ``wire``
+like, its placed logic is 79,628 cells against the 122,000 estimated, and
+the other 65,311 are buffers that the layout added, hold buffers above all.
+In the top, timing repair is mostly ``load_slew`` (6,798) and ``rebuffer``
+(2,392) buffers, with 504 ``fanout``, 261 ``max_length`` and 2 ``wire``
 buffers. In the partitions it is ``rebuffer`` and ``fanout`` buffers alone
-(398 and 273 in a tile, 105 and 61 in the merge partition). Placed logic
-is a little below the synthesized count in the partitions (47 cells in a
-tile and 2 in the merge partition), because the layout removed some
-synthesized inverters and ties. In the top it is 286 cells above, mostly
-the 272 tie cells that hold the tile numbers and tile 3's open bus inputs.
+(447 and 284 in a tile, 94 and 62 in the merge partition). Placed logic
+holds the spare cells (108 in a tile, 48 in the merge partition and 312 in
+the top). Without them it is 20 cells below the synthesized count in a tile
+and equal to it in the merge partition, because the layout removed some
+synthesized inverters and ties and added the scan input buffers. In the top
+it is 286 cells above, mostly the 272 tie cells that hold the tile numbers
+and tile 3's open bus inputs.
 
 Each level differs from its estimate for reasons of its own:
 
-- Compute tile, 13,009 cells against 23,000. The tile is built with the
+- Compute tile, 13,080 cells against 23,000. The tile is built with the
   4x4 array of 16 MACs. It holds 4,296 flops, more than the 3,500
-  estimated, so the difference lies wholly in the logic, about 8,700 cells
+  estimated, so the difference lies wholly in the logic, about 8,800 cells
   against about 19,500. A PE, with its 8x8 multiplier, its two
-  stages and its 18-bit accumulator, comes out at 271 cells, 68 of them
-  flops and 43 full adders. The 16 PEs with the skew and deskew registers
-  take 6,114 cells, the accumulate pipeline 3,474 and the pair FIFO 1,094,
-  of which 1,056 are its flops. The partial tiles are in the four macros and
-  cost no cells.
-- Merge partition, 3,520 cells against 18,000. Every row pointer and block
+  stages and its 18-bit accumulator, comes out at 257 to 276 cells, 68 of
+  them flops and 41 to 43 full adders. The 16 PEs with the skew and deskew
+  registers take 6,042 cells, the accumulate pipeline 3,598 and the pair
+  FIFO 1,096, of which 1,063 are its flops. The partial tiles are in the
+  four macros and cost no cells.
+- Merge partition, 3,547 cells against 18,000. Every row pointer and block
   column index is held in the four macros. The logic around them is narrow:
-  the four row cursors with their index words (1,384 cells), the issue stage
-  of the walker (807) and the fetch of pointer and index words (376). It
+  the four row cursors with their index words (1,389 cells), the issue stage
+  of the walker (809) and the fetch of pointer and index words (376). It
   holds 1,253 flops against the 1,800 estimated.
-- Top, 22,450 cells against 12,000, and against 15,000 after DR-10. The top
-  holds 8,496 flops against the 6,500 that DR-10 counted. Beside the egress
+- Top, 22,763 cells against 12,000, and against 15,000 after DR-10. The top
+  holds 8,497 flops against the 6,500 that DR-10 counted. Beside the egress
   FIFO (3,598), the address queues (832) and the written map (512), it
   registers whole 256-bit beats in the ingress, the drain register and the
   egress output register, and it holds each of the eight 32-bit counters
   three times (core count, snapshot hold and APB copy, 768 flops). The
   multiplexers that read the 14 FIFO entries and the four eight-deep queues
-  add most of the rest, so the egress (6,048 cells) and the dispatcher
-  (5,986) are its largest units. The first synthesis, of a working tree
+  add most of the rest, so the dispatcher (6,074 cells) and the egress
+  (6,048) are its largest units. The first synthesis, of a working tree
   before RTL freeze, had given 22,080 cells.
 
 The locked ``cells`` values of the sign-off limits (46,000 a tile, 36,000
@@ -917,12 +924,15 @@ The 160 x 730 um estimate beside the built outline:
      - 7,235 um2 below the value macros
      - 70.848 x 57.24 um
 
-Outline from measured area. The flow derives every partition's width from
-its synthesized area at each run, so the outline follows the RTL until it is
-frozen. The release build gave the following,
-on a placement grid of 1.728 um (the least common multiple of the M5 pitch
-of 0.048 um, the M7 pitch of 0.064 um and the site width of 0.054 um), so
-that partition pins and straps land on the top's tracks. A scan flop adds
+Outline from measured area. Up to release 1.1 the flow derived every
+partition's width from its synthesized area at each run, so the outline
+followed the RTL until it was frozen. From release 1.2 the floorplan takes
+the outline below as fixed figures (*Release 1.2: power recovery and spare
+cells*), and the derivation is kept as the check of those figures. With the
+areas that the release build measured, it gives the following, on a
+placement grid of 1.728 um (the least common multiple of the M5 pitch of
+0.048 um, the M7 pitch of 0.064 um and the site width of 0.054 um), so that
+partition pins and straps land on the top's tracks. A scan flop adds
 0.0729 um2 to the flop that synthesis maps (SDFHx1 at 0.3645 against
 DFFHQNx1 at 0.2916).
 
@@ -943,15 +953,15 @@ DFFHQNx1 at 0.2916).
      - 524 rows
    * - compute tile
      - 117.504 x 141.48 um
-     - (2,171.8 cells + 313.2 scan growth + 6,224.4 macros) / 0.53 /
-       141.48 = 116.15 um, rounded up to the grid
+     - (2,166.5 cells + 313.2 scan growth + 6,224.4 macros) / 0.53 /
+       141.48 = 116.08 um, rounded up to the grid
    * - merge partition
      - 70.848 x 57.24 um
-     - (601.9 + 91.3 + 1,404.5) / 0.53 at 212 rows below the value macros
+     - (604.6 + 91.3 + 1,404.5) / 0.53 at 212 rows below the value macros
    * - west end
      - 202.176 um
-     - (3,845.1 cells + 619.1 scan growth + 8,426.9 macros) / 0.53 plus the
-       merge block's 4,055.3 um2, over 141.48 um = 200.58 um, rounded up to
+     - (3,848.5 cells + 619.1 scan growth + 8,426.9 macros) / 0.53 plus the
+       merge block's 4,055.3 um2, over 141.48 um = 200.63 um, rounded up to
        the grid
    * - channels
      - 3.456 um
@@ -970,10 +980,10 @@ columns and a 14 um datapath column), 65.76 um for the merge partition and
 170.14 um for the west end. The measured logic is far below the plan's
 estimates (see *Size estimates*), so the strip comes out at the estimated
 150 um height and 4.62 times that in length. Placement starts at 53.5% in a
-tile and 52.8% in the merge partition, by the floorplan check, and the west
-end at 59.2% with the merge block counted whole. After routing, with the
-clock tree and the repair and hold buffers, a tile is at 57.6% and the merge
-partition at 57.0%.
+tile and 53.0% in the merge partition, by the floorplan check, and the west
+end at 59.3% with the merge block counted whole. After routing, with the
+clock tree and the repair and hold buffers, a tile is at 57.9% and the merge
+partition at 57.1%.
 
 Tiles. The tiles lie in a row from west to east, tile 0 nearest the west end.
 They share one LEF and lie in the same orientation (R0).
@@ -1015,9 +1025,9 @@ partition.
 - The plan put the dispatch and drain registers at the east side of the west
   end, facing tile 0, where a value-macro read would cross up to about
   180 um of the west end to reach the dispatch register in one cycle. The
-  placer put the dispatch register at x = 136.4 um, beside the value
-  macros, and the drain register at x = 91.4 um, beside the egress FIFO. The
-  bus plan times both segments and the value read, which keep over 110 ps
+  placer put the dispatch register at x = 134.3 um, beside the value
+  macros, and the drain register at x = 89.7 um, beside the egress FIFO. The
+  bus plan times both segments and the value read, which keep over 120 ps
   of setup slack.
 
 Spine. A top-owned channel along the south edge carries the clock trunk, the
@@ -1063,14 +1073,14 @@ add, and the budget is split between them:
      - Release build (VDD, VSS)
    * - each partition, from its M6 straps
      - 1.0%
-     - tile 0.455%, 0.457%, merge partition 0.258%, 0.230%
+     - tile 0.224%, 0.333%, merge partition 0.402%, 0.403%
    * - top, from its feed points to the partition connections
      - 2.0%
-     - 1.17%, 1.38%
+     - 0.845%, 0.808%
    * - engine, from the feed points to any cell
      - 3.0%
-     - not analysed as one, at most 1.84% on VSS with the top's and a
-       tile's worst drops added
+     - not analysed as one, at most 1.25% on VDD with the top's and the
+       merge partition's worst drops added
 
 Each analysis adds the macro power of the table in *Size estimates* to the
 power of the workload run.
@@ -1079,12 +1089,11 @@ The top's IR analysis must load the M6 to M7 connections of each partition
 with that partition's full power, logic and SRAMs, as the partition's
 sign-off run measured it. A partition counted as an abstract without power
 would hide its current from the top's grid. The top's sign-off
-configuration therefore gives each partition its own run's power, 31.49 mW
-a tile and 17.70 mW for the merge partition. The partitions' runs in the
-release build measured the same, and the top's run measured 189.3 mW in
-all. A check that fails the top's run when a partition has no power
-assigned is not built yet, so these figures must be renewed by hand when a
-partition's power moves.
+configuration therefore gives each partition its own run's power, which
+make writes as entries from the partitions' sign-off runs: 20.36 mW a tile
+and 5.94 mW for the merge partition in the release build, whose top run
+measured 115.2 mW in all. A check fails the top's run unless its macro
+power adds up to four tiles, the merge partition and six value macros.
 
 Partition port budgets
 ----------------------
@@ -1179,7 +1188,7 @@ rest:
    * - partition utilization at the start of placement
      - 53%
      - floorplan check
-     - tile 53.5%, merge partition 52.8%
+     - tile 53.5%, merge partition 53.0%
    * - channel width between partitions
      - at most 12 um
      - floorplan check
@@ -1191,11 +1200,11 @@ rest:
    * - partition registers against the top's
      - within 30 ps of the mean arrival at the top's registers
      - flat clock arrivals
-     - 10.8 ps ahead to 1.3 ps behind
+     - 9.7 ps to 0.3 ps ahead
    * - SLVT share
      - at most 35% of cells
      - synthesis and placement reports
-     - tile 7.2%, merge partition 2.5%, top 3.4%, engine 5.8%
+     - tile 8.8%, merge partition 2.0%, top 3.6%, engine 6.8%
    * - scan chains
      - 16, each flushed
      - scan shift simulation
@@ -1207,8 +1216,8 @@ rest:
    * - flat timing across both levels
      - setup at SS, hold at SS and FF, both modes
      - flat timing run
-     - ``func`` setup +30.2 ps, hold +52.8 ps (SS) and +24.4 ps (FF),
-       ``shift`` setup +4,124 ps
+     - ``func`` setup +49.1 ps, hold +51.3 ps (SS) and +24.0 ps (FF),
+       ``shift`` setup +4,121 ps
    * - dispatch and drain latency
      - 2 + k and k + 2 edges, at most 5
      - latency bench, RTL and top netlist
@@ -1329,6 +1338,10 @@ Power design
   (0.74 mW at most), the ingress control (0.64 mW) and the drain control
   (0.41 mW). Each is below 1 mW at an upper bound, each has a synchronous
   reset or clear, and together they are under 1% of the engine's power.
+- No cell is swapped to a slower threshold or sized down on the routed
+  databases. The breakdown of release 1.1 bounds the whole leakage of the
+  SLVT cells at 0.12 mW, less than 0.1% of the engine, which does not pay
+  for the timing margin such a recovery would take.
 
 Each power change must leave every cycle as it was. A comparison of every
 bench run's outputs and cycle counts between release 1.1's RTL and release

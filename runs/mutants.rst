@@ -224,3 +224,69 @@ compute cycles were not needed for these survivors, so the new cases check
 none. The seven runs take under 2 s together in Verilator. The tile's run
 still ends in SIGNOFF FAIL, because nothing fails any more under the pending
 rows for its bench and mutants checks, and these rows must be removed.
+
+Release 1.2
+-----------
+
+The sign-off runs of release 1.2 drew their mutants from the new RTL. The
+draws follow each expression's text, so most mutants kept their place, and
+the numbers of a few moved by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - sge_top
+     - all modules
+     - 28 of 30
+     - 26 of 30
+     - 14 (13 in release 1.1), 20
+   * - sge_top
+     - control logic
+     - 18 of 20
+     - 14 of 20
+     - 104, 107
+   * - sge_tile
+     - all modules
+     - 27 of 30
+     - 26 of 30
+     - 7, 14, 18 (7, 13, 17 in release 1.1)
+   * - sge_tile
+     - control logic
+     - 19 of 20
+     - 14 of 20
+     - 91, new
+   * - sge_merge
+     - all modules
+     - 29 of 30
+     - 26 of 30
+     - 16
+   * - sge_merge
+     - control logic
+     - 20 of 20
+     - 14 of 20
+     -
+
+Mutant 91 of the tile inverts bit 0 of the constant in
+``drain_read_macro == 2'(m)`` for partial-tile macro 1, so that macro 1 is
+read in the drain's cycle for macro 0 and not in its own. A block's drain
+reads macro 0 and then macro 1 at the same address in the next cycle, and
+nothing else may access macro 1 between them. With the clock gate of release
+1.2, macro 1 is not clocked in its own drain cycle, so it still holds the
+data of the early read, which is the same word. In release 1.1 the ungated
+macro made its data unknown after a cycle without an access, and the
+testbench saw it.
+
+The mutant was applied by hand to a copy of the RTL and compared with
+release 1.1's RTL run by run (``make compare-cycles-fails
+COMPARE_PLANTED=...``, with the mutant as the planted patch): every output
+beat, APB response and cycle count of the eight testbench runs was
+identical, and the latency bench failed, since its probes see a drain beat
+at tile 1 that no read of the right macro put there. So the latency bench
+catches it, but the sign-off mutant check runs only the testbench, and the
+mutant stays reported as a survivor. At the ports it is equivalent to the
+RTL. The other survivors are those of release 1.1 with the arguments above.
