@@ -36,3 +36,12 @@ release-1,sge_top,signed off,76.0,0.0,24.8,0,0,85529,signoff_layout.rst
 release-1.1,sge_tile,signed off,30.2,0.0,24.4,0,0,9531,release_1_1.rst
 release-1.1,sge_merge,signed off,90.9,0.0,25.8,0,0,2289,release_1_1.rst
 release-1.1,sge_top_eco,signed off,76.7,0.0,20.7,0,0,85532,release_1_1.rst
+eco-1.2a,sge_top,ECO,10.9,0.0,,0,,,release_1_2.rst
+eco-1.2b,sge_top,ECO,13.3,0.0,,0,,,release_1_2.rst
+eco-1.2c,sge_top,ECO,13.3,0.0,,0,,,release_1_2.rst
+eco-1.2,sge_tile,ECO,42.9,0.0,25.0,0,,,release_1_2.rst
+eco-1.2,sge_merge,ECO,80.9,0.0,24.9,0,,,release_1_2.rst
+eco-1.2,sge_top,ECO,62.3,0.0,25.3,0,,,release_1_2.rst
+release-1.2,sge_tile,signed off,54.7,0.0,24.2,0,0,9575,release_1_2.rst
+release-1.2,sge_merge,signed off,83.1,0.0,24.7,0,0,2294,release_1_2.rst
+release-1.2,sge_top,signed off,68.2,0.0,25.2,0,0,85606,release_1_2.rst
