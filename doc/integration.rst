@@ -202,8 +202,9 @@ valid" and read again. After ``presetn`` alone the first valid read comes
 within 12 ``pclk`` cycles while ``clk`` runs (*Caverna-SGE interface*,
 section *Resets*).
 
-``make eco-model-diff`` compares the two releases' models corner by corner
-and lists every arc whose table moved by more than 0.5 ps. The new decode
+At commit ``bd00041``, ``make eco-model-diff`` compares the two releases'
+models corner by corner and lists every arc whose table moved by more than
+0.5 ps. The new decode
 and the refused-read logic sit behind the APB address and write inputs, so
 their setup arcs grow. The slave still answers from the setup phase. The
 table gives the largest entry of each group's tables, at SS unless it says

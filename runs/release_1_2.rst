@@ -319,6 +319,24 @@ at the release build:
 
 ``signoff lock`` passes, and ``signoff/pending`` holds no row.
 
+Models against release 1.1
+--------------------------
+
+Release 1.1's hand-off folder was rebuilt from its own commit (``make -j 2
+flow-all`` and ``make eco-handoff`` on a clean clone of ``bd00041``), and
+``make compare-models OLD_HANDOFF=...`` compared it with the release build's
+folder. Every figure of the table in *Caverna-SGE integration notes*,
+section *Timing arcs*, equals this comparison's, for example:
+
+.. code-block:: text
+
+   apb_pwrite from pclk (setup_rising, rise_constraint): 736.8 -> 332.4 (-404.4)
+   apb_pwrite from pclk (setup_rising, fall_constraint): 726.7 -> 353.6 (-373.0)
+   s_axis_tdata from clk (setup_rising, fall_constraint): 45.3 -> 20.2 (-25.1)
+   m_axis_tdata from clk (rising_edge, cell_rise): 884.8 -> 853.8 (-31.0)
+   pclk from pclk (minimum_period, rise_constraint): 1459.3 -> 1606.1 (+146.8)
+   apb_paddr from pclk (hold_rising, rise_constraint): 8.9 -> -0.4 (-9.3)   (FF)
+
 DRC coverage
 ------------
 
@@ -425,8 +443,3 @@ Unchecked
 - The top's port registers arrive up to 33.5 ps from the mean that the port
   budgets count from (8.7 ps in release 1.0). The sign-off run accepts it,
   and the clock tree was not tuned for it.
-- The comparison of the models with release 1.1's (*Caverna-SGE integration
-  notes*, section *Timing arcs*) ran on a working build of the same scripts
-  against release 1.1's hand-off folder, before the release build. It was
-  not repeated on the release build's models, since release 1.1's folder was
-  no longer at hand.
