@@ -288,6 +288,15 @@ Bit 7 of ``ERROR`` is set when a window is refused at compute start (see
 Windows). Error bits are sticky until ``CTRL.CLEAR_ERRORS`` is written or the
 core is reset.
 
+``CTRL.CLEAR_ERRORS`` clears the core's ``ERROR`` as a whole once the control
+write has reached the core through its synchronizer. Every cause raised
+before the clear takes effect there is cleared, including causes that are newer than the last
+snapshot that the driver read, since that snapshot can be up to 12 ``pclk``
+cycles old. A driver that must lose no cause therefore reads ``ERROR`` again
+after the clear has completed, and treats any bit that it then sees as
+raised after the clear. Clearing single causes (write one to clear) is not
+provided.
+
 Each resident structure (B pointers, B indexes, B values, A pointers) has a
 valid flag. Its header clears the flag, and only a clean ``tlast`` of that
 packet sets it. A flag is clear after a core reset.
@@ -366,14 +375,18 @@ block is a single header beat with ``tlast``.
 APB registers
 -------------
 
-Registers are 32 bits wide at word addresses. Writes to read-only registers
-and accesses to unmapped addresses complete without error and have no
-effect (reads return 0). ``apb_pready`` is high in the first access-phase
-cycle for every register but ``CTRL`` writes, except that the first access
-after ``presetn`` may take one wait state. The slave decides its response
-in the setup-phase cycle of an access. This section and the next two
-describe releases 1.1 and 1.2, which are the same at the ports. The changes
-of release 1.1 from release 1.0 are listed at the end of the section.
+Registers are 32 bits wide at word addresses, and ``apb_paddr[1:0]`` is
+ignored. The engine decodes a 4 KB window, ``apb_paddr[11:0]``, whose first
+twelve words hold the registers below. Writes to read-only registers
+complete without error and have no effect. An access (read or write) at an
+offset above ``0x02C``, from ``0x030`` to ``0xFFC``, is an access to an
+unmapped address: it completes with ``apb_pslverr`` and read data 0, and it
+has no effect. ``apb_pready`` is high in the first access-phase cycle for
+every register but ``CTRL`` writes, and for every unmapped access, except
+that the first access after ``presetn`` may take one wait state. The slave
+decides its response in the setup-phase cycle of an access. This section and
+the next two describe release 1.3. The changes of releases 1.1 and 1.3 are
+listed at the end of the section.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +399,9 @@ of release 1.1 from release 1.0 are listed at the end of the section.
    * - 0x000
      - ``ID``
      - RO
-     - ``0x5C6E0101``
-     - Identity and version (``0x5C6E0100`` in release 1.0).
+     - ``0x5C6E0103``
+     - Identity and version (``0x5C6E0101`` in releases 1.1 and 1.2,
+       ``0x5C6E0100`` in release 1.0).
    * - 0x004
      - ``CTRL``
      - RW, core
@@ -487,6 +501,18 @@ transfer, response and cycle count is as in release 1.1. The clock gates
 that release 1.2 adds to the SRAMs and to some register groups change only
 which clock edges reach them, and scan chains change length (the
 integration notes give the lengths).
+
+Changes in release 1.3 from release 1.2:
+
+- ``ID`` reads ``0x5C6E0103`` (bit 1 is set).
+- Every access at an offset from ``0x030`` to ``0xFFC`` completes with
+  ``apb_pslverr`` and read data 0 and has no effect. Release 1.2 answered
+  these accesses without error, so a driver with a wrong offset read zeros
+  and was not told. ``apb_pready`` keeps the timing of release 1.2.
+- The twelve registers answer exactly as in release 1.2, writes to
+  read-only registers still complete without error, and every other
+  transfer, response and cycle count is unchanged. Scan chains keep their
+  order and lengths.
 
 Resets
 ------
