@@ -16,6 +16,8 @@ include tools/tools.mk
 -include flow/power/breakdown.mk
 -include flow/spare.mk
 -include flow/power/power.mk
+-include eco/eco.mk
+-include eco/bench.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions \
