@@ -6,8 +6,9 @@ requirements and the plan. Each finding below comes with the case that fails,
 and the plan was fixed for each. No requirement was eased. A later
 review of the changed plan gave the second table. The third table holds the
 findings on the layout flow and its records after the sign-off runs. The
-last table holds the review of the plan for release 1.1, the ECO on the APB
-snapshot registers.
+last three tables hold the reviews of the plans for release 1.1 (the ECO on
+the APB snapshot registers), release 1.2 (power recovery and spare cells)
+and release 1.3 (the metal-only ECO on the APB decode).
 
 Bench runs are named by their plusarg (``+test=...``). The latency bench is
 ``make latency``, which runs on the RTL and on the top netlist.
@@ -435,3 +436,55 @@ Review of the release 1.2 plan
        coverage), ``make check-spare-fails`` (an untied spare flop, a
        stray spare name, a group out of reach and an incomplete group)
 
+
+Review of the release 1.3 plan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 33 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M-1
+     - The first plan let a new error cause win over ``CTRL.CLEAR_ERRORS``
+       in the same core cycle. The clear reaches the core through a
+       two-flop synchronizer and the driver decides on it from a snapshot
+       up to 12 ``pclk`` cycles old: a driver reads ``ERROR`` as 0, writes
+       the clear, and a malformed header taken three core cycles before the
+       clear acts sets bit 0, which the clear wipes.
+     - high
+     - The metal-only change is the error response to unmapped addresses
+       with ``ID`` ``0x5C6E0103``, wholly on the ``pclk`` side. The
+       interface states what the clear wipes and that a driver reads
+       ``ERROR`` again after it. Write one to clear needs eight more held
+       bits and is left for a base-layer release.
+     - the unmapped-address run (``+test=apb_unmapped``), seen to fail on
+       release 1.2's RTL (``make eco-unmapped-fails``) and passing on the
+       patched RTL and the ECO's netlist in the ECO's sign-off run
+   * - M-2
+     - The new shapes could ship without the kit's DRC deck having seen
+       them, since the sign-off run samples 224 of the top's 1,120 windows
+       and release 1.2's draws left 659 unchecked. The plan also routed the
+       ECO on M1 to M7, where the top routes on M2 to M7 and uses M1 only
+       for pin access.
+     - medium
+     - The ECO routes on M2 to M7. Every window that a changed shape
+       touches is listed and checked by the sign-off run or by seeded draws
+       before release 1.3 is declared, and an unchecked one is a pending
+       miss that blocks a release run.
+     - ``make eco-drc-windows`` (the changed windows against the runs that
+       checked them)
+   * - M-3
+     - The plan called scan unchanged, and the integration notes read
+       unchanged chains as reusable patterns. The ECO changes the capture
+       cones of the ``apb_pslverr`` and read data flops on chain 15, so a
+       pattern set made from the 1.2 netlist fails good 1.3 parts.
+     - medium
+     - Chain order and lengths stay, and the integration notes say that the
+       top's patterns must be generated again from the 1.3 netlist.
+     - ``make eco-scan-shift`` (all 16 chains of the ECO netlist with
+       release 1.2's order and lengths)
