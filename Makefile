@@ -17,6 +17,8 @@ include tools/tools.mk
 -include flow/spare.mk
 -include flow/power/power.mk
 -include eco/eco.mk
+-include eco/handoff.mk
+-include eco/checks.mk
 -include eco/bench.mk
 
 .DEFAULT_GOAL := help

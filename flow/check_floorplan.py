@@ -204,7 +204,7 @@ def overlap(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_level(level, def_path, settings, platform, limits, masters, report):
+def check_level(level, def_path, settings, platform, limits, masters, report, used_spares=None, routed=False):
     design = read_def(def_path)
     die = design["die"]
     die_area = (die[2] - die[0]) * (die[3] - die[1])
@@ -339,8 +339,8 @@ def check_level(level, def_path, settings, platform, limits, masters, report):
                  f"the grid ends on {grid_top or 'nothing'}, the limit is {limits['routing']['top_supply_layer']}")
 
     # SCAN AND SPARE CELLS
-    tied = check_spare(design, masters, report)
-    check_scan(design, settings, components, report, tied)
+    tied = check_spare(design, masters, report, used_spares)
+    check_scan(design, settings, components, report, tied, routed)
     return tied
 
 
@@ -369,14 +369,13 @@ def check_setup_report(path, tied, report):
     report.check("constraints complete", not left, "; ".join(left[:2]))
 
 
-def check_constraints(folder, tied, report):
+def check_constraints(folder, tied, report, logs=None):
     """The stage's check_setup report is empty, and no constraint matched nothing."""
     check_setup_report(os.path.join(folder, "check_setup.rpt"), tied, report)
     unmatched = []
-    for log in ("floorplan.log", "place.log"):
-        path = os.path.join(folder, log)
+    for path in logs or [os.path.join(folder, log) for log in ("floorplan.log", "place.log")]:
         if not os.path.exists(path):
-            unmatched.append(f"{log} is missing")
+            unmatched.append(f"{os.path.basename(path)} is missing")
             continue
         unmatched += [line.strip() for line in open(path)
                       if re.match(r"\[WARNING STA-\d+\]", line) and ("not found" in line or "does nothing" in line)]
@@ -433,13 +432,55 @@ def connections(design):
         design["outputs"].setdefault(comp, []).append(net)
 
 
-def check_spare(design, masters, report):
+def read_used_spares(path):
+    """An ECO's list of the spare cells it put to use: instance, cell, x and y (um), function."""
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split(None, 4)
+        if len(fields) < 5 or not SPARE.fullmatch(fields[0]):
+            raise ValueError(f"{path}:{number}: expected 'instance cell x y function', got '{line.strip()}'")
+        used[fields[0]] = {"master": fields[1], "x": float(fields[2]), "y": float(fields[3])}
+    if not used:
+        raise ValueError(f"{path} names no spare cell")
+    return used
+
+
+def check_used_spares(design, masters, used, report):
+    """Each listed spare stands where the list says and works as logic.
+
+    Its inputs are not all tied, and its output drives a load. Any other
+    spare is still judged as a spare."""
+    components = design["components"]
+    wrong = []
+    for name, entry in sorted(used.items()):
+        component = components.get(name)
+        if component is None:
+            wrong.append(f"{name} is not in the DEF")
+            continue
+        place = (component["master"], round(component["x"], 3), round(component["y"], 3), component["status"])
+        if place != (entry["master"], round(entry["x"], 3), round(entry["y"], 3), "FIXED"):
+            wrong.append(f"{name} is {' '.join(map(str, place))}, listed {entry['master']} {entry['x']} {entry['y']}")
+            continue
+        inputs = [design["inputs"].get((name, pin)) for pin in sorted(masters[component["master"]]["inputs"])]
+        if all(components.get(design["drivers"].get(net), {}).get("master", "").startswith(("TIELO", "TIEHI"))
+               for net in inputs):
+            wrong.append(f"{name} has every input tied")
+        loads = [end for net in design["outputs"].get(name, []) for end in design["nets"][net] if end[0] != name]
+        if not loads:
+            wrong.append(f"{name} drives nothing")
+    report.check("used spares", not wrong, "; ".join(wrong[:3]))
+
+
+def check_spare(design, masters, report, used=None):
     """Spare groups: complete, fixed, inputs tied, and near every register.
 
     Returns the spare cells whose every input is on a net driven by a tie
     cell. Only these are exempt from the scan and constraint checks. The reach
     is measured from a register's centre to the centre of the box around its
-    nearest group."""
+    nearest group. Spares that an ECO used (used, from its list) are left out
+    of the tie check and are judged as logic."""
     connections(design)
     components = design["components"]
     groups = {}
@@ -451,6 +492,8 @@ def check_spare(design, masters, report):
     tied, untied = set(), []
     for members in groups.values():
         for kind, name in members:
+            if used is not None and name in used:
+                continue
             inputs = masters[components[name]["master"]]["inputs"]
             loose = []
             for pin in sorted(inputs):
@@ -463,6 +506,8 @@ def check_spare(design, masters, report):
             else:
                 tied.add(name)
     report.check("spare cells tied", not untied, f"{len(untied)} spare cells with inputs not tied, such as {untied[:3]}")
+    if used is not None:
+        check_used_spares(design, masters, used, report)
 
     loose = [name for members in groups.values() for _, name in members if components[name]["status"] != "FIXED"]
     report.check("spare cells fixed", not loose, f"{len(loose)} not FIXED, such as {loose[:3]}")
@@ -505,10 +550,25 @@ def check_spare(design, masters, report):
                  f"such as {far[:3]}")
     cells = sum(len(members) for members in groups.values())
     print(f"spare: {len(groups)} groups, {cells} cells, {len(registers)} registers, farthest {worst:.1f} um from a group")
+    if used is not None:
+        print(f"spare: {len(used)} used by the ECO, {len(tied)} tied")
     return tied
 
 
-def check_scan(design, settings, components, report, tied):
+def reaches(design, loads, net, target, depth=4):
+    """Whether net reaches target through at most depth cells, each entered at its A pin."""
+    todo = [(net, 0)]
+    while todo:
+        net, steps = todo.pop()
+        if net == target:
+            return True
+        if steps < depth:
+            todo += [(out, steps + 1) for comp, pin in loads.get(net, []) if pin == "A"
+                     for out in design["outputs"].get(comp, [])]
+    return False
+
+
+def check_scan(design, settings, components, report, tied, routed=False):
     chains = chain_ports(settings["scan_chains"])
     connections(design)
     pin_net = design["pin_net"]
@@ -555,6 +615,9 @@ def check_scan(design, settings, components, report, tied):
                     design["inputs"].get((follower, "D")) == metastable or
                     any(design["inputs"].get((c, "A")) == metastable and drivers.get(design["inputs"].get((follower, "D"))) == c
                         for c, _ in loads.get(metastable, [])))
+                # A routed level has hold buffers between the two stages
+                if routed and follower is not None and not feeds:
+                    feeds = reaches(design, loads, metastable, design["inputs"].get((follower, "D")))
                 report.check("synchronizer in chain", feeds,
                              f"{flop} is followed by {follower or scan_out}, not by its own second stage")
     missing = flops - seen
@@ -576,7 +639,14 @@ def main():
     parser.add_argument("--case", help="a folder with case.toml, for a known bad input")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the case fails exactly the checks that case.toml expects")
+    parser.add_argument("--def", dest="def_path", metavar="DEF",
+                        help="a routed level's DEF in place of BUILD/LEVEL/placed.def, with check_setup.rpt beside it")
+    parser.add_argument("--used-spares", help="an ECO's list of used spare cells, judged as logic (needs --def)")
+    parser.add_argument("--log", action="append",
+                        help="log of the session that read the constraints (default floorplan.log and place.log)")
     args = parser.parse_args()
+    if args.used_spares and not args.def_path:
+        parser.error("--used-spares needs --def")
 
     if args.case:
         case = tomllib.load(open(os.path.join(args.case, "case.toml"), "rb"))
@@ -586,11 +656,14 @@ def main():
         lefs = lef_files(args.build, [])
     else:
         level = args.level
-        def_path = os.path.join(args.build, level, "placed.def")
+        def_path = args.def_path or os.path.join(args.build, level, "placed.def")
         settings_path = os.path.join(FLOW, level, "setup.tcl")
         lefs = lef_files(args.build, ["sge_tile", "sge_merge"] if level == "sge_top" else [])
 
-    for path in [def_path, settings_path] + lefs:
+    used_path = args.used_spares
+    if args.case and "used_spares" in case:
+        used_path = os.path.join(args.case, case["used_spares"])
+    for path in [def_path, settings_path] + lefs + ([used_path] if used_path else []):
         if not os.path.exists(path):
             print(f"FAIL input: {path} is missing")
             return 1
@@ -598,12 +671,19 @@ def main():
     platform = read_settings(os.path.join(FLOW, "common", "platform.tcl"))
     limits = tomllib.load(open(os.path.join(ROOT, "signoff", f"{level}.limits.toml"), "rb"))
     masters = read_lef_sizes(lefs)
+    used = None
+    if used_path:
+        try:
+            used = read_used_spares(used_path)
+        except ValueError as error:
+            print(f"FAIL input: {error}")
+            return 1
 
     report = Report()
     if args.case and case.get("scope") == "spare":
         # An excerpt: only its spare cells, chains and check_setup report
         design = read_def(def_path)
-        tied = check_spare(design, masters, report)
+        tied = check_spare(design, masters, report, used)
         check_scan(design, settings, design["components"], report, tied)
         if "check_setup" in case:
             check_setup_report(os.path.join(args.case, case["check_setup"]), tied, report)
@@ -612,10 +692,10 @@ def main():
         tied = set()
         check_outline(level, read_def(def_path), report)
     else:
-        tied = check_level(level, def_path, settings, platform, limits, masters, report)
+        tied = check_level(level, def_path, settings, platform, limits, masters, report, used, bool(args.def_path))
         check_outline(level, read_def(def_path), report)
     if not args.case:
-        check_constraints(os.path.dirname(def_path), tied or set(), report)
+        check_constraints(os.path.dirname(def_path), tied or set(), report, args.log)
     if args.expect_fail:
         expected = set(case["expect"])
         found = set(report.failures)

@@ -1,0 +1,1 @@
+set scan_chains {pclk {scan_in[15]}}
