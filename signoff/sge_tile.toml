@@ -91,3 +91,10 @@ model = ["tests/models/fakeram7_256x32.sv"]
 what = "unread_input"
 names = ["scan_mode"]
 reason = "every level takes the same scan controls from the spine; only the top's reset synchronizers use scan_mode, and the partition has none"
+
+# The tile alone, once for each tile number. A watch bound to the macro model
+# checks the cycle of every drain read, which no port of the tile shows.
+[[extra_bench]]
+top = "sge_tile_tb"
+files = ["tests/tile/sge_tile_tb.sv"]
+plusargs = ["+tile=0 +seed=1", "+tile=1 +seed=2", "+tile=2 +seed=3", "+tile=3 +seed=4"]
