@@ -14,6 +14,145 @@ release commit. That run built the delivered views and signed off every
 level, and the README names the commit. Each later sign-off run replaces
 these figures with its own.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO on release 1.2's signed-off top. The
+outline, every pin, the partitions, the placement, the clock tree and the
+LEF abstract are release 1.2's (the abstract has release 1.2's checksum,
+which is release 1.1's). What changes for the chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``ID``
+     - ``0x5C6E0101``
+     - ``0x5C6E0103``
+   * - Access at an offset from ``0x030`` to ``0xFFC``
+     - completes without error, reads 0
+     - completes with ``apb_pslverr`` and read data 0, with no effect;
+       ``apb_pready`` keeps its timing
+   * - Masks
+     - every layer
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 change; the base
+       layers, M1, M8, M9 and both partitions do not
+   * - Scan chains
+     - 16 chains, lengths and parities in *Scan*
+     - the same order, lengths and parities; the top's test patterns must be
+       generated again from the 1.3 netlist
+   * - Timing model
+     - release 1.2's
+     - the APB input arcs below moved
+   * - Hand-off folder
+     - ``build/sge_top/handoff``
+     - ``build/sge_top_eco/handoff``, with the spare lists marked and
+       ``changed_layers.txt``
+
+A driver should take ``apb_pslverr`` on an access outside the twelve
+registers as a wrong offset. The twelve registers answer exactly as in
+release 1.2. ``CTRL.CLEAR_ERRORS`` clears every error cause raised before
+the clear reaches the core, also causes newer than the last snapshot that
+the driver read, so a driver that must lose no cause reads ``ERROR`` again
+after the clear (*Caverna-SGE interface*, section *Checks on input
+packets*).
+
+The change uses five spare cells of the top's group 0, inside the APB
+slave's area, and routes 12 nets again on M2 to M7. M1 takes new vias only
+inside the cells' own pins, so its drawn shapes do not change.
+``changed_layers.txt`` gives the shapes removed and added and the changed
+area of each layer.
+
+Timing arcs of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-model-diff`` compares release 1.3's models with release 1.2's
+hand-off corner by corner. The largest entry of each port group, at SS unless
+the row says FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.2
+     - Release 1.3
+   * - ``apb_paddr`` setup to ``pclk``
+     - 662 ps
+     - 711 ps
+   * - ``apb_psel`` setup to ``pclk``
+     - 445 ps
+     - 454 ps
+   * - ``apb_paddr`` hold to ``pclk`` at FF
+     - -0.4 ps
+     - +11.6 ps
+   * - ``apb_pwrite`` hold to ``pclk`` at FF
+     - +4.5 ps
+     - -0.8 ps
+   * - ``apb_prdata``, ``apb_pslverr`` and ``apb_pready`` clock-to-output
+     - release 1.2's
+     - within 0.2 ps
+
+The new decode reads ``apb_paddr[2]`` two cells before the read data flop,
+so that bit's shortest path is shorter than before and the ``apb_paddr``
+hold arc at FF rises to +11.6 ps, which the bridge's hold time at the
+engine's pins must cover. Every setup arc stays far inside the 4.5 ns APB
+budget. The new wires run near the west edge, and the pin capacitance of a
+few stream output bits rises by up to 0.48 fF (``m_axis_tdata[233]``, 2.55
+to 3.03 fF). The other arcs of the stream ports moved by less than 2.1 ps.
+The model writer picks each output's load points from the pin's
+capacitance, so a few tables have new index points, and ``make
+eco-model-diff`` also reads those tables at release 1.2's points.
+
+Scan and test patterns
+~~~~~~~~~~~~~~~~~~~~~~
+
+No flop is added or moved and no scan input or scan enable is rewired, so
+every chain keeps release 1.2's order, length and parity, and the chain
+listings in the hand-off are release 1.2's. The D inputs of
+``u_regs.u_apb.apb_pslverr`` and ``u_regs.u_apb.apb_prdata[1]`` (chain 15,
+positions 34 and 12) now come from the new logic. Their capture cones
+change, so a pattern set made from the 1.2 netlist fails good 1.3 parts,
+and the top's test patterns must be generated again from the 1.3 netlist
+(``sge_top.v``).
+
+Spare cells left
+~~~~~~~~~~~~~~~~
+
+Group 0 keeps one NAND2x1, two NOR2x1, the BUFx2 and the SDFHx1, and has no
+inverter, AOI22 or OAI21 left. Every other group of the top is untouched,
+and every group keeps its two tie cells. The partitions' spare cells are all
+unused (9 groups in each tile, 4 in the merge partition).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the top
+     - Groups
+     - Where (um)
+     - Unused logic spares
+   * - West end: APB slave, the top's own logic, value SRAMs
+     - 0 to 8
+     - x about 22, 74 and 124, by y about 24, 74 and 124
+     - 85 (5 of them in group 0)
+   * - Channel between the value SRAMs and tile 0, north of the merge
+       partition
+     - 10, 11, 13, 14
+     - x about 180 and 203, y about 74 and 124
+     - 40
+   * - South strip below the merge partition and the tiles
+     - 9, 12, 15 to 23
+     - y about 6.6, x 174 to 668, about every 50
+     - 110
+   * - East edge beyond tile 3
+     - 24, 25
+     - x about 688, y about 74 and 124
+     - 20
+
+The nearest full groups to the APB slave are 1 and 3, each about 50 um from
+group 0.
+
 Release 1.2
 -----------
 

@@ -290,3 +290,53 @@ at tile 1 that no read of the right macro put there. So the latency bench
 catches it, but the sign-off mutant check runs only the testbench, and the
 mutant stays reported as a survivor. At the ports it is equivalent to the
 RTL. The other survivors are those of release 1.1 with the arguments above.
+
+Release 1.3
+-----------
+
+Mutant 91 is now caught by a bench of the tile alone (``sge_tile_tb`` in
+``tests/tile/sge_tile_tb.sv``), which the tile's configuration names as an
+extra bench, so its coverage and mutant checks run it. It runs once for
+each tile number with random pairs, commands for other tiles and traffic
+from the east, drains every written slot as soon as the tile reports idle
+after its last credit, and checks every drain beat and the stations against
+a reference of the blocks. With the mutant applied by hand to a copy of the
+RTL, all four runs fail, and they pass on the RTL. In the mutant check of
+``signoff run signoff/sge_tile.toml --only lock,design,bench,coverage,mutants``
+the run ``sge_tile_tb.tile=1,seed=2`` catches it.
+
+At the tile's ports the mutant is equivalent to the RTL. The two reads of a
+block fall in adjacent cycles, and the tile's assertions allow no accumulate
+access to the macros in either of them, so macro 1 returns the same word
+from its early read. This is an argument, not a proof. The bench therefore
+binds a watch to the macro model, which stays an instance when the mutant
+check flattens the design, and checks that exactly one macro is read at
+each edge where the bus timing places a drain read. With the mutant it sees
+two reads at the rows 0-1 edge and none at the next edge. The same run also
+catches mutant 18, because the bench drains without the 14 cycles that the
+engine leaves after idle.
+
+An extra bench does not count at a release run, so there 91 and 18 are
+survivors again and the tile's figures are those of the testbench alone.
+The watch depends on the macro model's pin names and on the macro staying an
+instance after flattening; if either changes, the bench stops compiling and
+the checks fail rather than pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.2
+     - With the tile bench
+     - Testbench alone
+     - Bar
+   * - all modules
+     - 27 of 30
+     - 28 of 30
+     - 27 of 30
+     - 26 of 30
+   * - control logic
+     - 19 of 20
+     - 20 of 20
+     - 19 of 20
+     - 14 of 20
