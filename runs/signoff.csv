@@ -54,16 +54,16 @@ sge_top_eco,bench_cycles,24571
 sge_top_eco,bench_macs_per_tile,16
 sge_top_eco,bench_utilization_pct,40.5
 sge_top_eco,busy_throughput_vs_peak,0.9718
-sge_top_eco,cell_area_um2,6551.49
+sge_top_eco,cell_area_um2,6626
 sge_top_eco,core_area_um2,104022
 sge_top_eco,die_area_um2,104022
-sge_top_eco,excepted_endpoints,1830
+sge_top_eco,excepted_endpoints,1828
 sge_top_eco,exceptions,12
-sge_top_eco,hold_slack_ns,0.020745
+sge_top_eco,hold_slack_ns,0.025246
 sge_top_eco,max_delays_ns,10.889
 sge_top_eco,period_ns,0.889
-sge_top_eco,power_mw,189.253
-sge_top_eco,setup_slack_ns,0.076718
-sge_top_eco,synth_cells,22051
-sge_top_eco,timed_endpoints,40162
-sge_top_eco,wire_length_um,441356
+sge_top_eco,power_mw,115.155
+sge_top_eco,setup_slack_ns,0.068188
+sge_top_eco,synth_cells,22802
+sge_top_eco,timed_endpoints,40189
+sge_top_eco,wire_length_um,445463
