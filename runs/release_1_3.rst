@@ -236,6 +236,36 @@ unchecked (a list with one window that no run checked is refused).
    checked 323 of 1120 windows of the die (release 1.2: 461 of 1120)
    changed windows: 10, checked 10, unchecked 0
 
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff THREADS=7`` on a clean checkout of ``fced680``: 34 steps
+passed and none failed, in 43 minutes on 15 cores. Release 1.2's levels were
+rebuilt from the frozen scripts and matched every recorded checksum, the
+partitions and the ECO were signed off, and the ECO's DEF, netlist, SPEF,
+LEF, Liberty and list of used spares equal those of the working build that
+the figures above come from.
+
+.. code-block:: text
+
+   release 1.2 databases equal their recorded checksums
+   SIGNOFF PASS sge_merge: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sge_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   TAPS PASS
+   PASS  frozen       7 of 7 items passed, 122 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  drc          3 of 3 items passed, 1434 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS sge_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   MACRO POWER PASS
+   FLAT TIMING PASS
+   MARGIN FLOOR PASS
+   changed windows: 10, checked 10, unchecked 0
+   34 passed, 0 failed
+
+RELEASE_RUNS
+
 What failed on the way
 ----------------------
 

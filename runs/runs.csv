@@ -45,3 +45,7 @@ eco-1.2,sge_top,ECO,62.3,0.0,25.3,0,,,release_1_2.rst
 release-1.2,sge_tile,signed off,54.7,0.0,24.2,0,0,9575,release_1_2.rst
 release-1.2,sge_merge,signed off,83.1,0.0,24.7,0,0,2294,release_1_2.rst
 release-1.2,sge_top,signed off,68.2,0.0,25.2,0,0,85606,release_1_2.rst
+eco-1.3,sge_top,metal-only ECO,62.2,0.0,26.0,0,0,,release_1_3.rst
+release-1.3,sge_tile,signed off,54.7,0.0,24.2,0,0,9575,release_1_3.rst
+release-1.3,sge_merge,signed off,83.1,0.0,24.7,0,0,2294,release_1_3.rst
+release-1.3,sge_top_eco,signed off,68.2,0.0,25.2,0,0,85606,release_1_3.rst
