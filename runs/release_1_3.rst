@@ -264,7 +264,36 @@ the figures above come from.
    changed windows: 10, checked 10, unchecked 0
    34 passed, 0 failed
 
-RELEASE_RUNS
+Release runs
+------------
+
+With ``--release``, in a checkout of ``fced680`` beside the locked limits
+and on the clean build, each written outside the build's sign-off folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS sge_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sge_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 133 s
+   PASS  drc          3 of 3 items passed, 1281 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sge_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   LOCK PASS
+
+At a release run the tile's extra bench does not count, so its mutant
+figures there are the testbench's alone: 27 of 30 and 19 of 20, with 91 and
+18 among the survivors, inside the bars.
+
+Release 1.2's own top configuration (``signoff/sge_top.toml``, whose settings
+now stand in ``signoff/sge_top.common.toml`` beside the ECO's) was run on the
+same build and still passes:
+
+.. code-block:: text
+
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sge_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 What failed on the way
 ----------------------
