@@ -16,10 +16,6 @@ include tools/tools.mk
 -include flow/power/breakdown.mk
 -include flow/spare.mk
 -include flow/power/power.mk
--include eco/eco.mk
--include eco/handoff.mk
--include eco/checks.mk
--include eco/bench.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions \
@@ -109,8 +105,7 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 # from the layout flow: the main partition through placement and the
 # equivalence of its last netlist. Each step runs even when an earlier one
 # failed, and the last line counts them.
-CI_STEPS = ci-function ci-eco eco-unmapped-fails flow-ci check-floorplan-fails check-spare-fails \
-	eco-check-spares-fails $(EARLY_TARGETS)
+CI_STEPS = ci-function flow-ci check-floorplan-fails check-spare-fails $(EARLY_TARGETS)
 CI_CHECKS_sge_top = lock,design,bench,coverage,mutants
 CI_CHECKS_sge_tile = lock,design,bench,mutants
 CI_CHECKS_sge_merge = lock,design,bench,mutants
@@ -135,21 +130,14 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Release 1.2's levels are rebuilt from their frozen scripts and held to the
-# checksums recorded for release 1.2, and the two partitions are signed off
-# side by side. The release 1.3 ECO is then built on release 1.2's top and
-# signed off beside a seeded DRC draw of its layout, and the project's checks
-# run on release 1.3. Each step runs even when an earlier one failed, and
-# each step's log stays in $(BUILD)/signoff. Release 1.2's own top
-# configuration stays in signoff/ and is run by make signoff-sge_top.
-SIGNOFF_STEPS = check-release-1.2 signoff-partitions eco-build eco-signoff-draws eco-check-top-power \
-	eco-taps-fails $(ECO_CHECK_STEPS) targets-fails eco-drc-windows eco-shapes-fails eco-abstract-fails \
-	eco-unmapped-fails eco-compare-cycles eco-compare-cycles-fails eco-xcheck eco-latency eco-model-diff eco-handoff \
-	check-floorplan check-floorplan-fails check-spare-fails
-
-.PHONY: eco-signoff-draws
-eco-signoff-draws:
-	$(MAKE) --no-print-directory -k -j 2 signoff-sge_top_eco eco-drc-draws
+# Every level is rebuilt, the partitions are signed off side by side, then
+# the top, and the project's checks follow. Each step runs even when an
+# earlier one failed, and each step's log stays in $(BUILD)/signoff.
+SIGNOFF_STEPS = signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
+	flat-timing bus-plan check-model check-model-fails latency-netlist targets targets-fails \
+	check-floorplan check-floorplan-fails check-spare-fails check-abstract check-abstract-fails \
+	scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails latency \
+	compare-cycles compare-cycles-fails bench-power bench-power-fails power-breakdown
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(BUILD)/signoff

@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=review",
-      "+test=apb_snapshot"
+      "+test=apb_snapshot",
+      "+test=apb_unmapped"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,13 +9,14 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# SRAM allowance at 1.25 GHz: the 1.125 GHz figures scaled with the clock
 [power]
-macro_mw.fakeram7_256x32 = 1.0
+macro_mw.fakeram7_256x32 = 1.12
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.889
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]

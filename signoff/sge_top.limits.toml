@@ -9,13 +9,14 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# SRAM allowance at 1.25 GHz: the 1.125 GHz figures scaled with the clock
 [power]
-macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x128 = 2.78
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.889
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]

@@ -1,8 +1,12 @@
-# CYCLE COMPARISON WITH RELEASE 1.1
-# Every bench run and the latency bench run on release 1.1's RTL and on another
-# copy, and the traces of stream beats and APB responses must match exactly.
+# CYCLE COMPARISON WITH RELEASE 1.3
+# Every bench run and the latency bench run on release 1.3's RTL and on another
+# copy, at each period of COMPARE_PERIODS, and the traces of stream beats and
+# APB responses must match exactly. Release 1.3's RTL is release 1.2's with
+# the decode patch of that commit applied.
 COMPARE_BUILD ?= $(BENCH_BUILD)/compare
-COMPARE_RELEASE ?= 37684db
+COMPARE_RELEASE ?= fced680
+COMPARE_RELEASE_PATCH ?= eco/rtl.patch
+COMPARE_PERIODS ?= 0.889 0.8
 COMPARE_JOBS ?= 4
 COMPARE_BUILD_THREADS ?= 4
 COMPARE_TIMEOUT ?= 900
@@ -18,8 +22,9 @@ COMPARE_LATENCY_FILES := $(SIM_MODEL_FILES) $(LATENCY_FILES) $(COMPARE_MONITOR) 
 # Each side gets its own rtl folder, so that every side is built the same way.
 $(COMPARE_BUILD)/release/rtl.stamp:
 	rm -rf $(@D) && mkdir -p $(@D)
-	git archive -o $(@D)/rtl.tar $(COMPARE_RELEASE) rtl
+	git archive -o $(@D)/rtl.tar $(COMPARE_RELEASE) rtl $(COMPARE_RELEASE_PATCH)
 	tar -xf $(@D)/rtl.tar -C $(@D)
+	patch -p1 --batch --forward -d $(@D) < $(@D)/$(COMPARE_RELEASE_PATCH)
 	touch $@
 
 $(COMPARE_BUILD)/current/rtl.stamp: $(RTL_FILES)
@@ -62,14 +67,17 @@ $(COMPARE_BUILD)/%/latency/Vsge_compare_tb: $(COMPARE_BUILD)/%/latency.f
 	$(call compare_verilate,sge_compare_tb,$(LATENCY_DEFINES) +define+SGE_COMPARE_BENCH=sge_latency_tb)
 
 compare_binaries = $(COMPARE_BUILD)/$(1)/bench/Vsge_compare_tb $(COMPARE_BUILD)/$(1)/latency/Vsge_compare_tb
-compare_runs = $(PYTHON) tests/compare/compare_runs.py --reference $(COMPARE_BUILD)/release \
-	--candidate $(COMPARE_BUILD)/$(1) --out $(COMPARE_BUILD)/runs_$(1) --tests "$(BENCH_TESTS)" \
-	--period $(BENCH_PERIOD_NS) --jobs $(COMPARE_JOBS) --timeout $(COMPARE_TIMEOUT)
+compare_runs = for period in $(COMPARE_PERIODS); do \
+	  $(PYTHON) tests/compare/compare_runs.py --reference $(COMPARE_BUILD)/release \
+	    --candidate $(COMPARE_BUILD)/$(1) --out $(COMPARE_BUILD)/runs_$(1)_$$period --tests "$(BENCH_TESTS)" \
+	    --period $$period --jobs $(COMPARE_JOBS) --timeout $(COMPARE_TIMEOUT) $(2) || exit 1; \
+	done
 
 # CHECKS
 compare-cycles: $(call compare_binaries,release) $(call compare_binaries,current)
-	@$(call compare_runs,current)
+	@$(call compare_runs,current,)
 
-# The planted patch delays the merge's window start by one cycle and must be caught.
+# The planted patch delays the merge's window start by one cycle and must be
+# caught at each period.
 compare-cycles-fails: $(call compare_binaries,release) $(call compare_binaries,planted)
-	@$(call compare_runs,planted) --expect-difference
+	@$(call compare_runs,planted,--expect-difference)

@@ -1,1 +1,0 @@
-set scan_chains {pclk {scan_in[15]}}
