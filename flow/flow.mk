@@ -10,6 +10,7 @@ COMMON := $(addprefix flow/common/,stage.tcl platform.tcl procs.tcl scan.tcl)
 FLOORPLAN_FILES := $(COMMON) flow/common/floorplan.tcl flow/common/grid.tcl flow/common/spare.tcl
 PLACE_FILES := $(COMMON) flow/common/place.tcl
 CTS_FILES := $(COMMON) flow/common/cts.tcl
+GROUTE_FILES := $(COMMON) flow/common/groute.tcl
 ROUTE_FILES := $(COMMON) flow/common/route.tcl
 FINISH_FILES := $(COMMON) flow/common/finish.tcl
 
@@ -63,7 +64,13 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/cts.log; exit 1; }
 
-$(BUILD)/$(1)/routed.key: $(BUILD)/$(1)/cts.odb $(ROUTE_FILES) flow/$(1)/setup.tcl $(2) FORCE
+$(BUILD)/$(1)/groute.key: $(BUILD)/$(1)/cts.odb $(GROUTE_FILES) flow/$(1)/setup.tcl $(2) FORCE
+	@$$(call content_key,$$(filter-out FORCE,$$^),groute)
+$(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/groute.v $(BUILD)/$(1)/groute.spef &: $(BUILD)/$(1)/groute.key
+	$(call stage_env,$(1)) $$(PNR) flow/common/groute.tcl > $(BUILD)/$(1)/groute.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/groute.log; exit 1; }
+
+$(BUILD)/$(1)/routed.key: $(BUILD)/$(1)/groute.odb $(ROUTE_FILES) flow/$(1)/setup.tcl $(2) FORCE
 	@$$(call content_key,$$(filter-out FORCE,$$^),route)
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/routed.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/route.tcl > $(BUILD)/$(1)/route.log 2>&1 \
@@ -105,6 +112,7 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key
 views-$(1): $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 cts-$(1): $(BUILD)/$(1)/cts.odb
+groute-$(1): $(BUILD)/$(1)/groute.odb
 eco-$(1): $(BUILD)/$(1)/eco.odb
 # The route is done when the router's own check of the final database finds
 # nothing.

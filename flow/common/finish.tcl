@@ -9,17 +9,9 @@ detailed_route -check_only -output_drc $build_dir/final_drc.rpt
 # OUTPUTS
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-set physical_masters {}
-foreach master [[ord::get_db] getLibs] {
-  foreach cell [$master getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} {
-      lappend physical_masters [$cell getName]
-    }
-  }
-}
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells $physical_masters $build_dir/final.v
+write_verilog -remove_cells [physical_masters] $build_dir/final.v
 write_sdc -no_timestamp $build_dir/final.sdc
 
 # EXTRACTION

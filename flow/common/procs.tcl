@@ -629,3 +629,77 @@ proc settle_tree {} {
   report_clock_skew
   report_clock_latency
 }
+
+# Masters that carry no logic, left out of a written netlist
+proc physical_masters {} {
+  set names {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
+# PATH LISTS
+# The worst setup path of each of the worst endpoints: startpoint, endpoint
+# and slack in ps, for sorting into path classes.
+proc write_path_list {path count} {
+  set file [open $path w]
+  puts $file "startpoint\tendpoint\tslack_ps"
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    puts $file [format "%s\t%s\t%.1f" $start $end [get_property $path_end slack]]
+  }
+  close $file
+}
+
+# Every hold buffer with the pins that its chain of hold buffers ends on, and
+# the setup slack through it. A chain that ends only on scan inputs serves a
+# shift path, any other a functional one.
+proc hold_chain_sinks {inst} {
+  set sinks {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {^hold[0-9]} [$load getName]]} {
+      lappend sinks {*}[hold_chain_sinks $load]
+    } else {
+      lappend sinks [$load getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+proc write_hold_buffers {path} {
+  set file [open $path w]
+  puts $file "buffer\tmaster\tkind\tsetup_slack_ps\tsinks"
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold[0-9]} $name]} {
+      continue
+    }
+    set sinks [hold_chain_sinks $inst]
+    set kind shift
+    foreach sink $sinks {
+      if {![regexp {/SI$} $sink]} {
+        set kind functional
+      }
+    }
+    if {![llength $sinks]} {
+      set kind unconnected
+    }
+    set slack [get_property [get_pins $name/Y] slack_max]
+    puts $file [format "%s\t%s\t%s\t%.1f\t%s" $name [[$inst getMaster] getName] $kind $slack [join $sinks ,]]
+  }
+  close $file
+}

@@ -1,25 +1,11 @@
 source [file dirname [info script]]/stage.tcl
 
 # READ
-read_stage $build_dir/cts.odb 1
+read_stage $build_dir/groute.odb 1
 
 # GLOBAL ROUTE
-# Overflow stops the stage here, ahead of detailed routing.
-global_route -congestion_report_file $build_dir/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# The guides of the repaired placement are made again for the detailed router.
+global_route -congestion_report_file $build_dir/congestion_final.rpt
 
 # DECAP AND FILL
 # Decap cells carry M1 inside, so they go in ahead of detailed routing.
