@@ -5,7 +5,7 @@ if {![info exists ::env(SDC_MODE)] || $::env(SDC_MODE) ni {func shift}} {
 set mode $::env(SDC_MODE)
 
 # CLOCK
-set period [expr {$mode eq "func" ? 889 : 10000}]
+set period [expr {$mode eq "func" ? 800 : 10000}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

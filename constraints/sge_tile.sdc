@@ -5,7 +5,7 @@ if {![info exists ::env(SDC_MODE)] || $::env(SDC_MODE) ni {func shift}} {
 set mode $::env(SDC_MODE)
 
 # CLOCK
-set period [expr {$mode eq "func" ? 889 : 10000}]
+set period [expr {$mode eq "func" ? 800 : 10000}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -39,8 +39,8 @@ set_load 10 [all_outputs]
 # Budgets count from the mean clock arrival at the tile's registers. A bus
 # segment runs from one station to the next, one tile pitch (120.96 um):
 # half a pitch on each side of the boundary and a channel of at most 12 um
-# between them. Each side gets 45% of the cycle (400 ps in func), and 10%
-# (89 ps) stays for the channel and for the offset between the two
+# between them. Each side gets 45% of the cycle (360 ps in func), and 10%
+# (80 ps) stays for the channel and for the offset between the two
 # partitions' clock arrivals, so a port sees 55% of the cycle outside.
 # Reset and tile_id come from top registers or ties beside the south pins,
 # so 20% lies outside and 80% is left for the reset tree. Scan ports are

@@ -3,7 +3,7 @@
 VERILATOR ?= verilator
 BENCH_BUILD ?= build/bench
 BENCH_THREADS ?= 4
-BENCH_PERIOD_NS ?= 0.889
+BENCH_PERIOD_NS ?= 0.8
 BENCH_TESTS := workload capacity stalls malformed core_reset apb_reset review apb_snapshot apb_unmapped
 
 RTL_FILES := rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(sort $(wildcard rtl/*.sv)))
