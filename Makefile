@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/handoff/handoff.mk
 -include flow/power/breakdown.mk
 -include flow/spare.mk
+-include flow/constraints.mk
 -include flow/power/power.mk
 
 .DEFAULT_GOAL := help
@@ -105,7 +106,8 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 # from the layout flow: the main partition through placement and the
 # equivalence of its last netlist. Each step runs even when an earlier one
 # failed, and the last line counts them.
-CI_STEPS = ci-function flow-ci check-floorplan-fails check-spare-fails $(EARLY_TARGETS)
+CI_STEPS = ci-function flow-ci check-floorplan-fails check-spare-fails check-constraints check-constraints-fails \
+	$(EARLY_TARGETS)
 CI_CHECKS_sge_top = lock,design,bench,coverage,mutants
 CI_CHECKS_sge_tile = lock,design,bench,mutants
 CI_CHECKS_sge_merge = lock,design,bench,mutants
@@ -133,7 +135,7 @@ ci:
 # Every level is rebuilt, the partitions are signed off side by side, then
 # the top, and the project's checks follow. Each step runs even when an
 # earlier one failed, and each step's log stays in $(BUILD)/signoff.
-SIGNOFF_STEPS = signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
+SIGNOFF_STEPS = check-constraints check-constraints-fails signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
 	flat-timing bus-plan check-model check-model-fails latency-netlist targets targets-fails \
 	check-floorplan check-floorplan-fails check-spare-fails check-abstract check-abstract-fails \
 	scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails latency \
@@ -180,6 +182,7 @@ help:
 	@echo "  xcheck-netlist, xcheck-netlist-fails   four-state reset check on the routed netlists, and a broken copy"
 	@echo "  check-abstract, check-abstract-fails   the top's abstracts against release 1.1's checksums"
 	@echo "  check-spare-fails  spare groups that the floorplan check must refuse"
+	@echo "  check-constraints, check-constraints-fails   constraints against release 1.3's with only the allowed changes, and a copy without the macro derates"
 	@echo "  power-breakdown    power by unit and group from each level's sign-off run"
 	@echo "  ci                 what CI runs on every landing"
 	@echo "  signoff            the whole rebuild and sign-off of every level, and the project's checks"
