@@ -66,7 +66,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.key
 
 $(BUILD)/$(1)/groute.key: $(BUILD)/$(1)/cts.odb $(GROUTE_FILES) flow/$(1)/setup.tcl $(2) FORCE
 	@$$(call content_key,$$(filter-out FORCE,$$^),groute)
-$(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/groute.v $(BUILD)/$(1)/groute.spef &: $(BUILD)/$(1)/groute.key
+$(BUILD)/$(1)/groute.odb $(BUILD)/$(1)/groute.v $(BUILD)/$(1)/groute_SS.spef $(BUILD)/$(1)/groute_FF.spef &: $(BUILD)/$(1)/groute.key
 	$(call stage_env,$(1)) $$(PNR) flow/common/groute.tcl > $(BUILD)/$(1)/groute.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/groute.log; exit 1; }
 

@@ -21,7 +21,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 # ESTIMATE
 # Slack on the global routes is what ideas are judged by, so the paths and
 # the hold buffers are listed here, and the netlist and the wires' estimate
-# are written for flat timing.
+# are written for flat timing (one SPEF a corner).
 estimate_parasitics -global_routing -spef_file $build_dir/groute.spef
 report_worst_slack -max
 report_worst_slack -min

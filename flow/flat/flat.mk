@@ -54,7 +54,7 @@ flat-sessions:
 	@missing=""; for file in $(flat_inputs) $(FLAT_SDC); do test -f $$file || missing="$$missing $$file"; done; \
 	  test -z "$$missing" || { echo "flat timing inputs missing:$$missing"; exit 1; }
 	mkdir -p $(FLAT_BUILD)
-	rm -f $(foreach session,$(FLAT_SESSIONS),$(addprefix $(FLAT_BUILD)/$(session).,summary segments paths clock))
+	rm -f $(foreach session,$(FLAT_SESSIONS),$(addprefix $(FLAT_BUILD)/$(session).,summary segments paths clock endpoints))
 	{ $(foreach level,$(FLAT_LEVELS),echo "$(level): $(FLAT_NETLIST_$(level)) $(foreach corner,$(FLAT_CORNERS),$(corner) $(FLAT_SPEF_$(level)_$(corner)))";) \
 	  echo "clocks: $(if $(filter 1,$(FLAT_CLOCK_TREE)),propagated,ideal)"; } > $(FLAT_BUILD)/inputs.txt
 	$(foreach session,$(FLAT_SESSIONS),\

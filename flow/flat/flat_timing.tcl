@@ -77,6 +77,17 @@ foreach check $checks {
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths_file
 }
 
+# WORST ENDPOINTS
+# The worst setup path of each of the 1,000 worst endpoints, for sorting into
+# path classes
+set list_file [open $out_dir/$run.endpoints w]
+puts $list_file "startpoint\tendpoint\tslack_ps"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  puts $list_file [format "%s\t%s\t%.1f" [get_full_name [get_property $path_end startpoint]] \
+                     [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+close $list_file
+
 # BUS SEGMENTS
 # A segment is every path through the pins that it crosses, from one station
 # to the next. Its start and end registers are kept for the bus plan.

@@ -33,6 +33,47 @@ balance_copies sge_tile {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_
 attach_macro_clocks $detached
 settle_tree
 
+# PORT REGISTERS
+# The stream budgets count from the mean clock arrival at the registers, so
+# a port register clocked early takes the difference straight out of its
+# 395 ps. Release 1.2's tree left them up to 33.5 ps off. Each leaf net's port
+# registers that arrive more than 6 ps ahead of the mean get a buffer of
+# their own on that net, and the step repeats, measured each time, until
+# none does.
+set stream_ports [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set port_registers {}
+foreach pin [concat [get_fanout -from $stream_ports -endpoints_only -flat] [get_fanin -to $stream_ports -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
+    dict set port_registers [get_full_name $cell]/CLK 1
+  }
+}
+set port_registers [dict keys $port_registers]
+puts "clock: [llength $port_registers] port registers"
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_register_arrival]
+  set early [dict create]
+  foreach pin $port_registers {
+    if {$mean - [late_arrival $pin] > 6.0} {
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+  }
+  puts [format "clock: round %d, mean %.1f ps, %d leaf nets with early port registers" $round $mean [dict size $early]]
+  if {![dict size $early]} {
+    break
+  }
+  set count 0
+  dict for {net pins} $early {
+    set name port_clock_delay_${round}_[incr count]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pins] -buffer_name $name -net_name $name
+  }
+  settle_tree
+}
+set offsets [lmap pin $port_registers {expr {[late_arrival $pin] - $mean}}]
+puts [format "clock: port registers from %.1f to %.1f ps of the mean" \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
 # PARTITION CLOCKS
 # Arrival at each partition's pin
 foreach block $blocks {

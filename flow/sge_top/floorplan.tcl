@@ -63,3 +63,30 @@ set ports [llength [port_bits *]]
 if {$placed != $ports} {
   error "pin table holds $placed pins for $ports ports"
 }
+
+# DISPATCH REGISTER
+# The dispatch register drives tile 0's west pins within 45% of the cycle,
+# while its macro side has the whole cycle. Left free at 800 ps, the placer
+# drew the A half of it 130 um west, next to the A value macros, and the
+# segment to tile 0 missed by 11 ps at global route. The register is held to
+# the column between the last B value macro and tile 0, north of the merge
+# partition, where the B half already sat.
+set last_macro [$block findInst u_b_values_3.u_ram]
+set first_tile [$block findInst u_tile_0]
+set merge [$block findInst u_merge]
+set column_x0 [[$last_macro getBBox] xMax]
+set column_x1 [[$first_tile getBBox] xMin]
+set column_y0 [[$merge getBBox] yMax]
+set column_y1 [expr {$column_y0 + 40000}]
+set region [odb::dbRegion_create $block dispatch_column]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $column_x0 $column_y0 $column_x1 $column_y1
+set group [odb::dbGroup_create $region dispatch_register]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match {u_dispatch.disp_*} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "dispatch register: $members flops in [expr {($column_x1 - $column_x0) / 1000.0}] x 40 um"
