@@ -61,6 +61,12 @@ read_rtl {*}$read_words {*}$sources
 set_thread_count $threads
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Synthesis margin: a late cell derate above the constraints' own, so that
+# sums and their carry networks are built for what layout loses after them
+if {[info exists option(late_derate)]} {
+    set_timing_derate -late $option(late_derate) -cell_delay
+}
+
 # An always-enabled gate would otherwise be dropped, and the flow counts on
 # every instantiated gate being there.
 set gates [get_cells -quiet -hierarchical u_icg]

@@ -28,6 +28,7 @@ synthesize = SDC_MODE=func $(SYNTH) $(SYNTH_SCRIPT) top=$(1) out=$(2) \
 	sdc=constraints/$(1).sdc files=$(3) \
 	macros=$(subst $(space),$(comma),$(strip $(4))) \
 	boxes=$(subst $(space),$(comma),$(strip $(5))) threads=$(THREADS) \
+	$(if $(SYNTH_LATE_DERATE_$(1)),late_derate=$(SYNTH_LATE_DERATE_$(1))) \
 	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }; \
 	sed -n 's/^Note: \[FLOW-040\] /estimate /p' $(2)/synth.log >> $(2)/synth_summary.txt
 
