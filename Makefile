@@ -49,7 +49,13 @@ SYNTH_TARGETS = $(addprefix synth-,$(LEVELS))
 $(SYNTH_TARGETS): synth-%: $(BUILD)/%/synth.v
 
 $(BUILD)/%/synth.key: FORCE
-	@$(call content_key,designs/$*.json $(call design_files,$*) constraints/$*.sdc $(SYNTH_SCRIPT),$(SYNTH))
+	@$(call content_key,designs/$*.json $(call design_files,$*) constraints/$*.sdc $(SYNTH_SCRIPT),$(SYNTH) $(SYNTH_LATE_DERATE_$*))
+
+# A late cell derate of 1.10 in synthesis, over the constraints' 1.05, has
+# sums and their carry networks built for what layout loses after them: at
+# 800 ps the tile's accumulate adders came out as ripple chains without it
+# and missed the floor at global route (+3.3 ps, against +35.2 with it).
+$(foreach level,$(LEVELS),$(eval SYNTH_LATE_DERATE_$(level) ?= 1.10))
 
 # The file list is written by the synthesis recipe, because the key already
 # holds its content and a separate rule would rerun synthesis on every call.
@@ -136,7 +142,7 @@ ci:
 # the top, and the project's checks follow. Each step runs even when an
 # earlier one failed, and each step's log stays in $(BUILD)/signoff.
 SIGNOFF_STEPS = check-constraints check-constraints-fails signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
-	flat-timing bus-plan check-model check-model-fails latency-netlist targets targets-fails \
+	flat-timing flat-floor flat-floor-fails bus-plan check-model check-model-fails latency-netlist targets targets-fails \
 	check-floorplan check-floorplan-fails check-spare-fails check-abstract check-abstract-fails \
 	scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails latency \
 	compare-cycles compare-cycles-fails bench-power bench-power-fails power-breakdown

@@ -64,6 +64,27 @@ flat-sessions:
 flat-timing: flat-sessions
 	$(PYTHON) flow/flat/flat_report.py --dir $(FLAT_BUILD) --sessions "$(FLAT_SESSIONS)" --inputs $(FLAT_BUILD)/inputs.txt
 
+# MARGIN FLOOR
+# The flat report holds every check to zero. The specification's floor asks
+# +20 ps of setup at SS and +15 ps of hold at FF, in both modes, of the last
+# flat run. The failing case is a copy of its summaries with func setup at SS
+# 0.1 ps under the floor.
+SETUP_FLOOR ?= 20
+HOLD_FLOOR ?= 15
+flat_floor = $(PYTHON) flow/flat/margin_floor.py --modes "$(FLAT_MODES)" \
+	--floor setup:SS:$(SETUP_FLOOR) --floor hold:FF:$(HOLD_FLOOR)
+
+.PHONY: flat-floor flat-floor-fails
+flat-floor:
+	$(flat_floor) --dir $(FLAT_BUILD)
+
+flat-floor-fails:
+	rm -rf $(FLAT_BUILD)/floor_case && mkdir -p $(FLAT_BUILD)/floor_case
+	cp $(FLAT_BUILD)/*.summary $(FLAT_BUILD)/floor_case/
+	awk -F '\t' -v OFS='\t' '$$3 == "setup" { $$4 = sprintf("%.1f", $(SETUP_FLOOR) - 0.1) } { print }' \
+	  $(FLAT_BUILD)/func_SS.summary > $(FLAT_BUILD)/floor_case/func_SS.summary
+	if $(flat_floor) --dir $(FLAT_BUILD)/floor_case; then echo "the margin floor check passed a setup slack under the floor"; exit 1; fi
+
 # LATENCIES ON THE TOP NETLIST
 # The latency testbench on the top's netlist with both partitions' netlists,
 # the same netlists as flat timing. Cell models come from the kit's typical
@@ -113,3 +134,5 @@ targets-fails:
 bus-plan:
 	$(PYTHON) flow/flat/bus_plan.py --segments $(FLAT_BUILD)/func_SS.segments --worst $(FLAT_BUILD)/segments.tsv \
 	  --inputs $(FLAT_BUILD)/inputs.txt -o $(FLAT_BUILD)/bus_plan.txt
+	$(PYTHON) flow/flat/segment_slack.py --dir $(FLAT_BUILD) --sessions "$(FLAT_SESSIONS)"
+
