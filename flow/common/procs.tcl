@@ -703,3 +703,4 @@ proc write_hold_buffers {path} {
   }
   close $file
 }
+

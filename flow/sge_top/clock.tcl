@@ -3,6 +3,24 @@
 # clocked well ahead of the dispatch registers that read them.
 set detached [detach_macro_clocks $macro_masters]
 
+# PORT REGISTERS
+# The stream budgets count from the mean clock arrival at the registers, so a
+# port register clocked off that mean takes the difference out of its 395 ps.
+# The tree builder left them 4 to 30 ps late around the west pins, behind the
+# branches that it slows to balance (release 1.2: up to 33.5 ps). Their clock
+# pins are given a latency of -20 ps, which the tree builder builds as skew.
+set stream_ports [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set port_pins {}
+foreach pin [concat [get_fanout -from $stream_ports -endpoints_only -flat] [get_fanin -to $stream_ports -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
+    dict set port_pins [get_full_name $cell]/CLK 1
+  }
+}
+set port_pins [dict keys $port_pins]
+puts "clock: [llength $port_pins] port registers"
+set_clock_latency -20 [get_pins $port_pins]
+
 # TRUNK AND PARTITION PINS
 # The clock enters on the west edge by the spine. Every partition's clock pin
 # sits on its south edge over the spine, and the spine holds the top's only
@@ -14,7 +32,7 @@ set clock_skew 30
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -max_skew $clock_skew
+  -max_skew $clock_skew -latency_as_skew
 set_propagated_clock [all_clocks]
 
 # TILE COPIES
@@ -33,29 +51,18 @@ balance_copies sge_tile {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_
 attach_macro_clocks $detached
 settle_tree
 
-# PORT REGISTERS
-# The stream budgets count from the mean clock arrival at the registers, so
-# a port register clocked early takes the difference straight out of its
-# 395 ps. Release 1.2's tree left them up to 33.5 ps off. Each leaf net's port
-# registers that arrive more than 6 ps ahead of the mean get a buffer of
-# their own on that net, and the step repeats, measured each time, until
-# none does.
-set stream_ports [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set port_registers {}
-foreach pin [concat [get_fanout -from $stream_ports -endpoints_only -flat] [get_fanin -to $stream_ports -startpoints_only -flat]] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
-    dict set port_registers [get_full_name $cell]/CLK 1
-  }
-}
-set port_registers [dict keys $port_registers]
-puts "clock: [llength $port_registers] port registers"
+# PORT REGISTERS, EARLY ONES
+# Port registers that the tree still clocks more than 10 ps ahead of the mean
+# get a buffer of their own on their net, measured and repeated. A buffer adds
+# 15 to 20 ps even at its largest size, so a tighter bound would only push
+# them as far late.
+set port_window 10.0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   set mean [mean_register_arrival]
   set early [dict create]
-  foreach pin $port_registers {
-    if {$mean - [late_arrival $pin] > 6.0} {
+  foreach pin $port_pins {
+    if {[late_arrival $pin] - $mean < -$port_window} {
       dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
     }
   }
@@ -65,13 +72,40 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set count 0
   dict for {net pins} $early {
+    set cell [expr {[llength $pins] <= 8 ? "BUFx2_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
     set name port_clock_delay_${round}_[incr count]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pins] -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name $name -net_name $name
   }
   settle_tree
 }
-set offsets [lmap pin $port_registers {expr {[late_arrival $pin] - $mean}}]
-puts [format "clock: port registers from %.1f to %.1f ps of the mean" \
+# A buffer that took its group more than 8 ps past the mean goes one size up,
+# which drives the same pins sooner.
+set late_window 8.0
+set buffer_sizes {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_register_arrival]
+  set resized 0
+  foreach inst [get_cells port_clock_delay_*] {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/Y]] -filter "direction == input"]
+    set worst [tcl::mathfunc::max {*}[lmap pin $loads {expr {[late_arrival [get_full_name $pin]] - $mean}}]]
+    set size [lsearch $buffer_sizes [get_property $inst ref_name]]
+    if {$worst > $late_window && $size >= 0 && $size < [llength $buffer_sizes] - 1} {
+      replace_cell [get_full_name $inst] [lindex $buffer_sizes [expr {$size + 1}]]
+      incr resized
+    }
+  }
+  puts "clock: round $round, $resized port delay buffers one size up"
+  if {!$resized} {
+    break
+  }
+  settle_tree
+}
+
+estimate_parasitics -placement
+set mean [mean_register_arrival]
+set offsets [lmap pin $port_pins {expr {[late_arrival $pin] - $mean}}]
+puts [format "clock: port registers from %+.1f to %+.1f ps of the mean" \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # PARTITION CLOCKS
