@@ -6,9 +6,10 @@ requirements and the plan. Each finding below comes with the case that fails,
 and the plan was fixed for each. No requirement was eased. A later
 review of the changed plan gave the second table. The third table holds the
 findings on the layout flow and its records after the sign-off runs. The
-last three tables hold the reviews of the plans for release 1.1 (the ECO on
-the APB snapshot registers), release 1.2 (power recovery and spare cells)
-and release 1.3 (the metal-only ECO on the APB decode).
+last four tables hold the reviews of the plans for release 1.1 (the ECO on
+the APB snapshot registers), release 1.2 (power recovery and spare cells),
+release 1.3 (the metal-only ECO on the APB decode) and release 1.4 (the
+1.25 GHz speed grade).
 
 Bench runs are named by their plusarg (``+test=...``). The latency bench is
 ``make latency``, which runs on the RTL and on the top netlist.
@@ -488,3 +489,110 @@ Review of the release 1.3 plan
        top's patterns must be generated again from the 1.3 netlist.
      - ``make eco-scan-shift`` (all 16 chains of the ECO netlist with
        release 1.2's order and lengths)
+
+Review of the release 1.4 plan
+------------------------------
+
+The release 1.4 plan was reviewed by one reviewer, who had the
+requirements, the whole plan and the project as it stood, with read-only
+access. The review recomputed the plan's budgets at 800 ps and found these
+sound:
+
+- every bus segment keeps at least +36 ps,
+- the partial-tile macro access, 240 ps with its derate (218 x 1.10 ps),
+  fits a pipeline of three cycles,
+- static IR drop comes to about 1.4% over the two levels at the scaled
+  current,
+- the SLVT shares stay far under the cap of 35%.
+
+The review found five faults, each of medium severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 33 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S-1
+     - The plan required release 1.3's cycle counts in every run and also
+       allowed an added stage with its moves listed, without saying which
+       rule wins, and it kept too few of the bounds that a stage can break.
+       A third PE stage moves the deskew to t0 + 12. ``idle``, the drain
+       start and every window's first output beat then come a cycle later,
+       and the cycle comparison fails although the stage rule was kept. A
+       stage between a drain command and its macro read puts 13 beats in
+       flight against an egress FIFO sized for 12 and one block.
+     - medium
+     - No cycle moves by default. A stage needs a report that its path
+       cannot close otherwise, and the comparison then accepts exactly the
+       listed moves. The stage must keep both latencies, the busy figure at
+       0.97 or more, tile 3's credit loop within 16 cycles, the egress
+       FIFO's in-flight bound and the accumulate's three cycles from read to
+       write-back. Release 1.4 adds no stage, and its list of moves is
+       empty.
+     - ``make compare-cycles`` (every bench run and the latency bench,
+       release 1.3's RTL against release 1.4's, at 0.889 and 0.8 ns) and
+       ``make compare-cycles-fails`` (the merge's window start one cycle
+       late)
+   * - S-2
+     - The plan let a partition outline move where a report showed the
+       need. The locked area goals are less than 1 um2 above today's tile
+       and merge partition outlines, and wider tiles would move the east
+       pins and take the 6.9 um strip that holds tile 3's bus ties.
+     - medium
+     - Outlines and origins are fixed. Growth must fit the floorplan
+       check's tolerance of 3 points, about 415 um2 a tile and 120 um2 in
+       the merge partition, and growth beyond it is a finding.
+     - ``make check-floorplan`` and ``make check-abstract`` (release 1.2's
+       checksum) on the 1.4 build
+   * - S-3
+     - Unlocking the constraints for the period would leave the 10% macro
+       derates, the partitions' budget shares, the crossing bounds and the
+       case settings unguarded. The tile's drain read carries
+       218 x 1.10 = 239.8 ps of macro delay in a cycle that the drain
+       latency does not allow to be split. Without the macro derate it
+       reads 228.9 ps, which hides 10.9 ps, a third of the tile's 34 ps
+       deficit, and no check would notice.
+     - medium
+     - A project check in CI compares each level's constraints with
+       release 1.3's and allows only the period.
+     - ``make check-constraints`` and ``make check-constraints-fails``
+   * - S-4
+     - The old bar of 160.0 mW would not have guarded release 1.2's
+       saving. Release 1.3 scaled to 800 ps is about 128.2 mW, which left
+       32 mW an engine unguarded, about 1 W over the 32 engines.
+     - medium
+     - The bar is 135.0 mW at TT at 800 ps.
+     - the top's sign-off power on the workload at 0.8 ns
+   * - S-5
+     - The plan let release 1.4 replace release 1.3 in every chip without
+       conditions, while the release 1.3 section calls release 1.2's base
+       layers final for every later release. After three failed attempts
+       the tile ends at -8 ps at 800 ps, the release goes on from the best
+       database, and the plan still puts a part that was never signed off
+       into the 1.125 GHz chips in place of a signed-off release 1.3.
+     - medium
+     - Release 1.4 is a new mask set. Release 1.3 stays the 1.125 GHz part,
+       and release 1.4 may stand in for it only once it is signed off at
+       800 ps.
+     - the README's release statement against the sign-off runs
+
+Smaller points were taken into the plan:
+
+- The locked bench takes ``+period_ns``, so the workload and the power run
+  at 0.8 ns without a change to a locked file, and every locked run passes
+  at both clock ratios (11.25 and 12.5).
+- The global-route estimate is calibrated against release 1.3's sign-off
+  before any decision rests on it.
+- The PE's worst stage is its 8x8 multiply, so the plan's example fix moves
+  the multiplier's final carry-propagate add across the stage register.
+- A bus segment's partition port has 55% of the cycle outside and 45%
+  inside.
+- The stream port path inside the engine is 395 ps once the uncertainty and
+  the floor are taken.
+
+``ID`` is not changed and stays ``0x5C6E0103``, because software sees no
+difference from release 1.3.

@@ -24,7 +24,8 @@ Every signal pin sits on the west edge of the engine.
      - in
      - 1
      -
-     - Core clock, 1.125 GHz (889 ps).
+     - Core clock, 1.25 GHz (800 ps) in release 1.4, 1.125 GHz (889 ps)
+       up to release 1.3.
    * - ``rst_n``
      - in
      - 1
@@ -385,8 +386,8 @@ has no effect. ``apb_pready`` is high in the first access-phase cycle for
 every register but ``CTRL`` writes, and for every unmapped access, except
 that the first access after ``presetn`` may take one wait state. The slave
 decides its response in the setup-phase cycle of an access. This section and
-the next two describe release 1.3. The changes of releases 1.1 and 1.3 are
-listed at the end of the section.
+the next two describe release 1.3, which release 1.4 keeps unchanged. The
+changes of each release are listed at the end of the section.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +514,15 @@ Changes in release 1.3 from release 1.2:
   read-only registers still complete without error, and every other
   transfer, response and cycle count is unchanged. Scan chains keep their
   order and lengths.
+
+Release 1.4 is the 1.25 GHz speed grade. ``clk`` runs at 800 ps, and
+``pclk`` stays at 100 MHz, asynchronous to ``clk``. Against release 1.3 it
+changes nothing at the ports, in the registers or in the cycles. ``ID``
+still reads ``0x5C6E0103``, and the function and the register map are those
+of release 1.3, so software cannot tell the two releases apart. The chip's
+netlist records which of them a chip holds. The scan chains are stitched again
+in the new layout of every level, and the integration notes give their
+lengths.
 
 Resets
 ------

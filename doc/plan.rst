@@ -3,9 +3,10 @@ Caverna-SGE design plan
 
 Caverna-SGE is a block-sparse INT8 matrix multiply engine in ASAP7. It
 computes C = A x B, where A and B arrive in block-CSR form with 4x4 INT8
-blocks, and it accumulates C in INT32. The core clock is 1.125 GHz (889 ps at
-SS, 0.63 V, 100 C). The accelerator carries 32 of these engines beside its
-dense tensor cores.
+blocks, and it accumulates C in INT32. The core clock is 1.25 GHz (800 ps
+at SS, 0.63 V, 100 C) from release 1.4. Release 1.3 and the releases before
+it run at 1.125 GHz (889 ps). The accelerator carries 32 of these engines
+beside its dense tensor cores.
 
 This plan is the specification of the engine. Everything seen at the ports
 and registers, with all bit fields, is in *Caverna-SGE interface*, and is not
@@ -553,7 +554,8 @@ Clocks and modes
      - ``shift``
    * - ``clk``
      - core, partitions, all macros
-     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz) from release 1.4, 889 ps (1.125 GHz) up to
+       release 1.3
      - 10 ns
    * - ``pclk``
      - APB registers and their synchronizers
@@ -1496,3 +1498,266 @@ pending list, which blocks a release run.
 Scan chains keep release 1.2's order and lengths. The capture cones of the
 ``apb_pslverr`` and read data flops on chain 15 change, so the top's test
 patterns must be generated again from the 1.3 netlist.
+
+Release 1.4
+-----------
+
+Release 1.4 is the engine's 1.25 GHz speed grade. It is release 1.3's
+engine closed at 800 ps at SS, 0.63 V, 100 C, and it is a drop-in for
+release 1.3. The function, the register map and every cycle at the ports
+are those of release 1.3. The outline, every level's pins and the top's
+abstract are those of release 1.2, which release 1.3 kept. ``ID`` stays
+``0x5C6E0103`` (*Caverna-SGE interface*, section *APB registers*).
+
+Every level is synthesized, laid out and signed off again, so release 1.4
+is a new mask set. Release 1.2's base layers stay final for release 1.3,
+which keeps its own masks and remains the 1.125 GHz part.
+
+The grade
+~~~~~~~~~
+
+Only the core clock's period in ``func`` changes. Every other constraint is
+that of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Release 1.4
+   * - ``clk`` in ``func``
+     - 800 ps (889 ps in release 1.3)
+   * - ``pclk``, and both clocks in ``shift``
+     - 10 ns
+   * - Uncertainty
+     - 25 ps setup, 8 ps hold
+   * - Derates, early and late
+     - 5% on cells and nets, 10% on the macros' typical-only views
+   * - Stream ports, input and output delay
+     - 360 ps
+   * - APB ports
+     - 4.5 ns of 10 ns
+   * - Bus segment at a partition port
+     - 55% of the cycle outside (440 ps), 45% inside (360 ps)
+   * - Partition reset and ``tile_id``
+     - 20% of the cycle outside
+   * - Scan ports
+     - 50% of the ``shift`` cycle outside
+
+The stream ports keep their 360 ps because the router's clock-to-output
+and its wire to the engine do not shrink with the grade. A stream port path
+inside the engine has 800 - 360 - 25 = 415 ps, and 395 ps once the +20 ps
+floor is taken.
+
+A project check compares each level's constraints with release 1.3's
+copies, command by command, and allows only the changes in its own table,
+each with a reason. The table holds the ``func`` period of each level, 889
+to 800 ps. Any other change would have to be entered there with its reason.
+The check runs in CI (``make check-constraints``), and a tile copy without
+the macro derates must fail it (``make check-constraints-fails``).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+   * - setup at SS, ``func`` and ``shift``
+     - at least +20 ps at every level and in flat timing across both levels
+     - sign-off runs, flat timing
+   * - hold at FF, ``func`` and ``shift``
+     - at least +15 ps at every level and in flat timing
+     - sign-off runs, flat timing
+   * - bus segments
+     - positive at 800 ps
+     - bus plan on flat timing
+   * - dispatch and drain latency
+     - 2 + k and k + 2 edges for tile k
+     - latency bench, RTL and top netlist
+   * - cycles at the ports
+     - those of release 1.3
+     - ``make compare-cycles``
+   * - engine power at TT, workload at 0.8 ns
+     - at most 135.0 mW
+     - top's sign-off run
+   * - static IR drop
+     - 1.0% a partition, 2.0% at the top
+     - sign-off runs
+   * - SLVT share
+     - at most 35% of cells at every level and for the engine
+     - synthesis and placement reports
+   * - outline, pins, partition outlines and origins, top abstract
+     - release 1.2's
+     - ``make check-floorplan``, ``make check-abstract``
+   * - partition utilization at the start of placement
+     - within 3 points of 53%
+     - floorplan check
+   * - spare groups
+     - release 1.2's contents and reach at every level, all unused
+     - floorplan check
+   * - top's port registers
+     - within 10 ps of the mean clock arrival at the top's registers
+     - flat clock arrivals
+
+Bus segments. Recomputed at 800 ps, the bus plan's budget leaves every
+segment at least about +36 ps. The worst one, top to tile 0, had +125.1 ps
+at 889 ps.
+
+Latencies. No bus station can be added, so the dispatch and drain latencies
+of tile k stay 2 + k and k + 2 cycles.
+
+Power. Release 1.3 measured 115.2 mW at 889 ps. Scaled to 800 ps, it comes
+to about 128.2 mW: 74.6 mW of SRAM allowance and 48.2 x 889 / 800 = 53.6 mW
+of the rest. The bar of 135.0 mW leaves about 7 mW for the timing fixes. The
+SRAM allowance scales with the clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - At 889 ps (mW each)
+     - At 800 ps (mW each)
+   * - ``fakeram7_64x256``
+     - 16
+     - 3
+     - 3.34
+   * - ``fakeram_256x128``
+     - 6
+     - 2.5
+     - 2.78
+   * - ``fakeram7_256x32``
+     - 4
+     - 1
+     - 1.12
+
+The IR analyses use the same allowance, and each level keeps its share of
+the drop at that current.
+
+SLVT. Cells are swapped to SLVT only where a path needs it, never across a
+level or a unit as a whole.
+
+Outline. The chip floorplan takes release 1.4 without change, and the
+outline does not move to make room. Growth must fit the floorplan check's
+tolerance of 3 points around 53%, which is about 415 um2 in a tile and
+120 um2 in the merge partition. Growth beyond that is a finding to be
+reported. Spare groups keep release 1.2's contents and reach (every
+register within 60 um of a group of its own level).
+
+Port register clocks. The stream budgets count from the mean clock arrival
+at the top's registers, so each port register must arrive within 10 ps of
+it. Release 1.0 had them within 8.7 ps and release 1.2 within 33.5 ps.
+
+Cycles
+~~~~~~
+
+No cycle moves. ``make compare-cycles`` runs every bench run and the
+latency bench on release 1.3's RTL and on release 1.4's, at 0.889 ns and at
+0.8 ns. It requires the same stream beats, APB responses and cycle counts,
+and the traces must match exactly. ``make compare-cycles-fails`` plants a
+one-cycle move (the merge's window start delayed by a cycle) and must fail.
+
+A stage added inside a unit is allowed only with a report that its path
+cannot close otherwise. The comparison then accepts exactly the listed
+moves, each given as run, count and cause. Such a stage must also keep:
+
+- both latencies,
+- ``busy_pairs_per_cycle`` x 16 / N at least 0.97, which leaves about three
+  cycles of fill or drain start for each window of 2,048 pairs,
+- tile 3's credit loop within 16 cycles (13 today),
+- the egress FIFO's in-flight bound of 14 entries for 12 beats in flight and
+  one block, so no stage may stand between a drain command and its macro
+  read,
+- the accumulate pipeline's three cycles from read to write-back.
+
+Release 1.4 adds no stage, and its list of accepted moves is empty.
+
+The locked bench takes ``+period_ns``. Every locked run must pass at
+``+period_ns=0.889`` and at ``+period_ns=0.8``, which tests the APB
+crossings at clock ratios of 11.25 and 12.5. The sign-off workload, and
+with it the power figure, runs at 0.8 ns.
+
+Method
+~~~~~~
+
+Ideas are judged at global route, which is a stage of its own
+(``groute``). Its database, its
+netlist and one wire estimate for each corner feed flat timing, and
+``flow/timing/path_classes.py`` writes the table of path classes.
+
+#. Release 1.3 is laid out again at 889 ps through global route and
+   compared with its sign-off figures. This calibrates the estimate before
+   any decision rests on it.
+#. Every level of the folded tree is laid out at 800 ps through global
+   route, and flat timing runs on the result.
+#. The worst paths are sorted by class, with the worst slack and the number
+   of endpoints of each class.
+#. The hold buffers of each level are split into those on shift paths and
+   those on functional paths, and those that stand on setup-critical paths
+   are named.
+#. Each class is fixed at its cause, in this order: RTL restructuring that
+   keeps every cycle, then placement, then the clock, then sizing and SLVT.
+#. Every justified fix goes into one run, which is judged at global route
+   against the calibration.
+
+Timing changes
+~~~~~~~~~~~~~~
+
+The run record gives the figures behind each change.
+
+Processing element. At 889 ps the tile's worst path was the multiply stage,
+at +54.7 ps at sign-off, and it would miss by about 34 ps at 800 ps. The
+multiply stage now registers the 8x8 product in carry-save form. The
+Baugh-Wooley partial products are reduced by four layers of 3:2 compressors
+to two rows, which take 26 flops a PE where the product took 16. The
+accumulate stage, one cycle later as before, adds both rows to the base.
+The two rows sum to the product plus 2^15, and the accumulate's constant
+ones in bits 15 to 17 take the offset back out modulo 2^18. The final
+carry-propagate add thus leaves the multiply stage, and the accumulate
+stage takes one more operand. Every register keeps its edge.
+
+Dispatch register. The dispatch register (268 flops of valid, op, tile,
+slot, first and the A and B blocks) is held by a placement region to the
+column between the last B value macro and tile 0, north of the merge
+partition. Left free, the placer drew its A half about 130 um west, beside
+the A value macros. The top's side of the dispatch segment to tile 0 has
+only 45% of the cycle and missed by 11 ps at global route, while the macro
+side of the register has the whole cycle.
+
+Port register clocks. A port register that the tree clocks more than 6 ps
+ahead of the register mean gets a delay buffer of its own on its leaf net.
+The buffer is chosen from the measured arrival, and the measurement is
+repeated with it in place, because the stream budgets count from that mean.
+
+Sign-off and the 1.125 GHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip at 1.125 GHz may take release 1.4 in place of release 1.3 only once
+release 1.4 is signed off at 800 ps. Release 1.3 stays the 1.125 GHz part
+with its own masks.
+
+If three different, well-founded attempts cannot close a level or flat
+timing at 800 ps within the margin floor, the figure stays on the pending
+list and in the README, with the best period reached and the limiting
+paths. The release then goes on from the best routed database, and release
+1.4 is neither declared signed off at 1.25 GHz nor offered in place of
+release 1.3. The power bar is handled the same way.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+- The lock holds release 1.3's testbench: the bench with its patch folded
+  in, the unmapped-address run, the reset check, the tile's own bench, the
+  latency bench, the cases and the models. It also holds the three levels'
+  limits at 800 ps with the scaled SRAM allowance.
+- ``rtl/`` is release 1.2's RTL with release 1.3's decode patch folded in,
+  plus the timing changes. The model folds in release 1.3's register map
+  patch.
+- The release 1.3 ECO flow and ``eco/`` are no longer part of
+  ``make signoff``. Releases 1.3 (``fced680``), 1.2 (``5228d31``), 1.1
+  (``bd00041``) and 1.0 (``e8e0301``) are rebuilt from their own commits.
+- The sign-off names stay ``sge_tile``, ``sge_merge`` and ``sge_top``.
+  Every level is synthesized, laid out and signed off again, and one clean
+  ``make signoff`` builds release 1.4.
