@@ -704,3 +704,34 @@ proc write_hold_buffers {path} {
   close $file
 }
 
+# STREAM PORT REGISTERS
+# Clock pins of the registers that the stream inputs feed (side in), that
+# feed the stream outputs (side out), or both (side any), and how far their
+# clock arrives from the mean at the top's registers
+proc stream_port_registers {{side any}} {
+  set inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
+  set outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+  set found {}
+  if {$side ne "out"} {
+    lappend found {*}[get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {$side ne "in"} {
+    lappend found {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  set pins {}
+  foreach pin $found {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
+      dict set pins [get_full_name $cell]/CLK 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc port_register_offsets {pins} {
+  set mean [mean_register_arrival]
+  set offsets [lmap pin $pins {expr {[late_arrival $pin] - $mean}}]
+  puts [format "clock: %d port registers from %+.1f to %+.1f ps of the mean of %.1f ps" [llength $pins] \
+          [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+}
+

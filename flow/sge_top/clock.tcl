@@ -8,18 +8,15 @@ set detached [detach_macro_clocks $macro_masters]
 # port register clocked off that mean takes the difference out of its 395 ps.
 # The tree builder left them 4 to 30 ps late around the west pins, behind the
 # branches that it slows to balance (release 1.2: up to 33.5 ps). Their clock
-# pins are given a latency of -20 ps, which the tree builder builds as skew.
-set stream_ports [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
-set port_pins {}
-foreach pin [concat [get_fanout -from $stream_ports -endpoints_only -flat] [get_fanin -to $stream_ports -startpoints_only -flat]] {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell ne "" && [string match SDFH* [get_property $cell ref_name]]} {
-    dict set port_pins [get_full_name $cell]/CLK 1
-  }
-}
-set port_pins [dict keys $port_pins]
-puts "clock: [llength $port_pins] port registers"
-set_clock_latency -20 [get_pins $port_pins]
+# pins are given a negative latency, which the tree builder builds as skew:
+# 20 ps for the registers that the inputs feed, which came out 15 to 24 ps
+# late, and 8 ps for the output registers, which came out 7 to 12 ps late
+# and, asked for 20 ps, ended 21 ps early once routed.
+set port_pins [stream_port_registers]
+set output_pins [stream_port_registers out]
+puts "clock: [llength $port_pins] port registers, [llength $output_pins] of them at outputs"
+set_clock_latency -20 [get_pins [stream_port_registers in]]
+set_clock_latency -8 [get_pins $output_pins]
 
 # TRUNK AND PARTITION PINS
 # The clock enters on the west edge by the spine. Every partition's clock pin
@@ -103,10 +100,7 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 estimate_parasitics -placement
-set mean [mean_register_arrival]
-set offsets [lmap pin $port_pins {expr {[late_arrival $pin] - $mean}}]
-puts [format "clock: port registers from %+.1f to %+.1f ps of the mean" \
-        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+port_register_offsets $port_pins
 
 # PARTITION CLOCKS
 # Arrival at each partition's pin

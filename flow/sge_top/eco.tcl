@@ -34,4 +34,5 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 30 -skip_pin_swap
 eco_close $before
+port_register_offsets [stream_port_registers]
 exit
