@@ -6,17 +6,21 @@ set detached [detach_macro_clocks $macro_masters]
 # PORT REGISTERS
 # The stream budgets count from the mean clock arrival at the registers, so a
 # port register clocked off that mean takes the difference out of its 395 ps.
-# The tree builder left them 4 to 30 ps late around the west pins, behind the
-# branches that it slows to balance (release 1.2: up to 33.5 ps). Their clock
-# pins are given a negative latency, which the tree builder builds as skew:
-# 20 ps for the registers that the inputs feed, which came out 15 to 24 ps
-# late, and 8 ps for the output registers, which came out 7 to 12 ps late
-# and, asked for 20 ps, ended 21 ps early once routed.
+# Release 1.2's tree left them up to 33.5 ps late. Sign-off's own extraction
+# put this tree's input registers (those that the stream inputs feed) 6.5 to
+# 15.6 ps late and its output registers 6.5 ps early to 13.3 ps late. The
+# input registers' clock pins are asked for a latency of -5 ps and the output
+# registers' for 0 ps, which the tree builder builds as skew; that brought
+# every port register within 8 ps of the mean at sign-off. Left without a
+# latency, the output registers are not held to the tree's aim, and the top
+# then missed setup and hold by far. Asked for -10 ps, the input registers
+# came out 8 to 21 ps early, so the figure is set by sign-off's measurement,
+# not by the tree's own estimate.
 set port_pins [stream_port_registers]
 set output_pins [stream_port_registers out]
 puts "clock: [llength $port_pins] port registers, [llength $output_pins] of them at outputs"
-set_clock_latency -20 [get_pins [stream_port_registers in]]
-set_clock_latency -8 [get_pins $output_pins]
+set_clock_latency -5 [get_pins [stream_port_registers in]]
+set_clock_latency 0 [get_pins $output_pins]
 
 # TRUNK AND PARTITION PINS
 # The clock enters on the west edge by the spine. Every partition's clock pin
