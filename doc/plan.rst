@@ -1718,18 +1718,30 @@ ones in bits 15 to 17 take the offset back out modulo 2^18. The final
 carry-propagate add thus leaves the multiply stage, and the accumulate
 stage takes one more operand. Every register keeps its edge.
 
-Dispatch register. The dispatch register (268 flops of valid, op, tile,
-slot, first and the A and B blocks) is held by a placement region to the
-column between the last B value macro and tile 0, north of the merge
-partition. Left free, the placer drew its A half about 130 um west, beside
-the A value macros. The top's side of the dispatch segment to tile 0 has
-only 45% of the cycle and missed by 11 ps at global route, while the macro
-side of the register has the whole cycle.
+Synthesis derate. Synthesis maps every level with a late cell derate of
+1.10, against the constraints' 1.05, so that sums and their carry networks
+are built for the delay that layout adds after synthesis. Without it, the
+tile's accumulate adders came out as ripple chains, and the tile stood at
++3.3 ps at global route. With it, the tile stood at +35.2 ps, for 12 um2 of
+area. The constraints themselves do not change.
 
-Port register clocks. A port register that the tree clocks more than 6 ps
-ahead of the register mean gets a delay buffer of its own on its leaf net.
-The buffer is chosen from the measured arrival, and the measurement is
-repeated with it in place, because the stream budgets count from that mean.
+Column in front of tile 0. The top's side of the dispatch segment to tile 0
+has 45% of the cycle. Placement put about 350 cells, most of them the
+dispatcher's, in the column between the last B value macro and tile 0's
+west pins. A region whose group holds no cell keeps the legalizer from
+placing any cell in the lower 40 um of that column. A region that held the
+dispatch register itself was tried first and overflowed global routing in
+the column.
+
+Port register latencies. The stream budgets count from the mean clock arrival
+at the top's registers, so the tree builder is asked for a latency of -5 ps
+at the clock pins of the registers that the stream inputs feed and for
+0 ps at the output registers. It builds these latencies as skew. A port
+register that the tree still clocks more than 10 ps ahead of the mean gets
+a delay buffer of its own on its leaf net, and a buffer that takes its
+registers more than 8 ps past the mean goes one size up. The latencies are
+set from sign-off's measurement of the arrivals, not from the tree
+builder's own estimate, since the two differ by several picoseconds.
 
 Sign-off and the 1.125 GHz part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -64,13 +64,15 @@ if {$placed != $ports} {
   error "pin table holds $placed pins for $ports ports"
 }
 
-# DISPATCH REGISTER
-# The dispatch register drives tile 0's west pins within 45% of the cycle,
-# while its macro side has the whole cycle. Left free at 800 ps, the placer
-# drew the A half of it 130 um west, next to the A value macros, and the
-# segment to tile 0 missed by 11 ps at global route. The register is held to
-# the column between the last B value macro and tile 0, north of the merge
-# partition, where the B half already sat.
+# COLUMN IN FRONT OF TILE 0
+# The dispatch segment to tile 0 has 45% of the cycle on the top's side.
+# Placement put 354 cells, 198 of them the dispatcher's, in the column between
+# the last B value macro and tile 0's west pins. A region whose group holds no
+# cell keeps the legalizer from placing any other cell in the lower 40 um of
+# that column. With the column clear, the top gained 11.5 ps of setup at
+# sign-off and its worst port register came 5 ps nearer the register mean. A
+# region that held the dispatch register itself overflowed global routing in
+# this column.
 set last_macro [$block findInst u_b_values_3.u_ram]
 set first_tile [$block findInst u_tile_0]
 set merge [$block findInst u_merge]
@@ -81,12 +83,5 @@ set column_y1 [expr {$column_y0 + 40000}]
 set region [odb::dbRegion_create $block dispatch_column]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $column_x0 $column_y0 $column_x1 $column_y1
-set group [odb::dbGroup_create $region dispatch_register]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match {u_dispatch.disp_*} [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "dispatch register: $members flops in [expr {($column_x1 - $column_x0) / 1000.0}] x 40 um"
+odb::dbGroup_create $region dispatch_column_keepout
+puts [format "column kept clear: %.1f x %.1f um" [expr {($column_x1 - $column_x0) / 1000.0}] [expr {($column_y1 - $column_y0) / 1000.0}]]
