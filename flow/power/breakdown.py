@@ -164,12 +164,10 @@ def plain(name):
     return name.strip().lstrip("\\")
 
 
-def read_netlist(folder):
-    """{instance: {pin: net}} of the final netlist."""
-    path = need(folder / "layout" / "final.v")
-    text = path.read_text()
+def netlist_instances(path):
+    """(cell, instance, connections) for each instance of a flat netlist."""
+    text = need(path).read_text()
     body = text.split(");", 1)[1] if ");" in text else ""
-    pins = {}
     for statement in body.split(";"):
         statement = statement.strip()
         if not statement or statement.startswith(("input", "output", "inout", "wire", "assign", "endmodule", "//")):
@@ -177,10 +175,26 @@ def read_netlist(folder):
         match = NETLIST_INSTANCE.match(statement + ";")
         if not match:
             raise Failure(f"{path}: unparsed statement {statement[:80]!r}")
-        pins[plain(match[2])] = {pin: plain(net) for pin, net in NETLIST_PIN.findall(match[3]) if net}
+        yield match[1], plain(match[2]), match[3]
+
+
+def read_netlist(folder):
+    """{instance: {pin: net}} of the final netlist."""
+    path = folder / "layout" / "final.v"
+    pins = {}
+    for _, instance, connections in netlist_instances(path):
+        pins[instance] = {pin: plain(net) for pin, net in NETLIST_PIN.findall(connections) if net}
     if not pins:
         raise Failure(f"{path}: no instances")
     return pins
+
+
+def read_netlist_cells(path):
+    """{instance: cell} of a final netlist."""
+    cells = {instance: cell for cell, instance, _ in netlist_instances(path)}
+    if not cells:
+        raise Failure(f"{path}: no instances")
+    return cells
 
 
 # CLASSIFICATION
@@ -192,23 +206,29 @@ def unit_of(name, groups, cell=""):
     return "(top-level clock tree)" if groups.get(name) == "clock" else "(top-level cells)"
 
 
-def classify(rows, groups, views, allowance, activity):
-    """Per instance: {group: W}. The clock share of a macro is an estimate from its view and clock pin rate."""
+def classify(rows, groups, views, allowance, activity=None):
+    """Per instance: {group: W}. The clock share of a macro is an estimate from its view and clock pin rate.
+
+    Without activity (a run copied without it), a macro's internal and switching power stay together as sram_dynamic.
+    """
     split, macros, partitions = {}, {}, {}
     for name, (cell, internal, switching, leakage) in rows.items():
         parts = defaultdict(float)
         if cell in views:
-            clock, rise, fall = views[cell]
-            rate = activity.get(f"{name}.{clock}")
-            if rate is None:
-                raise Failure(f"no activity on {name}.{clock}")
-            estimate = rate[0] / 2 * (rise + fall)
-            if estimate > internal * 1.001:
-                raise Failure(f"{name}: clock estimate {estimate * 1e3:.4f} mW exceeds its internal power")
+            if activity is None:
+                parts["sram_dynamic"] = internal + switching
+            else:
+                clock, rise, fall = views[cell]
+                rate = activity.get(f"{name}.{clock}")
+                if rate is None:
+                    raise Failure(f"no activity on {name}.{clock}")
+                estimate = rate[0] / 2 * (rise + fall)
+                if estimate > internal * 1.001:
+                    raise Failure(f"{name}: clock estimate {estimate * 1e3:.4f} mW exceeds its internal power")
+                parts["sram_clock"] = min(estimate, internal)
+                parts["sram_other"] = internal - parts["sram_clock"] + switching
             if cell not in allowance:
                 raise Failure(f"no macro_mw for {cell}")
-            parts["sram_clock"] = min(estimate, internal)
-            parts["sram_other"] = internal - parts["sram_clock"] + switching
             parts["sram_leakage"] = leakage
             parts["sram_allowance"] = allowance[cell] / 1e3
             macros[name] = cell
@@ -230,6 +250,7 @@ GROUPS = [
     ("sram_leakage", "SRAM leakage"),
     ("sram_allowance", "SRAM allowance (macro_mw)"),
     ("sram_other", "SRAM other internal and output switching"),
+    ("sram_dynamic", "SRAM internal and switching (clock included)"),
     ("clock_tree", "Clock tree (buffers, ICG cells, clock net switching)"),
     ("registers", "Registers"),
     ("combinational", "Combinational"),
@@ -334,6 +355,13 @@ def mw(watts):
     return f"{watts * 1e3:.3f}"
 
 
+def check_rows(level, instances, rows):
+    # Every netlist instance must have its row, so a lost line fails even where its power is below the tolerance.
+    lost = sorted(set(instances) - set(rows))
+    if lost:
+        raise Failure(f"{level}: {len(lost)} netlist instances have no row in instances.tsv, such as {lost[0]}")
+
+
 def analyse(level, folder, allowance):
     figures = read_report(folder)
     rows = read_instances(folder)
@@ -341,10 +369,7 @@ def analyse(level, folder, allowance):
     activity = read_activity(folder)
     views = read_macro_views(folder)
     pins = read_netlist(folder)
-    # Every netlist instance must have its row, so a lost line fails even where its power is below the tolerance.
-    lost = sorted(set(pins) - set(rows))
-    if lost:
-        raise Failure(f"{level}: {len(lost)} netlist instances have no row in instances.tsv, such as {lost[0]}")
+    check_rows(level, pins, rows)
     split, macros, partitions = classify(rows, groups, views, allowance, activity)
     by_unit = check_sums(level, figures, split, rows, groups, views)
     main_clock = max(clocks, key=lambda source: activity.get(source, (0, 0))[0])
