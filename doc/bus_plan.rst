@@ -37,38 +37,38 @@ Every tile has its stations at the same place, one tile pitch apart.
    * - dispatch register
      - top
      - 268
-     - 134.3
-     - 73.8
+     - 108.3
+     - 80.9
    * - dispatch station, tile k
      - ``u_tile_k``
      - 268
-     - 286.4 + 120.96 k
+     - 287.3 + 120.96 k
      - 55.6
    * - drain station, tile k
      - ``u_tile_k``
      - 257
-     - 244.0 + 120.96 k
+     - 244.1 + 120.96 k
      - 98.4
    * - return station, tile k
      - ``u_tile_k``
      - 8
-     - 265.9 + 120.96 k
-     - 116.5
+     - 251.0 + 120.96 k
+     - 116.8
    * - drain register (with the drain's own counters)
      - top
      - 263
-     - 89.7
-     - 39.9
+     - 92.0
+     - 35.9
    * - return register
      - top
      - 8
-     - 126.4
-     - 83.6
+     - 131.9
+     - 84.9
    * - pair port registers
      - ``u_merge``
-     - 30
-     - 180.5
-     - 39.8
+     - 29
+     - 181.6
+     - 39.9
 
 Segment lengths
 ---------------
@@ -80,10 +80,11 @@ station to station. Inside a tile a segment runs from the station to the
 pins on the far edge, and from the near edge to the next station.
 
 The segments that end in the top are longer than a pitch. The placer put the
-top's dispatch register 71 um west of tile 0's west edge, beside the value
-macros that feed it, and the drain register 116 um west of that edge, beside
-the egress FIFO that it feeds. This is further west than the plan's floorplan
-draws them, but both segments keep over 120 ps of setup slack, so the
+top's dispatch register about 100 um west of tile 0's west edge, beside the
+value macros that feed it, and the drain register about 115 um west of that
+edge, beside the egress FIFO that it feeds. This is further west than the
+plan's floorplan draws them. At 800 ps the dispatch segment to tile 0 is the
+tightest of all (+36.8 ps), and the drain segment keeps +63.6 ps, so the
 registers stay where the placer put them.
 
 Segments
@@ -111,115 +112,115 @@ hold slack and far more setup slack.
    * - dispatch
      - value macros
      - top dispatch register
-     - 51.1
+     - 31.0
      -
      - M2 to M7 (not measured)
-     - 250.8 (func SS)
-     - 186.2 (func FF)
+     - 319.4 (func SS)
+     - 169.6 (func FF)
    * - dispatch
      - top dispatch register
      - tile 0
-     - 170.3
-     - M6 73%, M5 12%, M4 11%
-     - M5 26%, M3 25%, M7 18%, M6 14%, M4 13%
-     - 125.1 (func SS)
-     - 84.8 (func FF)
+     - 204.3
+     - M6 73%, M5 15%, M4 9%
+     - M3 29%, M5 28%, M7 25%, M6 10%, M4 7%
+     - 36.8 (func SS)
+     - 122.0 (func FF)
    * - dispatch
      - tile 0
      - tile 1
      - 121.0
-     - M6 73%, M5 12%, M4 11%
+     - M6 73%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 425.2 (func SS)
-     - 94.7 (func FF)
+     - 364.9 (func SS)
+     - 105.3 (func FF)
    * - dispatch
      - tile 1
      - tile 2
      - 121.0
-     - M6 73%, M5 12%, M4 11%
+     - M6 73%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 439.1 (func SS)
-     - 94.9 (func FF)
+     - 368.7 (func SS)
+     - 93.0 (func FF)
    * - dispatch
      - tile 2
      - tile 3
      - 121.0
-     - M6 73%, M5 12%, M4 11%
+     - M6 73%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 430.3 (func SS)
-     - 98.5 (func FF)
+     - 377.1 (func SS)
+     - 89.5 (func FF)
    * - drain
      - tile 3
      - tile 2
      - 121.0
-     - M6 87%, M4 7%
+     - M6 86%, M4 8%
      - M6 100% (channel)
-     - 423.1 (func SS)
-     - 88.4 (func FF)
+     - 317.4 (func SS)
+     - 93.3 (func FF)
    * - drain
      - tile 2
      - tile 1
      - 121.0
-     - M6 87%, M4 7%
+     - M6 86%, M4 8%
      - M6 100% (channel)
-     - 414.2 (func SS)
-     - 92.3 (func FF)
+     - 317.5 (func SS)
+     - 84.2 (func FF)
    * - drain
      - tile 1
      - tile 0
      - 121.0
-     - M6 87%, M4 7%
+     - M6 86%, M4 8%
      - M6 100% (channel)
-     - 416.4 (func SS)
-     - 84.6 (func FF)
+     - 329.4 (func SS)
+     - 77.2 (func FF)
    * - drain
      - tile 0
      - top drain register
-     - 212.4
-     - M6 87%, M4 7%
-     - M6 73%, M5 11%, M7 5%, M2 5%
-     - 173.8 (func SS)
-     - 94.4 (func FF)
+     - 214.8
+     - M6 86%, M4 8%
+     - M5 31%, M6 29%, M3 17%, M4 10%, M2 8%, M7 5%
+     - 63.6 (func SS)
+     - 104.5 (func FF)
    * - return
      - tile 3
      - tile 2
      - 121.0
-     - M6 95%
+     - M6 96%
      - M6 100% (channel)
-     - 496.6 (func SS)
-     - 96.1 (func FF)
+     - 394.8 (func SS)
+     - 105.0 (func FF)
    * - return
      - tile 2
      - tile 1
      - 121.0
-     - M6 95%
+     - M6 96%
      - M6 100% (channel)
-     - 488.1 (func SS)
-     - 100.0 (func FF)
+     - 394.9 (func SS)
+     - 96.8 (func FF)
    * - return
      - tile 1
      - tile 0
      - 121.0
-     - M6 95%
+     - M6 96%
      - M6 100% (channel)
-     - 490.2 (func SS)
-     - 92.3 (func FF)
+     - 406.7 (func SS)
+     - 89.0 (func FF)
    * - return
      - tile 0
      - top return register
-     - 172.3
-     - M6 95%
-     - M6 85%, M4 10%
-     - 394.7 (func SS)
-     - 126.1 (func FF)
+     - 151.0
+     - M6 96%
+     - M6 55%, M2 22%, M4 21%
+     - 399.4 (func SS)
+     - 88.4 (func FF)
    * - pair
      - ``u_merge``
      - top dispatch queues
-     - 84.3
+     - 92.6
      -
      - M2 to M7 (not measured)
-     - 280.9 (func SS)
-     - 51.9 (func FF)
+     - 235.7 (func SS)
+     - 76.4 (func FF)
 
 Layer shares are the routed length of the nets at the bus pins, by layer,
 inside the tile and in the top. Every channel is crossed on straight M6
@@ -227,10 +228,10 @@ alone, between pins at the same height. Over a tile the top has only M7,
 which runs north to south, so no top wire of these buses runs over a tile.
 The M7 share of the top's segments lies in the west end.
 
-The segments between tiles differ by up to 14 ps in setup slack, because
+The segments between tiles differ by up to 12 ps in setup slack, because
 each tile's clock pin is reached at a slightly different time by the top's
 tree (within 8 ps by design, see *Caverna-SGE design plan*, section *Clocks
-and modes*), and each tile's registers then arrive between 0.3 and 6.2 ps
+and modes*), and each tile's registers then arrive between 5.8 and 13.0 ps
 ahead of the top's.
 
 Feedthrough ports
@@ -289,12 +290,12 @@ Flat timing reads the sign-off runs' own extraction of each level, at SS and
 at FF, and propagates the clocks through the top's tree and the partitions'
 trees.
 
-- The flat run meets setup and hold in both modes: ``func`` setup 49.1 ps at
-  SS, hold 51.3 ps at SS and 24.0 ps at FF, and ``shift`` setup 4,120.6 ps
-  with the same hold figures. No endpoint fails.
-- The partitions' flops are clocked from 9.7 ps to 0.3 ps before the top's
-  own flops at SS, on average (mean arrivals of 400.0 to 409.4 ps against
-  the top's 409.7 ps). Every segment that starts in one level and ends in
+- The flat run meets setup and hold in both modes at 800 ps: ``func`` setup
+  36.8 ps at SS, hold 54.7 ps at SS and 22.6 ps at FF, and ``shift`` setup
+  4,060.5 ps with the same hold figures. No endpoint fails.
+- The partitions' flops are clocked from 13.0 ps to 2.0 ps before the top's
+  own flops at SS, on average (mean arrivals of 414.0 to 425.0 ps against
+  the top's 427.0 ps). Every segment that starts in one level and ends in
   another includes that offset.
 - The macros have a typical view only, which the SDC derates by 10% both
   ways, so the value-read segment rests on that model.

@@ -493,10 +493,8 @@ Review of the release 1.3 plan
 Review of the release 1.4 plan
 ------------------------------
 
-The release 1.4 plan was reviewed by one reviewer, who had the
-requirements, the whole plan and the project as it stood, with read-only
-access. The review recomputed the plan's budgets at 800 ps and found these
-sound:
+The review of the release 1.4 plan recomputed its budgets at 800 ps and
+found these sound:
 
 - every bus segment keeps at least +36 ps,
 - the partial-tile macro access, 240 ps with its derate (218 x 1.10 ps),
