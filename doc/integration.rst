@@ -14,6 +14,141 @@ release commit. That run built the delivered views and signed off every
 level, and the README names the commit. Each later sign-off run replaces
 these figures with its own.
 
+Release 1.4
+-----------
+
+Release 1.4 is the 1.25 GHz grade of the engine: ``clk`` at 800 ps in
+``func``. It is release 1.3's function, register map and cycles at every
+port (``ID`` stays ``0x5C6E0103``), and it keeps release 1.2's outline,
+pins, partition outlines and LEF abstract, which release 1.3 kept. Every
+level was synthesized and laid out again, so release 1.4 is a new mask set.
+What changes for the chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``clk`` in ``func``
+     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz); ``pclk`` and both clocks in ``shift`` stay at
+       10 ns
+   * - LEF abstract, outline and pins
+     - release 1.2's
+     - unchanged, with release 1.2's checksum
+   * - Masks
+     - release 1.2's base layers, 12 layers changed by the ECO
+     - every layer new
+   * - Engine power, workload at TT
+     - 115.2 mW at 889 ps
+     - 128.6 mW at 800 ps
+   * - Static IR drop (VDD, VSS)
+     - tile 0.22%, 0.33%; merge 0.40%, 0.40%; top 0.85%, 0.81%
+     - tile 0.27%, 0.41%; merge 0.27%, 0.22%; top 0.84%, 0.95%
+   * - Scan chains
+     - 16 chains, release 1.2's order and lengths
+     - the same chains, each tile's two now 2,228 flops long (2,148);
+       patterns must come from the 1.4 netlists
+   * - Timing model
+     - release 1.3's
+     - every arc moved (below)
+   * - Hand-off folder
+     - ``build/sge_top_eco/handoff`` of commit ``fced680``
+     - ``build/sge_top/handoff``
+
+Release 1.3 stays the 1.125 GHz part with its own masks. A chip at
+1.125 GHz may take release 1.4 in place of release 1.3 only once release
+1.4 is signed off at 800 ps, which the README states with its commit. Run at
+889 ps, every internal path of release 1.4 gains 89 ps of setup, while its
+hold checks and its port arcs do not depend on the period.
+
+Power and IR feeds
+~~~~~~~~~~~~~~~~~~
+
+The supply pins and straps are release 1.2's, and the IR analysis feeds
+each rail at the same 96 points (*Power*). The engine draws 128.6 mW
+on the workload at TT and 0.8 ns, against 115.2 mW for release 1.3 at
+889 ps, so the chip grid above the engine carries about 1.12 times
+release 1.3's current. The SRAM allowance scales with the clock (3.34 mW for
+each 64x256 macro, 2.78 mW for each 256x128 and 1.12 mW for each 256x32).
+
+Timing arcs of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every one of the 1,196 arcs of the top's models moved against release 1.3's,
+since every cell and wire is new. ``make compare-models
+OLD_HANDOFF=...`` with release 1.3's hand-off gives the largest entry of each
+port group's tables, corner by corner. The entries that matter most, at SS
+unless the row says FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.3
+     - Release 1.4
+   * - ``clk`` minimum period
+     - 826.8 ps
+     - 769.6 ps
+   * - ``clk`` insertion, latest (``max_clock_tree_path``)
+     - 459.4 ps
+     - 456.5 ps
+   * - ``m_axis_tdata`` clock-to-output
+     - 853.8 ps
+     - 861.4 ps
+   * - ``m_axis_tvalid`` clock-to-output
+     - 886.2 ps
+     - 822.3 ps
+   * - ``s_axis_tready`` clock-to-output
+     - 913.4 ps
+     - 849.2 ps
+   * - ``s_axis_tlast`` setup
+     - 53.6 ps
+     - -13.4 ps
+   * - ``s_axis_tvalid`` setup
+     - -47.5 ps
+     - -9.3 ps
+   * - ``m_axis_tready`` setup
+     - 61.0 ps
+     - 26.1 ps
+   * - ``apb_psel`` setup
+     - 453.5 ps
+     - 357.4 ps
+   * - ``apb_paddr`` setup
+     - 710.5 ps
+     - 723.8 ps
+   * - ``apb_pwdata`` hold at FF
+     - +4.3 ps
+     - +12.1 ps
+   * - ``apb_psel`` hold at FF
+     - +4.7 ps
+     - +11.1 ps
+   * - ``apb_pwrite`` hold at FF
+     - +2.2 ps
+     - +9.0 ps
+   * - ``apb_paddr`` hold at FF
+     - +11.6 ps
+     - +3.1 ps
+
+The stream arcs are the largest entries of their tables, at the largest
+load and slew. The port registers stand within 10 ps of the mean clock
+arrival at the top's registers, so the stream budgets of *Port timing*
+hold at 800 ps with the 360 ps at the ports. The APB hold arcs at FF rise by
+up to 8 ps, which the bridge's hold time at the engine's pins must cover.
+Every APB setup arc stays far inside the 4.5 ns budget.
+
+Scan and test patterns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's and the merge partition's chains keep release 1.3's order and
+lengths, and their listings are unchanged. Each tile's two chains grow
+from 2,148 to 2,228 flops, since every PE registers its product in two rows
+(26 flops in place of 16). The chain listings in the hand-off give each
+chain's flops in order. Release 1.4 is a new mask set, and its test patterns
+must be generated from its own netlists (``sge_top.v``, ``sge_tile.v`` and
+``sge_merge.v`` of the hand-off). No pattern of release 1.3 applies.
+
 Release 1.3
 -----------
 
@@ -653,7 +788,7 @@ in ``func`` as well, so that the flow, which repairs in ``func``, also
 repairs it for ``shift``.
 
 ``rst_n`` and ``presetn`` are asynchronous. The engine's SDC bounds every
-path from ``rst_n`` to one core cycle (889 ps) and every path from
+path from ``rst_n`` to one core cycle (800 ps) and every path from
 ``presetn`` to one APB cycle (10 ns), with no hold check, because both pins
 assert at once and release through a synchronizer. The Liberty model
 carries the assertion arcs from ``rst_n`` to ``s_axis_tready`` and
@@ -752,13 +887,14 @@ counts from the mean clock arrival at the partition's own registers, which
 the SDC takes from the sign-off command's procedure
 (``at_mean_arrival clk``). The procedure names the clock pin of the register
 nearest that mean at every corner, and before the clock tree is built it
-gives the ideal clock. At the end of the layout flow of the release build
+gives the ideal clock. At the end of the layout flow of release 1.2's build
 it named ``u_accumulate.write_data[100]`` in the tile and
 ``g_row[0].u_cursor.g_slot[0].word[0]`` in the merge partition. The sign-off
 runs time each corner in a session of its own and name the register nearest
 the mean at that corner. The means were 154.7 ps (SS), 117.4 ps (TT) and
 97.5 ps (FF) in the tile and 105.9, 80.5 and 67.0 ps in the merge partition.
-The SDC rounds each budget to a whole picosecond. The shares are of the 889 ps cycle of ``func``, and
+The SDC rounds each budget to a whole picosecond. The shares are of the 800 ps cycle of ``func`` (889 ps
+in release 1.3), and
 ``shift`` applies the same shares to 10 ns.
 
 .. list-table::
@@ -775,56 +911,56 @@ The SDC rounds each budget to a whole picosecond. The shares are of the 889 ps c
      - ``disp_in_valid``, ``disp_in_op``, ``disp_in_tile``,
        ``disp_in_slot``, ``disp_in_first``, ``disp_in_a``, ``disp_in_b``
      - in
-     - 489 ps
+     - 440 ps
      - 55%
      - 5,500 ps
      - bus segment
    * - tile
      - ``disp_out_*``
      - out
-     - 489 ps
+     - 440 ps
      - 55%
      - 5,500 ps
      - bus segment
    * - tile
      - ``drain_in_valid``, ``drain_in_data``, ``ret_in``
      - in
-     - 489 ps
+     - 440 ps
      - 55%
      - 5,500 ps
      - bus segment
    * - tile
      - ``drain_out_valid``, ``drain_out_data``, ``ret_out``
      - out
-     - 489 ps
+     - 440 ps
      - 55%
      - 5,500 ps
      - bus segment
    * - tile
      - ``rst_n``, ``tile_id``
      - in
-     - 178 ps
+     - 160 ps
      - 20%
      - 2,000 ps
      - local source
    * - tile
      - ``scan_en``, ``scan_mode``
      - in
-     - 178 ps
+     - 160 ps
      - 20%
      - 2,000 ps
      - static
    * - tile
      - ``scan_in``
      - in
-     - 445 ps
+     - 400 ps
      - 50%
      - 5,000 ps
      - scan
    * - tile
      - ``scan_out``
      - out
-     - 445 ps
+     - 400 ps
      - 50%
      - 5,000 ps
      - scan
@@ -832,14 +968,14 @@ The SDC rounds each budget to a whole picosecond. The shares are of the 889 ps c
      - ``wr_valid``, ``wr_sel``, ``wr_addr``, ``wr_data``, ``win_start``,
        ``win_number``, ``win_count``, ``a_rows``
      - in
-     - 489 ps
+     - 440 ps
      - 55%
      - 5,500 ps
      - register to register
    * - merge
      - ``pair_ready``
      - in
-     - 489 ps
+     - 440 ps
      - 55%
      - 5,500 ps
      - register to register
@@ -847,35 +983,35 @@ The SDC rounds each budget to a whole picosecond. The shares are of the 889 ps c
      - ``pair_valid``, ``pair_end``, ``pair_refused``, ``pair_a_addr``,
        ``pair_b_addr``, ``pair_row``, ``pair_col``, ``busy``
      - out
-     - 489 ps
+     - 440 ps
      - 55%
      - 5,500 ps
      - register to register
    * - merge
      - ``rst_n``
      - in
-     - 178 ps
+     - 160 ps
      - 20%
      - 2,000 ps
      - local source
    * - merge
      - ``scan_en``, ``scan_mode``
      - in
-     - 178 ps
+     - 160 ps
      - 20%
      - 2,000 ps
      - static
    * - merge
      - ``scan_in``
      - in
-     - 445 ps
+     - 400 ps
      - 50%
      - 5,000 ps
      - scan
    * - merge
      - ``scan_out``
      - out
-     - 445 ps
+     - 400 ps
      - 50%
      - 5,000 ps
      - scan
@@ -900,7 +1036,7 @@ The derivations, as the SDCs state them:
   both modes (0 in ``func``, 1 in ``shift``), so their budget times no path.
 
 The other settings of each partition's SDC are those of the top: a period of
-889 ps in ``func`` and 10 ns in ``shift``, uncertainty of 25 ps for setup
+800 ps in ``func`` and 10 ns in ``shift``, uncertainty of 25 ps for setup
 and 8 ps for hold, derates of 5% early and late on cells and nets (10% on
 the SRAM macros, which have only a typical view), a ``BUFx4_ASAP7_75t_L``
 driving every input and 10 fF on every output. Flat timing across both
@@ -1000,7 +1136,7 @@ Clocks
      - ``func``
      - ``shift``
    * - ``clk``
-     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz), 889 ps in release 1.3
      - 10 ns
    * - ``pclk``
      - 10 ns (100 MHz)
@@ -1120,7 +1256,7 @@ Power by mode
 ~~~~~~~~~~~~~
 
 The ``func`` figures of the release build come from the workload run
-(``+test=workload``, 21.9 us with ``clk`` at 0.89 ns and ``pclk`` at 10 ns)
+(``+test=workload``, 24,823 cycles of ``clk`` at 0.8 ns, with ``pclk`` at 10 ns)
 at TT, with activity from a simulation without cell delays, so glitch power
 is left out.
 
@@ -1131,33 +1267,34 @@ is left out.
      - Power in ``func``
      - SRAM macros in it
    * - compute tile, each
-     - 20.4 mW
-     - 13.9 mW
+     - 22.6 mW
+     - 15.4 mW
    * - merge partition
-     - 5.9 mW
-     - 4.9 mW
+     - 6.6 mW
+     - 5.5 mW
    * - top, own cells and value macros
-     - 27.8 mW
-     - 18.6 mW
+     - 31.4 mW
+     - 20.6 mW
    * - engine
-     - 115.2 mW
+     - 128.6 mW
      - see below
 
 The top's run gives the engine's figure. It counts each partition at the
-power that the top's configuration assigns to it (20.36 mW a tile and
-5.94 mW for the merge partition, as the partitions' own runs measured
-them), 87.4 mW in all, and adds its own cells (9.2 mW) and the six value
+power that the top's configuration assigns to it (22.65 mW a tile and
+6.62 mW for the merge partition, as the partitions' own runs measured
+them), 97.2 mW in all, and adds its own cells (10.8 mW) and the six value
 macros.
 
 The macro figures rest on the kit's typical-only SRAM views. The analysis
-adds 3 mW for each 64x256 macro, 2.5 mW for each 256x128 macro and 1 mW for
-each 256x32 macro to the power of the workload, 67 mW in all for the
-engine's 26 macros, and the figures above include it.
+adds 3.34 mW for each 64x256 macro, 2.78 mW for each 256x128 macro and
+1.12 mW for each 256x32 macro to the power of the workload (release 1.3's
+3, 2.5 and 1 mW scaled to 800 ps), 74.6 mW in all for the engine's 26
+macros, and the figures above include it.
 
 No figure exists for ``shift``. The sign-off power analysis runs only the
 workload in ``func``, and the scan flush is not analysed for power. The
 ``func`` figure cannot be taken as a bound for ``shift``, where a random
-pattern toggles about half of the 26,930 chain flops on every edge,
+pattern toggles about half of the chain flops on every edge,
 although at 10 ns.
 
 IR drop
@@ -1176,29 +1313,30 @@ locked limits share the 3% out between them. The analysis runs at 0.7 V.
      - VSS (release build)
    * - compute tile, from its M6 straps
      - 1.0%
-     - 0.224% (1.57 mV)
-     - 0.333% (2.33 mV)
+     - 0.269% (1.88 mV)
+     - 0.408% (2.86 mV)
    * - merge partition, from its M6 straps
      - 1.0%
-     - 0.402% (2.81 mV)
-     - 0.403% (2.82 mV)
+     - 0.270% (1.89 mV)
+     - 0.222% (1.56 mV)
    * - top, from the feed points to the partition joints
      - 2.0%
-     - 0.845% (5.92 mV), beside ``u_merge``
-     - 0.808% (5.65 mV), beside ``u_merge``
+     - 0.842% (5.89 mV), at ``u_tile_1``'s joint
+     - 0.948% (6.63 mV), west of ``u_tile_0``
    * - engine, from the feed points to any cell
      - 3.0%
-     - at most 1.25%
-     - at most 1.21%
+     - at most 1.11%
+     - at most 1.36%
 
 The engine's figures add the top's worst drop to the worst partition's on
-each rail. On both rails the top's worst point is a clock buffer just west
-of the merge partition, which also has the larger of the two partitions'
-drops.
+each rail. On VDD the top's worst point is tile 1's joint to the top's
+grid. On VSS it is a buffer in the column west of tile 0, at (203.7, 109.1),
+and the tile has the larger of the two partitions' drops. Release 1.3 read
+0.85% and 0.81% at the top, and at most 1.25% and 1.21% over the engine.
 
 By budget the engine's limits take the whole 3%, and nothing in it is set
 aside for the chip grid. The drop in the chip grid above the feed points is
 outside this budget and must be covered by the chip's own. By measurement
-the engine leaves 1.75 points of the 3% unused on VDD and 1.79 points on
+the engine leaves 1.89 points of the 3% unused on VDD and 1.64 points on
 VSS. The chip team can rely on that margin only for the release that it
 integrates, because a later layout may use the full limits.

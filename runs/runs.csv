@@ -49,3 +49,15 @@ eco-1.3,sge_top,metal-only ECO,62.2,0.0,26.0,0,0,,release_1_3.rst
 release-1.3,sge_tile,signed off,54.7,0.0,24.2,0,0,9575,release_1_3.rst
 release-1.3,sge_merge,signed off,83.1,0.0,24.7,0,0,2294,release_1_3.rst
 release-1.3,sge_top_eco,signed off,68.2,0.0,25.2,0,0,85606,release_1_3.rst
+calibration-1.4,sge_tile,global route at 889 ps,15.5,0.0,25.0,,,,release_1_4.rst
+calibration-1.4,sge_merge,global route at 889 ps,71.3,0.0,25.1,,,,release_1_4.rst
+calibration-1.4,sge_top,global route at 889 ps,12.0,0.0,25.0,,,,release_1_4.rst
+baseline-1.4,sge_tile,global route at 800 ps,18.3,0.0,25.0,,,,release_1_4.rst
+baseline-1.4,sge_merge,global route at 800 ps,53.8,0.0,25.0,,,,release_1_4.rst
+baseline-1.4,sge_top,global route at 800 ps,-11.2,-19.9,25.0,,,,release_1_4.rst
+groute-1.4,sge_tile,global route at 800 ps,35.2,0.0,25.0,,,,release_1_4.rst
+groute-1.4,sge_merge,global route at 800 ps,78.1,0.0,25.1,,,,release_1_4.rst
+groute-1.4,sge_top,global route at 800 ps,19.7,0.0,25.0,,,,release_1_4.rst
+release-1.4,sge_tile,signed off,43.6,0.0,25.3,0,0,9661,release_1_4.rst
+release-1.4,sge_merge,signed off,85.3,0.0,25.9,0,0,2317,release_1_4.rst
+release-1.4,sge_top,signed off,33.7,0.0,22.6,0,0,85783,release_1_4.rst

@@ -23,9 +23,11 @@ power-breakdown:
 	  --output $(POWER_OUT)/sge_top.rst
 
 # RELEASE COMPARISON
-# Release 1.3's runs, netlists and configurations as copied out of its build
-# (its top run is sge_top_eco), against this build's runs at 800 ps.
-POWER13 ?= /var/cache/sge-power13
+# Release 1.3's power runs, netlists and configurations, made in a checkout of
+# its own commit and copied into POWER13 (its top run is sge_top_eco, and
+# each netlist is the layout/final.v of its run), against this build's runs
+# at 800 ps.
+POWER13 ?= $(BUILD)/release_1_3_power
 POWER13_TILE_RUN ?= $(POWER13)/sge_tile
 POWER13_MERGE_RUN ?= $(POWER13)/sge_merge
 POWER13_TOP_RUN ?= $(POWER13)/sge_top_eco
