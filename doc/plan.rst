@@ -1599,7 +1599,8 @@ Targets
      - floorplan check
    * - top's port registers
      - within 10 ps of the mean clock arrival at the top's registers
-     - flat clock arrivals
+     - the top's sign-off run, whose clock check bounds them at 40 ps and
+       gives the worst offset, read against 10 ps
 
 Bus segments. Recomputed at 800 ps, the bus plan's budget leaves every
 segment at least about +36 ps. The worst one, top to tile 0, had +125.1 ps
