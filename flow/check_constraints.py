@@ -9,12 +9,11 @@ FLOW = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FLOW)
 LEVELS = ["sge_tile", "sge_merge", "sge_top"]
 
-# The reference files are release 1.3's constraints as committed at fced680
-# (git show fced680:constraints/LEVEL.sdc), kept as plain copies because CI
+# The reference files are release 1.4's constraints as committed at 7348f79
+# (git show 7348f79:constraints/LEVEL.sdc), kept as plain copies because CI
 # checks out the tree without its history.
-REFERENCE = os.path.join(ROOT, "constraints", "release_1_3")
+REFERENCE = os.path.join(ROOT, "constraints", "release_1_4")
 CURRENT = os.path.join(ROOT, "constraints")
-CHANGES = os.path.join(ROOT, "constraints", "changes_1_4.toml")
 
 
 class Unparsed(Exception):
@@ -128,39 +127,6 @@ def read_commands(path):
     return commands
 
 
-def read_changes(path):
-    with open(path, "rb") as stream:
-        table = tomllib.load(stream)
-    unknown = set(table) - {"change"}
-    if unknown:
-        raise ValueError(f"unknown key {sorted(unknown)[0]}")
-    changes = []
-    for index, entry in enumerate(table.get("change", []), 1):
-        keys = {"level", "before", "after", "reason"}
-        if set(entry) != keys:
-            raise ValueError(f"entry {index} must hold exactly {', '.join(sorted(keys))}")
-        if not all(isinstance(entry[key], str) and entry[key].strip() for key in keys):
-            raise ValueError(f"entry {index} has an empty or non-string field")
-        if entry["level"] not in LEVELS:
-            raise ValueError(f"entry {index} names an unknown level {entry['level']}")
-        before, after = normalize(entry["before"]), normalize(entry["after"])
-        for command in (before, after):
-            try:
-                single = len(split_line(command, index, [])) == 1
-            except Unparsed:
-                single = False
-            if not single:
-                raise ValueError(f"entry {index} must hold one whole command on each side")
-        if before == after:
-            raise ValueError(f"entry {index} changes nothing")
-        key = (entry["level"], before, after)
-        if key in [(change["level"], change["before"], change["after"]) for change in changes]:
-            raise ValueError(f"entry {index} repeats an earlier one")
-        changes.append({"level": entry["level"], "before": before, "after": after,
-                        "reason": entry["reason"], "used": False})
-    return changes
-
-
 # COMPARISON
 def word_change(before, after):
     old, new = before.split(), after.split()
@@ -175,29 +141,12 @@ def where(block):
     return f" (in the block of '{block}')" if block else ""
 
 
-def compare(level, reference, current, changes, report):
-    """Report every difference that no entry of changes covers; return the count of allowed ones."""
+def compare(level, reference, current, report):
     old = [command for _, command, _ in reference]
     new = [command for _, command, _ in current]
     matcher = difflib.SequenceMatcher(None, old, new, autojunk=False)
-    hunks = []
-    allowed = 0
-    for tag, i1, i2, j1, j2 in matcher.get_opcodes():
-        if tag == "equal":
-            continue
-        removed = list(range(i1, i2))
-        added = list(range(j1, j2))
-        for change in changes:
-            if change["used"]:
-                continue
-            before = [i for i in removed if old[i] == change["before"]]
-            after = [j for j in added if new[j] == change["after"]]
-            if before and after:
-                removed.remove(before[0])
-                added.remove(after[0])
-                change["used"] = True
-                allowed += 1
-        hunks.append((removed, added))
+    hunks = [(list(range(i1, i2)), list(range(j1, j2)))
+             for tag, i1, i2, j1, j2 in matcher.get_opcodes() if tag != "equal"]
 
     # Moves, a command removed in one place and added in another
     pending_added = {j: new[j] for _, added in hunks for j in added}
@@ -212,7 +161,7 @@ def compare(level, reference, current, changes, report):
             old_line, _, old_block = reference[i]
             line, command, block = current[target]
             report.fail(level, f"moved: {command}",
-                        f"moved from release 1.3's line {old_line}{where(old_block)} "
+                        f"moved from release 1.4's line {old_line}{where(old_block)} "
                         f"to line {line}{where(block)}: {command}")
 
     for removed, added in hunks:
@@ -222,16 +171,15 @@ def compare(level, reference, current, changes, report):
             old_line, before, block = reference[i]
             line, after, _ = current[j]
             report.fail(level, f"changed: {before} -> {after}",
-                        f"changed at line {line} (release 1.3's line {old_line}){where(block)}: "
+                        f"changed at line {line} (release 1.4's line {old_line}){where(block)}: "
                         f"{before} -> {after} ({word_change(before, after)})")
         for i in removed[len(added):]:
             line, command, block = reference[i]
             report.fail(level, f"removed: {command}",
-                        f"removed release 1.3's line {line}{where(block)}: {command}")
+                        f"removed release 1.4's line {line}{where(block)}: {command}")
         for j in added[len(removed):]:
             line, command, block = current[j]
             report.fail(level, f"added: {command}", f"added at line {line}{where(block)}: {command}")
-    return allowed
 
 
 class Report:
@@ -245,7 +193,7 @@ class Report:
         print(f"{level}: FAIL {detail}")
 
 
-def check_level(level, reference_path, current_path, changes, report):
+def check_level(level, reference_path, current_path, report):
     commands = {}
     for side, path in (("reference", reference_path), ("current", current_path)):
         if not os.path.isfile(path):
@@ -255,39 +203,25 @@ def check_level(level, reference_path, current_path, changes, report):
             commands[side] = read_commands(path)
         except Unparsed as error:
             report.fail(level, f"unparsed: {side}", f"{path} cannot be read: {error}")
-    allowed = 0
     if len(commands) == 2:
-        allowed = compare(level, commands["reference"], commands["current"], changes, report)
-        for change in changes:
-            if not change["used"]:
-                report.fail(level, f"stale: {change['before']} -> {change['after']}",
-                            f"the allowed change {change['before']} -> {change['after']} matches nothing")
+        compare(level, commands["reference"], commands["current"], report)
     failed = report.counts.get(level, 0)
     sizes = [str(len(commands[side])) if side in commands else "no" for side in ("current", "reference")]
-    print(f"{level}: {sizes[0]} commands against release 1.3's {sizes[1]}, allowed changes {allowed}, "
+    print(f"{level}: {sizes[0]} commands against release 1.4's {sizes[1]}, "
           f"failures {failed}, {'FAIL' if failed else 'PASS'}")
-    return allowed
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", choices=LEVELS, help="a level to check (default every level)")
     parser.add_argument("--current", default=CURRENT, help="folder of the constraints to check")
-    parser.add_argument("--reference", default=REFERENCE, help="folder of release 1.3's constraints")
-    parser.add_argument("--changes", default=CHANGES, help="table of allowed changes")
+    parser.add_argument("--reference", default=REFERENCE, help="folder of release 1.4's constraints")
     parser.add_argument("--case", help="a folder with case.toml, for a known bad input")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the case fails exactly the differences that case.toml expects")
     args = parser.parse_args()
     if args.expect_fail and not args.case:
         parser.error("--expect-fail needs --case")
-
-    try:
-        changes = read_changes(args.changes)
-    except (OSError, tomllib.TOMLDecodeError, ValueError) as error:
-        print(f"FAIL table {args.changes}: {error}")
-        print("CONSTRAINTS FAIL: the table of allowed changes cannot be read")
-        return 1
 
     if args.case:
         try:
@@ -305,10 +239,8 @@ def main():
         paths = {level: os.path.join(args.current, f"{level}.sdc") for level in levels}
 
     report = Report()
-    allowed = 0
     for level in levels:
-        allowed += check_level(level, os.path.join(args.reference, f"{level}.sdc"), paths[level],
-                               [change for change in changes if change["level"] == level], report)
+        check_level(level, os.path.join(args.reference, f"{level}.sdc"), paths[level], report)
 
     if args.expect_fail:
         found = set(report.failures)
@@ -319,11 +251,10 @@ def main():
         refused = found == expected and len(found) > 0
         print(f"CONSTRAINTS CASE {'refused' if refused else 'not refused'} as expected")
         return 0 if refused else 1
-    table = os.path.relpath(args.changes)
     if report.failures:
-        print(f"CONSTRAINTS FAIL: failures {len(report.failures)}, allowed changes {allowed} of {table}")
+        print(f"CONSTRAINTS FAIL: failures {len(report.failures)} against release 1.4's constraints")
         return 1
-    print(f"CONSTRAINTS PASS: release 1.3's constraints but for allowed changes {allowed} of {table}")
+    print("CONSTRAINTS PASS: every level's constraints equal to release 1.4's, command by command")
     return 0
 
 

@@ -1,6 +1,6 @@
 # CONSTRAINTS
-# Each level's constraints against release 1.3's, differing only where the
-# table of allowed changes says
+# Each level's constraints against release 1.4's copies, with no change
+# allowed
 check-constraints:
 	$(PYTHON) flow/check_constraints.py
 

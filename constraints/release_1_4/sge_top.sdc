@@ -5,7 +5,7 @@ if {![info exists ::env(SDC_MODE)] || $::env(SDC_MODE) ni {func shift}} {
 set mode $::env(SDC_MODE)
 
 # CLOCKS
-set core_period [expr {$mode eq "func" ? 889 : 10000}]
+set core_period [expr {$mode eq "func" ? 800 : 10000}]
 set apb_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period [get_ports pclk]
