@@ -6,6 +6,7 @@ import os
 import re
 import sys
 import tomllib
+from collections import Counter
 
 from outline import check_outline
 
@@ -569,6 +570,10 @@ def reaches(design, loads, net, target, depth=4):
 
 
 def check_scan(design, settings, components, report, tied, routed=False):
+    """Chains from scan_in to scan_out, their clocks, synchronizers and cover.
+
+    Returns each scan_in port's chain as traced (None where the trace breaks)
+    and the clock port of every scan flop."""
     chains = chain_ports(settings["scan_chains"])
     connections(design)
     pin_net = design["pin_net"]
@@ -584,8 +589,9 @@ def check_scan(design, settings, components, report, tied, routed=False):
     output_of = {comp: net for net, comp in drivers.items()
                  if comp in flops and (comp, "QN") in [(c, p) for c, p in design["nets"][net]]}
 
-    seen = set()
-    for clock, inputs in chains.items():
+    # TRACE
+    traced = {}
+    for inputs in chains.values():
         for scan_in in inputs:
             scan_out = scan_in.replace("scan_in", "scan_out")
             net = pin_net.get(scan_in)
@@ -601,10 +607,18 @@ def check_scan(design, settings, components, report, tied, routed=False):
                 net = output_of.get(followers[0])
             report.check("chain", order is not None and net is not None,
                          f"{scan_in} does not reach {scan_out} through one SI at each step")
+            traced[scan_in] = order if net is not None else None
+    members = [flop for order in traced.values() if order for flop in order]
+    clocks = {flop: clock_source(design, design["inputs"].get((flop, "CLK")), drivers)
+              for flop in flops.union(members)}
+
+    # CLOCKS AND SYNCHRONIZERS
+    for clock, inputs in chains.items():
+        for scan_in in inputs:
+            order = traced[scan_in]
             if not order:
                 continue
-            seen.update(order)
-            domains = {clock_source(design, design["inputs"].get((f, "CLK")), drivers) for f in order}
+            domains = {clocks[flop] for flop in order}
             report.check("chain clock", domains == {clock}, f"{scan_in} holds flops of {sorted(map(str, domains))}")
             for index, flop in enumerate(order):
                 if not fnmatch.fnmatchcase(flop, "*.meta*"):
@@ -619,9 +633,17 @@ def check_scan(design, settings, components, report, tied, routed=False):
                 if routed and follower is not None and not feeds:
                     feeds = reaches(design, loads, metastable, design["inputs"].get((follower, "D")))
                 report.check("synchronizer in chain", feeds,
-                             f"{flop} is followed by {follower or scan_out}, not by its own second stage")
-    missing = flops - seen
-    report.check("every scan flop on a chain", not missing, f"{len(missing)} off chain, such as {sorted(missing)[:3]}")
+                             f"{flop} is followed by {follower or scan_in.replace('scan_in', 'scan_out')}, "
+                             "not by its own second stage")
+
+    # COVER
+    count = Counter(members)
+    missing = sorted(flops - set(count))
+    twice = sorted(flop for flop, times in count.items() if times > 1)
+    wrong = ([f"{len(missing)} off chain, such as {missing[:3]}"] if missing else []) + \
+        ([f"{len(twice)} on more than one chain, such as {twice[:3]}"] if twice else [])
+    report.check("every scan flop on a chain", not wrong, "; ".join(wrong))
+    return traced, clocks
 
 
 def lef_files(build, blocks):
