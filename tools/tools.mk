@@ -4,6 +4,8 @@ PYTHON ?= python3
 # COMMANDS
 SYNTH = gatesyn
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
+# Settings of the router's own, which the layout stages call once a database is read
+ROUTER_SETTINGS = tools/router_settings.tcl
 SIM = poppy sim
 VERILATOR = /usr/local/bin/verilator
 EQUIV = eqcheck
