@@ -297,21 +297,21 @@ all         3,158      168         7,236         50   10,612  942.0
 
 What the top's stage logs report of the repairs (each stage's total):
 
-========  ==============================================================  =========  ==========  ============  =====
-message   count of                                                        placement  clock tree  global route  ECO
-========  ==============================================================  =========  ==========  ============  =====
-RSZ-0034  slew violations                                                 8                      8             39
-RSZ-0035  fanout violations                                               556
-RSZ-0037  long wires                                                      212        50          604           1
-RSZ-9914  nets too near their limits for routing                                     169         1,835
-RSZ-9972  nets into or over blocks                                        137        70          4,194         18
-RSZ-0038  buffers of the electrical repair                                987        228         7,236         50
-RSZ-0040  buffers of the setup repair                                                69
-RSZ-0059  buffers removed by the setup repair                                        1,031
-RSZ-0032  hold buffers                                                               6,479       3,644         1,921
-RSZ-0508  hold repairs stopped at the buffer cap                                     1
-RSZ-9976  block pins that switching neighbours may disturb (last report)                         548           525
-========  ==============================================================  =========  ==========  ============  =====
+==============================================================  =========  ==========  ============  =====
+count of                                                        placement  clock tree  global route  ECO
+==============================================================  =========  ==========  ============  =====
+slew violations                                                 8                      8             39
+fanout violations                                               556
+long wires                                                      212        50          604           1
+nets too near their limits for routing                                     169         1,835
+nets into or over blocks                                        137        70          4,194         18
+buffers of the electrical repair                                987        228         7,236         50
+buffers of the setup repair                                                69
+buffers removed by the setup repair                                        1,031
+hold buffers                                                               6,479       3,644         1,921
+hold repairs stopped at the buffer cap                                     1
+block pins that switching neighbours may disturb (last report)                         548           525
+==============================================================  =========  ==========  ============  =====
 
 Each buffer's net is followed back through the flow's buffers to its source
 and forward to its leaf pins, and sorted by those ends in this order:

@@ -9,8 +9,10 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools"))
 import cell_split  # noqa: E402
 import path_classes  # noqa: E402
+import router_log  # noqa: E402
 
 LEVELS = cell_split.LEVELS
 COPIES = cell_split.COPIES
@@ -24,22 +26,21 @@ REPAIR = re.compile(r"^(%s)\d+$" % "|".join(cell_split.REPAIR_PREFIXES))
 FLOOR_PS = 15.0
 MARGIN_PS = 25.0
 
-# Repair messages of the layout log: code, label, pattern of the count
+# Repair counts of the layout logs: key, label
 LOG_COUNTS = (
-    ("RSZ-0034", "slew violations", r"Found (\d+) slew"),
-    ("RSZ-0035", "fanout violations", r"Found (\d+) fanout"),
-    ("RSZ-0036", "capacitance violations", r"Found (\d+) cap"),
-    ("RSZ-0037", "long wires", r"Found (\d+) long wires"),
-    ("RSZ-9914", "nets too near their limits for routing", r"(\d+) nets meet their limits"),
-    ("RSZ-9972", "nets into or over blocks", r"Found (\d+) net"),
-    ("RSZ-0038", "buffers of the electrical repair", r"Inserted (\d+) buffers"),
-    ("RSZ-0040", "buffers of the setup repair", r"Inserted (\d+) buffers"),
-    ("RSZ-0059", "buffers removed by the setup repair", r"Removed (\d+) buffers"),
-    ("RSZ-0032", "hold buffers", r"Inserted (\d+) hold buffers"),
-    ("RSZ-0508", "hold repairs stopped at the buffer cap", None),
-    ("RSZ-9976", "block pins that switching neighbours may disturb (last report)", r"(\d+) pin\(s\) have such"),
+    ("slew", "slew violations"),
+    ("fanout", "fanout violations"),
+    ("capacitance", "capacitance violations"),
+    ("long_wires", "long wires"),
+    ("near_limits", "nets too near their limits for routing"),
+    ("into_blocks", "nets into or over blocks"),
+    ("design_buffers", "buffers of the electrical repair"),
+    ("setup_buffers", "buffers of the setup repair"),
+    ("removed_buffers", "buffers removed by the setup repair"),
+    ("hold_buffers", "hold buffers"),
+    ("buffer_cap", "hold repairs stopped at the buffer cap"),
+    ("neighbour_pins", "block pins that switching neighbours may disturb (last report)"),
 )
-LOG_LINE = re.compile(r"^\[(?:INFO|WARNING) (RSZ-\d+)\] (.*)$")
 
 
 class Failure(Exception):
@@ -83,24 +84,8 @@ def read_log_counts(level_dir):
             raise Failure(f"{path}: missing")
         with open(path) as file:
             lines = file.readlines()
-        for line in lines:
-            match = LOG_LINE.match(line.strip())
-            if not match:
-                continue
-            code, text = match.groups()
-            for known, _, pattern in LOG_COUNTS:
-                if code != known:
-                    continue
-                if pattern is None:
-                    counts[stage, code] = counts.get((stage, code), 0) + 1
-                    continue
-                found = re.search(pattern, text)
-                if not found:
-                    continue
-                if code == "RSZ-9976":
-                    counts[stage, code] = int(found.group(1))
-                else:
-                    counts[stage, code] = counts.get((stage, code), 0) + int(found.group(1))
+        for key, value in router_log.repair_counts(lines).items():
+            counts[stage, key] = value
     return counts
 
 
@@ -552,12 +537,12 @@ def repair_section(build, folder, first_stage):
 
     counts = read_log_counts(build / "sge_top")
     log_rows = []
-    for code, label, _ in LOG_COUNTS:
+    for code, label in LOG_COUNTS:
         values = [counts.get((stage, code)) for stage in STAGES]
         if any(value for value in values):
-            log_rows.append([code, label] + [whole(value) if value else "" for value in values])
+            log_rows.append([label] + [whole(value) if value else "" for value in values])
     lines += paragraph("What the top's stage logs report of the repairs (each stage's total):")
-    lines += table(["message", "count of"] + [STAGE_NAMES[stage] for stage in STAGES], log_rows)
+    lines += table(["count of"] + [STAGE_NAMES[stage] for stage in STAGES], log_rows)
 
     by_net = defaultdict(lambda: defaultdict(lambda: [0, 0.0]))
     for row in rows:
@@ -699,7 +684,7 @@ def causes(build, summaries, repair_rows):
         "The reconvergence credit covers only the common path, so the late derate on the capture branch "
         f"reads as a median of {ps(check['between'])} ps of skew between leaves and {ps(check['gate'])} ps "
         "across a gate in the check, and these links take longer chains.")
-    capped = [SHORT[level] for level in LEVELS if read_log_counts(build / level).get(("cts", "RSZ-0508"))]
+    capped = [SHORT[level] for level in LEVELS if read_log_counts(build / level).get(("cts", "buffer_cap"))]
     where = "at every level" if len(capped) == len(LEVELS) else "in the " + " and ".join(capped)
     lines += paragraph(
         "Functional hold buffers gather at the macros' data pins (in the tile the accumulate pipeline's write "
@@ -712,9 +697,9 @@ def causes(build, summaries, repair_rows):
     counts = read_log_counts(build / "sge_top")
     load_slew = [row for row in repair_rows if row["kind"] == "load_slew"]
     at_groute = sum(1 for row in load_slew if row["stage"] == "groute")
-    narrow = counts.get(("groute", "RSZ-9914"), 0)
-    blocks = counts.get(("groute", "RSZ-9972"), 0)
-    slew = counts.get(("groute", "RSZ-0034"), 0)
+    narrow = counts.get(("groute", "near_limits"), 0)
+    blocks = counts.get(("groute", "into_blocks"), 0)
+    slew = counts.get(("groute", "slew"), 0)
     clean_checks = all((build / level / "final_electrical.rpt").exists()
                        and not (build / level / "final_electrical.rpt").read_text().strip() for level in LEVELS)
     lines += paragraph(
