@@ -524,6 +524,13 @@ netlist records which of them a chip holds. The scan chains are stitched again
 in the new layout of every level, and the integration notes give their
 lengths.
 
+Release 1.5 is release 1.4 laid out again with fewer hold and repair
+buffers. Against release 1.4 it changes nothing at the ports, in the
+registers or in the cycles, and it runs at the same clocks. ``ID`` still
+reads ``0x5C6E0103``. The scan chains keep their count and clocks and are
+stitched in a new order, so the chain listings and the test patterns of
+release 1.5 are its own (see the integration notes).
+
 Resets
 ------
 

@@ -1774,3 +1774,170 @@ How it is built
 - The sign-off names stay ``sge_tile``, ``sge_merge`` and ``sge_top``.
   Every level is synthesized, laid out and signed off again, and one clean
   ``make signoff`` builds release 1.4.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 laid out again with far fewer hold and repair
+buffers. It is a drop-in for release 1.4 at 800 ps: the RTL, the function,
+every cycle, the clocks, the constraints, the outline, every level's pins
+and the top's abstract are release 1.4's, and ``ID`` stays ``0x5C6E0103``.
+Every level is placed and routed again, so release 1.5 is a new mask set
+with its own scan chain order and test patterns. Release 1.4 (``7348f79``)
+stays the 1.25 GHz part with its own masks, and a chip may take release 1.5
+in its place only once release 1.5 is signed off at 800 ps.
+
+Release 1.4's final databases hold 43,667 hold buffers across the engine
+(the tile counted four times), 3,604 um2 or 17% of its standard-cell area,
+and the top holds 10,612 repair buffers. The run record *Hold and repair
+buffers of release 1.4* splits them by cause. Three causes stand out:
+
+- One hold margin of 25 ps at FF for every path, repaired after the clock
+  tree, again on the global routes and once more on the routed wires,
+  against a floor of +15 ps. The router's own extraction, which the routed
+  repair used, reads about 14% more wire capacitance than sign-off's, so
+  hold there is judged up to 6 ps off by class.
+- Scan chains stitched in placement bands before the clock tree exists, so
+  that 5,600 links ran between two leaves of the tree or across a clock
+  gate's output and needed delay for the tree's skew.
+- The kit's hold-buffer cells among the barred sizes, so each step of delay
+  was a ``BUFx2`` or larger. At the top, the router's cures against
+  switching neighbours, which no library or constraint limit asks for, gave
+  most of the 7,620 ``load_slew`` buffers.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+   * - hold buffers across the engine, final databases, tile counted four
+       times
+     - at most half of release 1.4's in count (21,833) and area
+       (1,802 um2), and fewer at every level
+     - ``make cell-split-compare`` against the rebuilt release 1.4
+   * - engine standard-cell area, sum of the sign-off runs' cell area
+     - at most 19,844 um2, 6% under release 1.4's 21,111 um2
+     - sign-off runs, ``make cell-split``
+   * - engine power at TT, workload at 0.8 ns
+     - at most 128.628 mW, and standard-cell leakage at most 0.311 mW
+     - top's sign-off run, ``make power-compare``
+   * - setup at SS, hold at FF, ``func`` and ``shift``
+     - at least +20 ps and +15 ps at every level and in flat timing
+     - sign-off runs, flat timing
+   * - bus segments
+     - positive at 800 ps
+     - bus plan on flat timing
+   * - boundary against release 1.4's models
+     - no hold arc at SS or FF rises, and no minimum clock-to-output falls,
+       by more than 1 ps
+     - ``make check-boundary``
+   * - top's port registers
+     - within 10 ps of the mean clock arrival at the top's registers
+     - ``make check-port-registers``
+   * - scan
+     - 16 chains, ``clk`` chains of a level within one flop of each other,
+       the ``pclk`` chain exactly the top's ``pclk`` flops
+     - ``make check-chains``, ``make scan-shift``
+   * - SLVT share, IR drop, DRC window coverage
+     - as release 1.4: 35%, 1.0% a partition and 2.0% at the top, at least
+       99 of 180, 47 of 48 and 461 of 1,120 windows
+     - sign-off runs and draws
+   * - RTL, constraints, outline, pins, abstract, spare groups
+     - release 1.4's, with the constraint check allowing no change
+     - ``make check-constraints``, ``make check-floorplan``,
+       ``make check-abstract``
+
+What the new layout frees is measured and not spent: the standard-cell
+area freed at each level, each partition's placed and routed utilization,
+and the widths that the tile and the west end would need at release 1.4's
+routed utilization (58% for the tile, 57% for the merge partition). The
+outline does not move.
+
+Hold targets
+~~~~~~~~~~~~
+
+Hold is repaired once, on the routed wires, as the last change to each
+level's netlist. Every setup round runs ahead of it, the top's two
+included, because upsizing for setup also speeds short paths. Before
+routing, only setup and the electrical limits are repaired. A hold buffer
+placed on an estimate is never taken out again, and the estimates after the
+clock tree and on the global routes were up to 19 and 15 ps off sign-off's
+extraction by class.
+
+For that repair the routed database is written out and extracted by the
+open extractor that sign-off runs, with the kit's rules and via
+resistances. On release 1.4's tile this gave sign-off's parasitics line for
+line, so the class error of the extraction is nil. Each class's target is
+then the floor, 0.2 ps of rounding, and what the class loses once its level
+sits in the top, as release 1.4's flat timing showed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Error measured
+     - Target at FF
+   * - scan links, register D pins, macro pins inside a level
+     - nil (flat equals alone, 0.01 ps at the 99th percentile)
+     - +15.2 ps
+   * - partition ports
+     - up to 2.2 ps worse in flat timing than alone
+     - +17.4 ps
+   * - the top's pins of its partitions
+     - up to 2.4 ps between a partition's view and flat timing
+     - +17.6 ps
+   * - the top's port paths
+     - kept at release 1.4's target for the engine's boundary
+     - +25 ps
+
+A buffer that the repair adds brings wires of its own, so its level is
+extracted again once routed, and a further round (at most two more) mends
+any end that fell under +15.05 ps. The repair keeps nothing in hand at ends
+that already meet their target, and aims none past it.
+
+The kit's hold-buffer cells (``HB1xp67`` to ``HB4xp67``, low threshold)
+give about twice the delay of a ``BUFx2`` in the same or less area, and
+hold repair alone may use them. Freed for every repair, they turned up as
+port and rebuffering cells too. At the macros' data pins, at the end of
+long pin wires, their weak output broke the 320 ps slew limit (169 pins of
+the tile), so macro pins get plain buffers. A trial on the merge partition
+placed, routed and checked them in every DRC window of its layout (run
+record *Release 1.5*).
+
+Paths from the top's input ports and to its output ports keep release
+1.4's 25 ps, since hold repair pads an input path against its minimum input
+delay of 0 ps, and the model's hold arcs at the engine's pins move one for
+one with the target. ``make check-boundary`` compares the hand-off's models
+with release 1.4's and fails where a hold arc at SS or FF rises, or a
+minimum clock-to-output falls, by more than 1 ps.
+
+Scan order
+~~~~~~~~~~
+
+Chains are stitched at placement as before, to give placement the scan
+nets' pull, and stitched again after the clock tree. Each leaf net's flops
+are chained by nearest neighbour, and the leaves follow one another the same
+way, so only one link a leaf runs between leaves. A synchronizer's second
+stage is moved onto its first stage's leaf, so that no hold buffer sits on
+the metastable net, and it follows its first stage in the chain. The chain
+count, the chains' clocks and their lengths are kept: the ``clk`` chains of
+a level differ by one flop at most, and a cut that would part a
+synchronizer's stages moves the pair instead. ``make check-chains`` checks
+the tree's and the final layout's chains against their listings (clock,
+synchronizer order, every flop on one chain, balance), CI checks the placed
+tile's, and a listing with one flop moved to the other clock's chain must
+fail it (``make check-chains-fails``).
+
+Repair limits
+~~~~~~~~~~~~~
+
+Repairs keep to the library's and the constraints' own limits of slew,
+capacitance and fanout. The router's cures against switching neighbours on
+nets into and over hardened blocks, on resets and on long nets among
+blocks are turned off, since no limit asks for them. The fanout bound of 24
+at placement gives ``scan_en``, the resets and the other wide nets their
+trees there.
