@@ -17,6 +17,11 @@ include tools/tools.mk
 -include flow/spare.mk
 -include flow/constraints.mk
 -include flow/power/power.mk
+-include flow/chains.mk
+-include tests/fifo/fifo.mk
+-include flow/handoff/boundary.mk
+-include flow/timing/port_registers.mk
+-include flow/timing/cells.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions \
@@ -112,8 +117,8 @@ $(EARLY_TARGETS): early-%: $(BUILD)/%/synth.v
 # from the layout flow: the main partition through placement and the
 # equivalence of its last netlist. Each step runs even when an earlier one
 # failed, and the last line counts them.
-CI_STEPS = ci-function flow-ci check-floorplan-fails check-spare-fails check-constraints check-constraints-fails \
-	$(EARLY_TARGETS)
+CI_STEPS = ci-function flow-ci check-chains-placed check-chains-fails check-floorplan-fails check-spare-fails \
+	check-constraints check-constraints-fails $(EARLY_TARGETS)
 CI_CHECKS_sge_top = lock,design,bench,coverage,mutants
 CI_CHECKS_sge_tile = lock,design,bench,mutants
 CI_CHECKS_sge_merge = lock,design,bench,mutants
@@ -144,6 +149,7 @@ ci:
 SIGNOFF_STEPS = check-constraints check-constraints-fails signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
 	flat-timing flat-floor flat-floor-fails bus-plan check-model check-model-fails latency-netlist targets targets-fails \
 	check-floorplan check-floorplan-fails check-spare-fails check-abstract check-abstract-fails \
+	check-chains check-chains-fails check-boundary check-boundary-fails check-port-registers check-port-registers-fails \
 	scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails latency \
 	compare-cycles compare-cycles-fails bench-power bench-power-fails power-breakdown
 
@@ -188,7 +194,11 @@ help:
 	@echo "  xcheck-netlist, xcheck-netlist-fails   four-state reset check on the routed netlists, and a broken copy"
 	@echo "  check-abstract, check-abstract-fails   the top's abstracts against release 1.1's checksums"
 	@echo "  check-spare-fails  spare groups that the floorplan check must refuse"
-	@echo "  check-constraints, check-constraints-fails   constraints against release 1.3's with only the allowed changes, and a copy without the macro derates"
+	@echo "  check-constraints, check-constraints-fails   constraints against release 1.4's with no change allowed, and a copy without the macro derates"
+	@echo "  check-boundary, check-boundary-fails   the hand-off's hold and clock-to-output arcs against release 1.4's, and a raised hold arc"
+	@echo "  check-chains, check-chains-placed, check-chains-fails   scan chains of the tree and final layouts, of the placed tile, and a chain that mixes clocks"
+	@echo "  check-port-registers, check-port-registers-fails   the top's stream port registers within 10 ps of the register mean, and one delayed"
+	@echo "  cell-split, cell-split-compare   placed cells by kind, count and area, and against another build (OLD_BUILD)"
 	@echo "  power-breakdown    power by unit and group from each level's sign-off run"
 	@echo "  ci                 what CI runs on every landing"
 	@echo "  signoff            the whole rebuild and sign-off of every level, and the project's checks"

@@ -6,7 +6,7 @@
 LEVELS := sge_tile sge_merge sge_top
 PARTITIONS := sge_tile sge_merge
 BUILD ?= build
-COMMON := $(addprefix flow/common/,stage.tcl platform.tcl procs.tcl scan.tcl)
+COMMON := $(addprefix flow/common/,stage.tcl platform.tcl procs.tcl scan.tcl extract.tcl) $(ROUTER_SETTINGS)
 FLOORPLAN_FILES := $(COMMON) flow/common/floorplan.tcl flow/common/grid.tcl flow/common/spare.tcl
 PLACE_FILES := $(COMMON) flow/common/place.tcl
 CTS_FILES := $(COMMON) flow/common/cts.tcl
@@ -32,7 +32,7 @@ $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).sdc))
 
 upper = $(shell echo $(1) | tr a-z A-Z)
 
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) THREADS=$(THREADS) \
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) THREADS=$(THREADS) ROUTER_SETTINGS=$(ROUTER_SETTINGS) EXTRACTOR=openroad \
   NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SDC_MODE=func
 
 # Each stage reruns when the content of its inputs changes, not their dates:

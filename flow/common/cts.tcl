@@ -6,6 +6,9 @@ read_stage $build_dir/placed.odb 0
 # TREE
 source $flow_dir/$level/clock.tcl
 
+# SCAN STITCH BY CLOCK LEAF
+scan_restitch $scan_chains {*.meta*} $build_dir/scan_chains.txt
+
 # PORT BUDGETS
 # With the tree built, the SDC sets port delays from the mean arrival at the
 # registers, so it is read again before repair.
@@ -14,11 +17,11 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # REPAIR
-# Setup at SS, then hold at FF. The hold margin covers the difference between
-# estimated and extracted wires, and between a partition alone and in the top.
+# Setup only. Hold waits for global routes, since the placement's estimate
+# puts the macros' clock pins up to 19 ps off sign-off's, and a hold buffer
+# once placed is never taken out.
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -37,4 +40,5 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
 report_design_area
 
 write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
 exit

@@ -11,10 +11,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
+# Setup and limits only. Hold is repaired once, on the routed and extracted
+# wires, whose error against sign-off is the least; a hold buffer placed on
+# an estimate is never taken out again.
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 

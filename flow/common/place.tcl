@@ -7,6 +7,7 @@ foreach block $blocks {
   read_liberty $::env(BLOCK_DIR)/$block/${block}_ss.lib
 }
 read_db $build_dir/floorplan.odb
+router_settings
 read_sdc $::env(SDC)
 set_kit_parasitics
 set_dont_use $dont_use_cells
@@ -40,8 +41,9 @@ global_placement -density 0.6 -skip_io -skip_nesterov_place
 
 # SCAN STITCH
 # The first register of every synchronizer is named meta, and chains run in
-# bands of 10 um.
-scan_stitch $scan_chains {*.meta*} 10.0 $build_dir/scan_chains.txt
+# bands of 10 um. These chains only give placement the scan nets' pull: they
+# are stitched again by clock leaf once the tree is built.
+scan_stitch $scan_chains {*.meta*} 10.0 $build_dir/scan_chains_placed.txt
 
 # GLOBAL PLACEMENT
 # A local density of 60% keeps each partition's logic together by its

@@ -28,6 +28,15 @@ set straps {
 # The kit's barred sizes, and the Q-output flops, which have no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# The kit's hold-buffer cells fall under the barred sizes, but each gives
+# about twice the delay of a BUFx2 in less or equal area. Hold repair alone
+# may use them: freed for every repair, they became port and rebuffering
+# cells too. They were tried on the merge partition first, where they
+# placed, routed and passed DRC in every window that the trial's draws
+# checked. Only the low-threshold ones are freed, as the others give less
+# delay for more leakage.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # The flow runs at the slow corner; the views of a partition are written at
 # each corner in a session of its own.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]

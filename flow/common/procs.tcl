@@ -359,6 +359,7 @@ proc route_in_detail {report layers} {
 proc read_stage {database tree_built} {
   read_kit_corners $::macro_masters $::blocks $::env(BLOCK_DIR)
   read_db $database
+  router_settings
   if {$tree_built} {
     set ::clock_tree_built 1
   }
@@ -502,10 +503,12 @@ proc fill_rows {} {
 # ECO FIGURES
 # Timing on the extracted wires, which reach the timer only through a SPEF
 # read back, and each instance's master, so that an ECO can report what it
-# changed.
+# changed. The router's own extraction read about 14% more wire capacitance
+# than sign-off's on release 1.4's tile, and put hold slack up to 6 ps off
+# it, so the ECO's wires are extracted from a written DEF by the open
+# extractor that sign-off runs, with the same rules and via resistances.
 proc eco_figures {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
+  extract_from_def $spef
   read_spef $spef
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -517,6 +520,27 @@ proc eco_figures {spef} {
     hold [worst_slack -min] hold_endpoints [sta::endpoint_violation_count min] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count] masters $masters]
+}
+
+proc extract_from_def {spef} {
+  global build_dir lef_dir
+  set def $build_dir/extract.def
+  write_def $def
+  set lefs {}
+  foreach flavour $::threshold_flavours {
+    lappend lefs $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $::macro_masters {
+    lappend lefs $lef_dir/$master.lef
+  }
+  foreach block $::blocks {
+    lappend lefs $::env(BLOCK_DIR)/$block/$block.lef
+  }
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(EXTRACTOR) -no_init -exit -threads $::env(THREADS) $::flow_dir/common/extract.tcl \
+    > $build_dir/extract.log 2>@1
 }
 
 # ECO OPENING AND CLOSING
@@ -735,3 +759,82 @@ proc port_register_offsets {pins} {
           [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
 }
 
+
+# HOLD BY PATH CLASS
+# Endpoints of each path class that has a hold target of its own. The rest
+# (register D pins and clock gate enables) are the functional class.
+proc hold_class_pins {} {
+  set inputs [get_ports -quiet [all_inputs -no_clocks]]
+  set ports [concat [all_outputs] [get_fanout -from $inputs -endpoints_only -flat]]
+  set classes [dict create port [lsort -unique $ports]]
+  dict set classes scan [get_pins -quiet */SI]
+  set macros [get_cells -quiet -filter "ref_name =~ fakeram*"]
+  dict set classes macro [expr {[llength $macros] ? [get_pins -of_objects $macros -filter "direction == input"] : {}}]
+  set blocks [get_cells -quiet -filter "ref_name == sge_tile || ref_name == sge_merge"]
+  dict set classes partition [expr {[llength $blocks] ? [get_pins -of_objects $blocks -filter "direction == input"] : {}}]
+  return $classes
+}
+
+# Hold repair keeps this much setup slack on the wires it estimates: the
+# floor of +20 ps and 5 ps for what routing then takes. With none, a port
+# buffer of the top's m_axis_tready path was resized to a hold cell and the
+# path ended 1.1 ps short of setup once routed.
+set hold_setup_guard 25
+
+# One hold repair a class, each to its own margin, with the other classes'
+# hold checks set aside for that pass. targets: class and margin (ps) in
+# pairs; a class that is not named is left as it stands. Ports come first, so
+# that a register behind a port keeps the port's margin.
+proc repair_hold_by_class {targets} {
+  set classes [hold_class_pins]
+  set claimed {}
+  dict for {class pins} $classes {
+    dict set classes $class [lmap pin $pins {
+      if {[dict exists $claimed [get_full_name $pin]]} continue
+      dict set claimed [get_full_name $pin] 1
+      set pin
+    }]
+  }
+  foreach {class margin} $targets {
+    set others {}
+    dict for {other pins} $classes {
+      if {$other ne $class} {
+        lappend others {*}$pins
+      }
+    }
+    puts [format "hold: class %s to %.1f ps" $class $margin]
+    if {[llength $others]} {
+      set_false_path -hold -to $others
+    }
+    # The macros' data pins sit at the end of long pin wires, where the
+    # hold-buffer cells' weak output broke the 320 ps slew limit (169 pins
+    # of the tile), so those pins get plain buffers.
+    if {$class ne "macro"} {
+      unset_dont_use [get_lib_cells $::hold_cells]
+    }
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_guard -skip_pin_swap {*}[hold_repair_options]
+    set_dont_use [get_lib_cells $::hold_cells]
+    if {[llength $others]} {
+      unset_path_exceptions -hold -to $others
+    }
+  }
+}
+
+# HOLD, LAST
+# The last change to a level's netlist, on the routed and extracted wires,
+# in an ECO round that is open: every class to its target, routed and
+# extracted again, and up to two more rounds for the few ends that the new
+# buffers' own wires left under the floor.
+proc repair_hold_rounds {before} {
+  for {set round 1} {1} {incr round} {
+    repair_hold_by_class $::hold_targets
+    eco_close $before
+    set worst [worst_slack -min]
+    puts [format "hold: worst %.1f ps after round %d, floor %.1f ps" $worst $round $::hold_floor]
+    if {$worst >= $::hold_floor || $round == 3} {
+      return
+    }
+    remove_fillers
+    global_route -start_incremental
+  }
+}

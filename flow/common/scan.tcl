@@ -223,6 +223,8 @@ proc connect_chain {block scan_in scan_out members} {
       }
     }
     if {$out_buffer ne ""} {
+      # Kept from an earlier stitch, under dont_touch
+      $out_buffer setDoNotTouch 0
       set input [$out_buffer findITerm A]
       set held [$input getNet]
       $input disconnect
@@ -271,7 +273,7 @@ proc remove_dead_drivers {net} {
       }
       set driver [$iterm getInst]
     }
-    if {$driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
       return
     }
     set input [$driver findITerm A]
@@ -280,4 +282,174 @@ proc remove_dead_drivers {net} {
     odb::dbNet_destroy $net
     set net $next
   }
+}
+
+# SCAN STITCH AFTER THE TREE
+# The chains of placement are taken apart and stitched again by clock leaf:
+# each leaf's flops in a row by nearest neighbour, and the leaves one after
+# the other the same way, so that only a link from one leaf to the next sees
+# the tree's skew. A synchronizer's second stage is first moved onto its
+# first stage's leaf, so that their link needs no hold buffer on the
+# metastable net. Chain count, clocks and the synchronizer rule are those of
+# scan_stitch, and chains of a clock differ by one flop at most.
+proc scan_restitch {chains sync_pattern listing} {
+  set block [ord::get_db_block]
+  set domains {}
+  set followers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [regexp {^spare_\d+_} [$inst getName]]} {
+      continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    if {![dict exists $chains $clock]} {
+      error "scan: [$inst getName] is clocked by '$clock', which has no chain"
+    }
+    if {[string match $sync_pattern [$inst getName]]} {
+      set second [next_stage $inst]
+      if {$second ne ""} {
+        dict set followers [$inst getName] $second
+      }
+    }
+    dict lappend domains $clock $inst
+  }
+
+  # Synchronizer stages onto one leaf
+  set moved 0
+  dict for {first second} $followers {
+    set leaf [[[$block findInst $first] findITerm CLK] getNet]
+    set pin [$second findITerm CLK]
+    if {[$pin getNet] ne $leaf} {
+      $pin disconnect
+      $pin connect $leaf
+      incr moved
+    }
+  }
+  puts "scan: $moved synchronizer second stages moved onto their first stage's leaf"
+  set held {}
+  dict for {first second} $followers {
+    dict set held [$second getName] 1
+  }
+
+  # Old links off, and the repair buffers left driving nothing with them
+  set old_nets {}
+  dict for {clock members} $domains {
+    foreach inst $members {
+      set pin [$inst findITerm SI]
+      if {[$pin getNet] ne "NULL"} {
+        lappend old_nets [$pin getNet]
+        $pin disconnect
+      }
+    }
+  }
+  foreach net [lsort -unique $old_nets] {
+    remove_dead_drivers $net
+  }
+
+  set out [open $listing w]
+  puts $out "# scan_in clock position flop"
+  dict for {clock scan_inputs} $chains {
+    if {![dict exists $domains $clock]} {
+      error "scan: no scan flop on clock $clock"
+    }
+    set leaves {}
+    foreach inst [dict get $domains $clock] {
+      if {![dict exists $held [$inst getName]]} {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+    }
+    set order [with_followers [leaf_order $leaves] $followers]
+    foreach scan_in $scan_inputs members [balanced_cuts $order [llength $scan_inputs] $followers] {
+      set scan_out [string map {scan_in scan_out} $scan_in]
+      connect_chain $block $scan_in $scan_out $members
+      set position 0
+      foreach inst $members {
+        puts $out "$scan_in $clock [incr position] [string map {\\ {}} [$inst getName]]"
+      }
+      puts "scan: chain $scan_in -> $scan_out on $clock, [llength $members] flops after the tree"
+    }
+    puts "scan: [dict size $leaves] leaves on $clock"
+  }
+  close $out
+}
+
+# Leaves by nearest neighbour from the south-west corner, and each leaf's
+# flops by nearest neighbour from where the last leaf ended
+proc leaf_order {leaves} {
+  set centres {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    dict set centres $leaf [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set order {}
+  set here {0 0}
+  while {[dict size $centres]} {
+    set leaf [nearest $centres $here]
+    dict unset centres $leaf
+    set flops {}
+    foreach inst [dict get $leaves $leaf] {
+      dict set flops $inst [$inst getLocation]
+    }
+    while {[dict size $flops]} {
+      set inst [nearest $flops $here]
+      set here [dict get $flops $inst]
+      dict unset flops $inst
+      lappend order $inst
+    }
+  }
+  return $order
+}
+
+proc nearest {points here} {
+  lassign $here x y
+  set best ""
+  set best_distance 0
+  dict for {key point} $points {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc with_followers {order followers} {
+  set result {}
+  foreach inst $order {
+    lappend result $inst
+    if {[dict exists $followers [$inst getName]]} {
+      lappend result [dict get $followers [$inst getName]]
+    }
+  }
+  return $result
+}
+
+# Equal cuts. A cut that would part a synchronizer's stages instead swaps
+# the pair with the flop ahead of it, so that every chain keeps its length.
+proc balanced_cuts {order count followers} {
+  set seconds [dict values $followers]
+  set total [llength $order]
+  set parts {}
+  set start 0
+  for {set k 0} {$k < $count} {incr k} {
+    set end [expr {($k + 1) * $total / $count}]
+    if {$end < $total && [dict exists $followers [[lindex $order [expr {$end - 1}]] getName]]} {
+      set before [expr {$end - 2}]
+      if {[lindex $order $before] in $seconds} {
+        error "scan: a cut falls between two synchronizers"
+      }
+      set order [lreplace $order $before $end \
+                   [lindex $order [expr {$end - 1}]] [lindex $order $end] [lindex $order $before]]
+    }
+    lappend parts [lrange $order $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $parts
 }

@@ -16,7 +16,14 @@ set clock_layers M5-M6
 set grid_kind partition
 
 # REPAIR
-set hold_margin 25
+# Hold targets at FF by path class, in ps, for the one hold repair on the
+# routed wires. Those wires are extracted as sign-off extracts them, so each
+# target is the floor of +15 ps, 0.2 ps of rounding, and what the class loses
+# once the level sits in the top: up to 2.2 ps at the partitions' ports in
+# release 1.4's flat timing, nothing inside them. A further round mends any
+# end that the new buffers' own wires took under the floor.
+set hold_targets {port 17.4 scan 15.2 macro 15.2 functional 15.2}
+set hold_floor 15.05
 
 # SCAN
 set scan_chains {clk {scan_in[0] scan_in[1]}}

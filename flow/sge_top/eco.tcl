@@ -9,20 +9,12 @@ set before [eco_open]
 # too long or too slow at their far end, so they are buffered again.
 repair_design
 
-# HOLD AT THE MACROS AND PARTITION PINS
-# Extracted, the value macros' clock pins come later than the estimate put
-# them, and the partitions' inputs take their hold from views written on
-# routed wires, so hold is repaired again with the full margin.
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-
 # SETUP
 # The value-macro read to the dispatch register crosses the west end in one
 # cycle, and its slack is repaired again on the extracted wires. The
-# specification's floor is +20 ps at sign-off, so 30 ps are kept in hand on
-# the router's extraction, which reads a few ps off sign-off's either way.
+# specification's floor is +20 ps at sign-off, and 30 ps are kept in hand
+# for the hold buffers that follow, which take some setup slack.
 repair_timing -setup -setup_margin 30 -skip_pin_swap
-
-# ROUTE THE CHANGES
 eco_close $before
 
 # SECOND ROUND
@@ -34,5 +26,13 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 30 -skip_pin_swap
 eco_close $before
+
+# HOLD
+# The last change to the netlist, on the wires of both setup rounds.
+# Upsizing for setup also speeds short paths, so hold repaired ahead of it
+# had ended 2.4 ps under its target.
+remove_fillers
+global_route -start_incremental
+repair_hold_rounds $before
 port_register_offsets [stream_port_registers]
 exit

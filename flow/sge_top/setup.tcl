@@ -21,7 +21,18 @@ set clock_layers M5-M6
 set grid_kind top
 
 # REPAIR
-set hold_margin 25
+# Hold targets at FF by path class, in ps, for the one hold repair on the
+# routed wires. Those wires are extracted as sign-off extracts them, so each
+# target is the floor of +15 ps, 0.2 ps of rounding, and what the class loses
+# once the level sits in the top: up to 2.2 ps at the partitions' ports in
+# release 1.4's flat timing, nothing inside them. A further round mends any
+# end that the new buffers' own wires took under the floor.
+# Paths from and to the engine's ports keep release 1.4's 25 ps, so that
+# the hold arcs of its timing model stay where a chip closed them, and the
+# partitions' pins take the 2.4 ps by which their views may miss flat
+# timing.
+set hold_targets {port 25 partition 17.6 scan 15.2 macro 15.2 functional 15.2}
+set hold_floor 15.05
 
 # ABSTRACT
 # The chip joins the engine's supplies on the M8 and M9 straps and routes

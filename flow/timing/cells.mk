@@ -41,3 +41,11 @@ $(HOLD_LEVELS): hold-breakdown-%:
 hold-breakdown: $(HOLD_LEVELS)
 	$(PYTHON) flow/timing/hold_breakdown.py --build $(HOLD_BUILD) --hold $(HOLD_DIR) --est $(HOLD_EST) \
 	  -o $(HOLD_RECORD)
+
+# FREED AREA
+# Standard-cell area freed against an earlier build, utilization as placed
+# and as routed, and the widths at the earlier build's routed utilization
+.PHONY: frees
+frees:
+	@test -n "$(OLD_BUILD)" || { echo "frees: OLD_BUILD must name the build to compare with"; exit 1; }
+	$(PYTHON) flow/timing/frees.py $(BUILD) --old $(OLD_BUILD) -o $(CELLS_DIR)/frees.txt
