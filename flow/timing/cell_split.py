@@ -17,7 +17,7 @@ REPAIR_PREFIXES = ("load_slew", "rebuffer", "fanout", "max_length", "split", "wi
 REPAIR = re.compile(r"^(%s)\d+$" % "|".join(REPAIR_PREFIXES))
 HOLD = re.compile(r"^hold\d+$")
 PORT = re.compile(r"^(input\d+|output\d+|scan\w*_buffer)$")
-CLOCK = re.compile(r"^(clkbuf|clkload|clknet|cts|port_clock_delay_)|_clock_(buffer|delay)$")
+CLOCK = re.compile(r"^(clkbuf|clkload|clknet|cts|port_clock_delay_)|_clock_(buffer|delay)\d*$")
 SPARE = re.compile(r"^spare_")
 FLOW_NAME = re.compile(r"^([A-Za-z_]*[A-Za-z])_?\d+$")
 
