@@ -151,7 +151,7 @@ SIGNOFF_STEPS = check-constraints check-constraints-fails signoff-partitions sig
 	check-floorplan check-floorplan-fails check-spare-fails check-abstract check-abstract-fails \
 	check-chains check-chains-fails check-boundary check-boundary-fails check-port-registers check-port-registers-fails \
 	scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails latency \
-	compare-cycles compare-cycles-fails bench-power bench-power-fails power-breakdown
+	compare-cycles compare-cycles-fails bench-tile fifo-check-fails bench-power bench-power-fails power-breakdown
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
@@ -198,6 +198,7 @@ help:
 	@echo "  check-boundary, check-boundary-fails   the hand-off's hold and clock-to-output arcs against release 1.4's, and a raised hold arc"
 	@echo "  check-chains, check-chains-placed, check-chains-fails   scan chains of the tree and final layouts, of the placed tile, and a chain that mixes clocks"
 	@echo "  check-port-registers, check-port-registers-fails   the top's stream port registers within 10 ps of the register mean, and one delayed"
+	@echo "  bench-tile, fifo-check-fails   the tile bench with the pair FIFO check, and the check on a planted overflow"
 	@echo "  cell-split, cell-split-compare   placed cells by kind, count and area, and against another build (OLD_BUILD)"
 	@echo "  power-breakdown    power by unit and group from each level's sign-off run"
 	@echo "  ci                 what CI runs on every landing"

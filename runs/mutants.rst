@@ -340,3 +340,87 @@ the checks fail rather than pass.
      - 20 of 20
      - 19 of 20
      - 14 of 20
+
+Pair FIFO check
+---------------
+
+Mutant 19 of the tile's current draw holds ``count[2]`` at 0 in
+``count + 3'd1`` of the pair FIFO (13 in release 1.1). It differs from the RTL
+only when a push without a pop meets a count of 4, where the count wraps to 1
+instead of reaching 5. The dispatcher starts with four credits a tile, spends
+one on each pair and gets one back only after the array pops it, so a pair
+pushed into a full queue would need a fifth credit. A directed run that fills
+the queue and pushes once more therefore breaks the protocol, and we added a
+check instead.
+
+``tests/fifo/sge_pair_fifo_check.sv`` is bound into every
+``sge_tile_pair_fifo``. Once reset has been high for eight cycles it asserts
+that no push arrives at a count of 4, with or without a pop, and that the count
+never exceeds 4, and it prints each new peak of the count. The RTL already
+asserts the narrower case (a push without a pop), which Verilator runs by
+default. The check runs in the testbench of ``make bench`` and
+``make bench-sim``, in the tile bench of the new targets ``make bench-tile``
+and ``make bench-tile-sim`` (``tests/fifo/fifo.mk``), and in the tile bench
+that the tile's sign-off configuration names as an extra bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs at 0.889 and at 0.8 ns
+     - Highest count
+     - Push at a count of 4
+   * - testbench, Verilator
+     - 9 and 9
+     - 3 (30 of 36 queues)
+     - none
+   * - testbench, simulator
+     - 9 and 9
+     - 3 (30 of 36 queues)
+     - none
+   * - tile bench, Verilator
+     - 4 and 4
+     - 4 (every run)
+     - none
+   * - tile bench, simulator
+     - 4 and 4
+     - 4 (every run)
+     - none
+
+Every run passed. The tile bench spends a credit as soon as the tile returns
+it, so it fills the queue in every run, and the next push still waits for a
+pop.
+
+``make fifo-check-fails`` applies ``tests/fifo/planted_credits.patch`` to a
+copy of the RTL. The dispatcher then starts with seven credits a tile, and the
+RTL's own credit and overflow assertions are removed. Both simulators stop the
+workload run at the same edge, near 11,404 ns, with the message below, which is the mutant's
+condition.
+
+::
+
+   sge_tb.dut.u_tile_2.u_pair_fifo.u_fifo_check.a_push_not_full:
+   push into a full pair FIFO (count 4, pop 0)
+
+The tile's mutant check (``signoff run signoff/sge_tile.toml --only
+lock,design,bench,coverage,mutants`` on 3 threads) caught 28 of 30 over all
+modules and 20 of 20 in control logic, against bars of 26 and 14. Mutant 19
+still survives, with mutant 7. It cannot be caught for two reasons.
+
+- No run pushes into a full queue, as the check shows on every run above, so
+  no output of the mutant differs from the RTL.
+- The mutant runs simulate the tile as the flattened netlist that Yosys
+  writes, without assertions. No ``sge_tile_pair_fifo`` instance is left for
+  the check to bind to, and the tile bench logs of those runs print no peak.
+  The RTL's own assertion is dropped in the same way.
+
+The command's equivalence proof reached its frame limit without a verdict.
+It takes the tile's inputs as free, and a fifth pair can then reach the queue,
+so no proof at the tile's ports can set the mutant aside. Only a run outside
+the credit protocol could catch it, and we keep 19 as a survivor with the
+argument above, now checked on every run.
+
+The check is not in the testbench lists of ``designs/*.json``. The design
+check of the sign-off command refuses a bind into the design there
+(``bench/inside``), so the sign-off bench runs of the three levels do not
+carry it, and they run at 0.8 ns only.

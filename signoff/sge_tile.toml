@@ -96,5 +96,5 @@ reason = "every level takes the same scan controls from the spine; only the top'
 # checks the cycle of every drain read, which no port of the tile shows.
 [[extra_bench]]
 top = "sge_tile_tb"
-files = ["tests/tile/sge_tile_tb.sv"]
+files = ["tests/tile/sge_tile_tb.sv", "tests/fifo/sge_pair_fifo_check.sv"]
 plusargs = ["+tile=0 +seed=1", "+tile=1 +seed=2", "+tile=2 +seed=3", "+tile=3 +seed=4"]
