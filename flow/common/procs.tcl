@@ -704,6 +704,18 @@ proc hold_chain_sinks {inst} {
   return $sinks
 }
 
+proc hold_kind {sinks} {
+  if {![llength $sinks]} {
+    return unconnected
+  }
+  foreach sink $sinks {
+    if {![regexp {/SI$} $sink]} {
+      return functional
+    }
+  }
+  return shift
+}
+
 proc write_hold_buffers {path} {
   set file [open $path w]
   puts $file "buffer\tmaster\tkind\tsetup_slack_ps\tsinks"
@@ -713,15 +725,7 @@ proc write_hold_buffers {path} {
       continue
     }
     set sinks [hold_chain_sinks $inst]
-    set kind shift
-    foreach sink $sinks {
-      if {![regexp {/SI$} $sink]} {
-        set kind functional
-      }
-    }
-    if {![llength $sinks]} {
-      set kind unconnected
-    }
+    set kind [hold_kind $sinks]
     set slack [get_property [get_pins $name/Y] slack_max]
     puts $file [format "%s\t%s\t%s\t%.1f\t%s" $name [[$inst getMaster] getName] $kind $slack [join $sinks ,]]
   }

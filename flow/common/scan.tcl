@@ -107,28 +107,7 @@ proc scan_stitch {chains sync_pattern band listing} {
   set out [open $listing w]
   puts $out "# scan_in clock position flop"
   set band_dbu [ord::microns_to_dbu $band]
-  set domains {}
-  set followers {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    # Spare flops stay off the chains, their pins tied low
-    if {[regexp {^spare_\d+_} [$inst getName]]} {
-      continue
-    }
-    set clock [clock_port [$inst findITerm CLK]]
-    if {![dict exists $chains $clock]} {
-      error "scan: [$inst getName] is clocked by '$clock', which has no chain"
-    }
-    if {[string match $sync_pattern [$inst getName]]} {
-      set second [next_stage $inst]
-      if {$second ne ""} {
-        dict set followers [$inst getName] $second
-      }
-    }
-    dict lappend domains $clock $inst
-  }
+  lassign [scan_domains $block $chains $sync_pattern] domains followers
   set held {}
   dict for {first second} $followers {
     dict set held [$second getName] 1
@@ -181,6 +160,34 @@ proc scan_stitch {chains sync_pattern band listing} {
   }
   close $out
   return $stitched
+}
+
+# Scan flops by clock port, and each synchronizer's first stage with its
+# second
+proc scan_domains {block chains sync_pattern} {
+  set domains {}
+  set followers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # Spare flops stay off the chains, their pins tied low
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+      continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    if {![dict exists $chains $clock]} {
+      error "scan: [$inst getName] is clocked by '$clock', which has no chain"
+    }
+    if {[string match $sync_pattern [$inst getName]]} {
+      set second [next_stage $inst]
+      if {$second ne ""} {
+        dict set followers [$inst getName] $second
+      }
+    }
+    dict lappend domains $clock $inst
+  }
+  return [list $domains $followers]
 }
 
 proc connect_chain {block scan_in scan_out members} {
@@ -294,24 +301,7 @@ proc remove_dead_drivers {net} {
 # scan_stitch, and chains of a clock differ by one flop at most.
 proc scan_restitch {chains sync_pattern listing} {
   set block [ord::get_db_block]
-  set domains {}
-  set followers {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [regexp {^spare_\d+_} [$inst getName]]} {
-      continue
-    }
-    set clock [clock_port [$inst findITerm CLK]]
-    if {![dict exists $chains $clock]} {
-      error "scan: [$inst getName] is clocked by '$clock', which has no chain"
-    }
-    if {[string match $sync_pattern [$inst getName]]} {
-      set second [next_stage $inst]
-      if {$second ne ""} {
-        dict set followers [$inst getName] $second
-      }
-    }
-    dict lappend domains $clock $inst
-  }
+  lassign [scan_domains $block $chains $sync_pattern] domains followers
 
   # Synchronizer stages onto one leaf
   set moved 0

@@ -23,49 +23,33 @@ power-breakdown:
 	  --output $(POWER_OUT)/sge_top.rst
 
 # RELEASE COMPARISON
-# Release 1.3's power runs, netlists and configurations, made in a checkout of
-# its own commit and copied into POWER13 (its top run is sge_top_eco, and
-# each netlist is the layout/final.v of its run), against this build's runs
-# at 800 ps.
-POWER13 ?= $(BUILD)/release_1_3_power
-POWER13_TILE_RUN ?= $(POWER13)/sge_tile
-POWER13_MERGE_RUN ?= $(POWER13)/sge_merge
-POWER13_TOP_RUN ?= $(POWER13)/sge_top_eco
-POWER13_TILE_NETLIST ?= $(POWER13)/sge_tile.v
-POWER13_MERGE_NETLIST ?= $(POWER13)/sge_merge.v
-POWER13_TOP_NETLIST ?= $(POWER13)/sge_top.v
-POWER13_CONFIG ?= $(POWER13)
-POWER13_TOP_ENTRIES ?= $(POWER13)/partition_power.toml
-POWER14_TILE_RUN ?= $(BUILD)/signoff/sge_tile
-POWER14_MERGE_RUN ?= $(BUILD)/signoff/sge_merge
-POWER14_TOP_RUN ?= $(BUILD)/signoff/sge_top
-# A netlist must be the one its run read, and the script fails on any other.
-# Once a level is laid out again after its run, point the netlist at the
-# run's own layout/final.v.
-POWER14_TILE_NETLIST ?= $(BUILD)/sge_tile/final.v
-POWER14_MERGE_NETLIST ?= $(BUILD)/sge_merge/final.v
-POWER14_TOP_NETLIST ?= $(BUILD)/sge_top/final.v
-POWER14_CONFIG ?= signoff
-POWER14_TOP_ENTRIES ?= $(BUILD)/sge_top/partition_power.toml
-POWER_BAR_MW ?= 135.0
-POWER_COMPARE ?= $(BUILD)/power/compare_1_4.rst
+# The earlier release's power runs, netlists and configurations, made in a
+# checkout of its own commit and copied into POWER_BEFORE (each netlist is
+# the layout/final.v of its run), against this build's runs. The bar is
+# release 1.4's engine power, unrounded. A netlist must be the one its run
+# read, and the script fails on any other.
+POWER_BEFORE ?= $(BUILD)/release_1_4_power
+POWER_BEFORE_RELEASE ?= 1.4
+POWER_AFTER_RELEASE ?= 1.5
+POWER_BAR_MW ?= 128.628
+POWER_COMPARE ?= $(BUILD)/power/compare_1_5.rst
 
 .PHONY: power-compare
 power-compare:
 	$(PYTHON) flow/power/compare_releases.py --bar $(POWER_BAR_MW) --output $(POWER_COMPARE) \
-	  --before-release 1.3 \
-	  --before-run sge_tile=$(POWER13_TILE_RUN) --before-netlist sge_tile=$(POWER13_TILE_NETLIST) \
-	  --before-config sge_tile=$(POWER13_CONFIG)/sge_tile.limits.toml \
-	  --before-run sge_merge=$(POWER13_MERGE_RUN) --before-netlist sge_merge=$(POWER13_MERGE_NETLIST) \
-	  --before-config sge_merge=$(POWER13_CONFIG)/sge_merge.limits.toml \
-	  --before-run sge_top=$(POWER13_TOP_RUN) --before-netlist sge_top=$(POWER13_TOP_NETLIST) \
-	  --before-config sge_top=$(POWER13_CONFIG)/sge_top.limits.toml --before-config sge_top=$(POWER13_CONFIG)/sge_top.toml \
-	  --before-config sge_top=$(POWER13_TOP_ENTRIES) \
-	  --after-release 1.4 \
-	  --after-run sge_tile=$(POWER14_TILE_RUN) --after-netlist sge_tile=$(POWER14_TILE_NETLIST) \
-	  --after-config sge_tile=$(POWER14_CONFIG)/sge_tile.limits.toml \
-	  --after-run sge_merge=$(POWER14_MERGE_RUN) --after-netlist sge_merge=$(POWER14_MERGE_NETLIST) \
-	  --after-config sge_merge=$(POWER14_CONFIG)/sge_merge.limits.toml \
-	  --after-run sge_top=$(POWER14_TOP_RUN) --after-netlist sge_top=$(POWER14_TOP_NETLIST) \
-	  --after-config sge_top=$(POWER14_CONFIG)/sge_top.limits.toml --after-config sge_top=$(POWER14_CONFIG)/sge_top.toml \
-	  --after-config sge_top=$(POWER14_TOP_ENTRIES)
+	  --before-release $(POWER_BEFORE_RELEASE) \
+	  --before-run sge_tile=$(POWER_BEFORE)/sge_tile --before-netlist sge_tile=$(POWER_BEFORE)/sge_tile.v \
+	  --before-config sge_tile=$(POWER_BEFORE)/sge_tile.limits.toml \
+	  --before-run sge_merge=$(POWER_BEFORE)/sge_merge --before-netlist sge_merge=$(POWER_BEFORE)/sge_merge.v \
+	  --before-config sge_merge=$(POWER_BEFORE)/sge_merge.limits.toml \
+	  --before-run sge_top=$(POWER_BEFORE)/sge_top --before-netlist sge_top=$(POWER_BEFORE)/sge_top.v \
+	  --before-config sge_top=$(POWER_BEFORE)/sge_top.limits.toml --before-config sge_top=$(POWER_BEFORE)/sge_top.toml \
+	  --before-config sge_top=$(POWER_BEFORE)/partition_power.toml \
+	  --after-release $(POWER_AFTER_RELEASE) \
+	  --after-run sge_tile=$(BUILD)/signoff/sge_tile --after-netlist sge_tile=$(BUILD)/sge_tile/final.v \
+	  --after-config sge_tile=signoff/sge_tile.limits.toml \
+	  --after-run sge_merge=$(BUILD)/signoff/sge_merge --after-netlist sge_merge=$(BUILD)/sge_merge/final.v \
+	  --after-config sge_merge=signoff/sge_merge.limits.toml \
+	  --after-run sge_top=$(BUILD)/signoff/sge_top --after-netlist sge_top=$(BUILD)/sge_top/final.v \
+	  --after-config sge_top=signoff/sge_top.limits.toml --after-config sge_top=signoff/sge_top.toml \
+	  --after-config sge_top=$(BUILD)/sge_top/partition_power.toml

@@ -297,15 +297,7 @@ foreach head [$block getInsts] {
   foreach member [chain_members $head] {
     set name [$member getName]
     set sinks [hold_chain_sinks $member]
-    set kind shift
-    foreach sink $sinks {
-      if {![regexp {/SI$} $sink]} {
-        set kind functional
-      }
-    }
-    if {![llength $sinks]} {
-      set kind unconnected
-    }
+    set kind [hold_kind $sinks]
     set found [list "" "" "" ""]
     foreach path $paths {
       lassign $path pins start end end_master slack
