@@ -824,6 +824,22 @@ proc repair_hold_by_class {targets} {
   }
 }
 
+# Whether an end of a class with a floor of its own (hold_class_floors,
+# class and ps in pairs) stands under it
+proc class_floor_missed {} {
+  set classes [hold_class_pins]
+  foreach {class floor} $::hold_class_floors {
+    foreach pin [dict get $classes $class] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $floor} {
+        puts [format "hold: %s at %.1f ps, under the %s floor of %.1f ps" [get_full_name $pin] $slack $class $floor]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # HOLD, LAST
 # The last change to a level's netlist, on the routed and extracted wires,
 # in an ECO round that is open: every class to its target, routed and
@@ -835,7 +851,7 @@ proc repair_hold_rounds {before} {
     eco_close $before
     set worst [worst_slack -min]
     puts [format "hold: worst %.1f ps after round %d, floor %.1f ps" $worst $round $::hold_floor]
-    if {$worst >= $::hold_floor || $round == 3} {
+    if {($worst >= $::hold_floor && ![class_floor_missed]) || $round == 3} {
       return
     }
     remove_fillers

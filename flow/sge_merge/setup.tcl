@@ -21,10 +21,13 @@ set grid_kind partition
 # routed wires. Those wires are extracted as sign-off extracts them, so each
 # target is the floor of +15 ps, 0.2 ps of rounding, and what the class loses
 # once the level sits in the top: up to 2.2 ps at the partitions' ports in
-# release 1.4's flat timing, nothing inside them. A further round mends any
-# end that the new buffers' own wires took under the floor.
-set hold_targets {port 17.4 scan 15.2 macro 15.2 functional 15.2}
+# release 1.4's flat timing, nothing inside them. Sign-off read the macro
+# pins of release 1.5's first build up to 0.35 ps under the flow, so they
+# take 0.4 ps more and a floor of their own. A further round mends any end
+# that the new buffers' own wires took under its floor.
+set hold_targets {port 17.4 scan 15.2 macro 15.6 functional 15.2}
 set hold_floor 15.05
+set hold_class_floors {macro 15.4}
 
 # SCAN
 set scan_chains {clk {scan_in[0] scan_in[1]}}

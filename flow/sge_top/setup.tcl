@@ -25,14 +25,17 @@ set grid_kind top
 # routed wires. Those wires are extracted as sign-off extracts them, so each
 # target is the floor of +15 ps, 0.2 ps of rounding, and what the class loses
 # once the level sits in the top: up to 2.2 ps at the partitions' ports in
-# release 1.4's flat timing, nothing inside them. A further round mends any
-# end that the new buffers' own wires took under the floor.
+# release 1.4's flat timing, nothing inside them. Sign-off read the macro
+# pins of release 1.5's first build up to 0.35 ps under the flow, so they
+# take 0.4 ps more and a floor of their own. A further round mends any end
+# that the new buffers' own wires took under its floor.
 # Paths from and to the engine's ports keep release 1.4's 25 ps, so that
 # the hold arcs of its timing model stay where a chip closed them, and the
 # partitions' pins take the 2.4 ps by which their views may miss flat
 # timing.
-set hold_targets {port 25 partition 17.6 scan 15.2 macro 15.2 functional 15.2}
+set hold_targets {port 25 partition 17.6 scan 15.2 macro 15.6 functional 15.2}
 set hold_floor 15.05
+set hold_class_floors {macro 15.4}
 
 # ABSTRACT
 # The chip joins the engine's supplies on the M8 and M9 straps and routes
