@@ -37,8 +37,8 @@ Every tile has its stations at the same place, one tile pitch apart.
    * - dispatch register
      - top
      - 268
-     - 108.3
-     - 80.9
+     - 109.3
+     - 68.3
    * - dispatch station, tile k
      - ``u_tile_k``
      - 268
@@ -57,18 +57,18 @@ Every tile has its stations at the same place, one tile pitch apart.
    * - drain register (with the drain's own counters)
      - top
      - 263
-     - 92.0
-     - 35.9
+     - 92.2
+     - 36.3
    * - return register
      - top
      - 8
-     - 131.9
-     - 84.9
+     - 131.2
+     - 85.5
    * - pair port registers
      - ``u_merge``
-     - 29
+     - 31
      - 181.6
-     - 39.9
+     - 39.6
 
 Segment lengths
 ---------------
@@ -83,9 +83,9 @@ The segments that end in the top are longer than a pitch. The placer put the
 top's dispatch register about 100 um west of tile 0's west edge, beside the
 value macros that feed it, and the drain register about 115 um west of that
 edge, beside the egress FIFO that it feeds. This is further west than the
-plan's floorplan draws them. At 800 ps the dispatch segment to tile 0 is the
-tightest of all (+36.8 ps), and the drain segment keeps +63.6 ps, so the
-registers stay where the placer put them.
+plan's floorplan draws them. At 800 ps the drain segment from tile 0 is the
+tightest of all (+156.7 ps), and the dispatch segment to tile 0 keeps
++187.4 ps, so the registers stay where the placer put them.
 
 Segments
 --------
@@ -112,115 +112,115 @@ hold slack and far more setup slack.
    * - dispatch
      - value macros
      - top dispatch register
-     - 31.0
+     - 19.4
      -
      - M2 to M7 (not measured)
-     - 319.4 (func SS)
-     - 169.6 (func FF)
+     - 381.2 (func SS)
+     - 161.6 (func SS)
    * - dispatch
      - top dispatch register
      - tile 0
-     - 204.3
-     - M6 73%, M5 15%, M4 9%
-     - M3 29%, M5 28%, M7 25%, M6 10%, M4 7%
-     - 36.8 (func SS)
-     - 122.0 (func FF)
+     - 190.7
+     - M6 74%, M5 15%, M4 9%
+     - M6 37%, M5 23%, M7 16%, M3 14%, M4 9%
+     - 187.4 (func SS)
+     - 76.0 (func FF)
    * - dispatch
      - tile 0
      - tile 1
      - 121.0
-     - M6 73%, M5 15%, M4 9%
+     - M6 74%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 364.9 (func SS)
-     - 105.3 (func FF)
+     - 332.1 (func SS)
+     - 83.8 (func FF)
    * - dispatch
      - tile 1
      - tile 2
      - 121.0
-     - M6 73%, M5 15%, M4 9%
+     - M6 74%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 368.7 (func SS)
-     - 93.0 (func FF)
+     - 327.2 (func SS)
+     - 73.3 (func FF)
    * - dispatch
      - tile 2
      - tile 3
      - 121.0
-     - M6 73%, M5 15%, M4 9%
+     - M6 74%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 377.1 (func SS)
-     - 89.5 (func FF)
+     - 335.6 (func SS)
+     - 79.1 (func FF)
    * - drain
      - tile 3
      - tile 2
      - 121.0
-     - M6 86%, M4 8%
+     - M6 87%, M4 7%
      - M6 100% (channel)
-     - 317.4 (func SS)
-     - 93.3 (func FF)
+     - 341.1 (func SS)
+     - 75.5 (func FF)
    * - drain
      - tile 2
      - tile 1
      - 121.0
-     - M6 86%, M4 8%
+     - M6 87%, M4 7%
      - M6 100% (channel)
-     - 317.5 (func SS)
-     - 84.2 (func FF)
+     - 330.4 (func SS)
+     - 68.4 (func FF)
    * - drain
      - tile 1
      - tile 0
      - 121.0
-     - M6 86%, M4 8%
+     - M6 87%, M4 7%
      - M6 100% (channel)
-     - 329.4 (func SS)
-     - 77.2 (func FF)
+     - 338.4 (func SS)
+     - 66.7 (func FF)
    * - drain
      - tile 0
      - top drain register
-     - 214.8
-     - M6 86%, M4 8%
-     - M5 31%, M6 29%, M3 17%, M4 10%, M2 8%, M7 5%
-     - 63.6 (func SS)
-     - 104.5 (func FF)
+     - 213.9
+     - M6 87%, M4 7%
+     - M6 44%, M7 24%, M5 19%, M3 7%
+     - 156.7 (func SS)
+     - 74.2 (func FF)
    * - return
      - tile 3
      - tile 2
      - 121.0
-     - M6 96%
+     - M6 97%
      - M6 100% (channel)
-     - 394.8 (func SS)
-     - 105.0 (func FF)
+     - 391.4 (func SS)
+     - 91.4 (func FF)
    * - return
      - tile 2
      - tile 1
      - 121.0
-     - M6 96%
+     - M6 97%
      - M6 100% (channel)
-     - 394.9 (func SS)
-     - 96.8 (func FF)
+     - 380.9 (func SS)
+     - 84.3 (func FF)
    * - return
      - tile 1
      - tile 0
      - 121.0
-     - M6 96%
+     - M6 97%
      - M6 100% (channel)
-     - 406.7 (func SS)
-     - 89.0 (func FF)
+     - 388.7 (func SS)
+     - 82.6 (func FF)
    * - return
      - tile 0
      - top return register
-     - 151.0
-     - M6 96%
-     - M6 55%, M2 22%, M4 21%
-     - 399.4 (func SS)
-     - 88.4 (func FF)
+     - 151.1
+     - M6 97%
+     - M7 48%, M5 17%, M6 17%, M4 15%
+     - 354.9 (func SS)
+     - 88.8 (func FF)
    * - pair
      - ``u_merge``
      - top dispatch queues
-     - 92.6
+     - 94.3
      -
      - M2 to M7 (not measured)
-     - 235.7 (func SS)
-     - 76.4 (func FF)
+     - 293.8 (func SS)
+     - 47.7 (func FF)
 
 Layer shares are the routed length of the nets at the bus pins, by layer,
 inside the tile and in the top. Every channel is crossed on straight M6
@@ -228,10 +228,10 @@ alone, between pins at the same height. Over a tile the top has only M7,
 which runs north to south, so no top wire of these buses runs over a tile.
 The M7 share of the top's segments lies in the west end.
 
-The segments between tiles differ by up to 12 ps in setup slack, because
+The segments between tiles differ by up to 14 ps in setup slack, because
 each tile's clock pin is reached at a slightly different time by the top's
 tree (within 8 ps by design, see *Caverna-SGE design plan*, section *Clocks
-and modes*), and each tile's registers then arrive between 5.8 and 13.0 ps
+and modes*), and each tile's registers then arrive between 15.6 and 16.7 ps
 ahead of the top's.
 
 Feedthrough ports
@@ -291,11 +291,11 @@ at FF, and propagates the clocks through the top's tree and the partitions'
 trees.
 
 - The flat run meets setup and hold in both modes at 800 ps: ``func`` setup
-  36.8 ps at SS, hold 54.7 ps at SS and 22.6 ps at FF, and ``shift`` setup
-  4,060.5 ps with the same hold figures. No endpoint fails.
-- The partitions' flops are clocked from 13.0 ps to 2.0 ps before the top's
-  own flops at SS, on average (mean arrivals of 414.0 to 425.0 ps against
-  the top's 427.0 ps). Every segment that starts in one level and ends in
+  49.4 ps at SS, hold 33.7 ps at SS and 15.2 ps at FF, and ``shift`` setup
+  4,298.4 ps with the same hold figures. No endpoint fails.
+- The partitions' flops are clocked from 16.7 ps to 6.7 ps before the top's
+  own flops at SS, on average (mean arrivals of 418.2 to 428.2 ps against
+  the top's 434.9 ps). Every segment that starts in one level and ends in
   another includes that offset.
 - The macros have a typical view only, which the SDC derates by 10% both
   ways, so the value-read segment rests on that model.

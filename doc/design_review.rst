@@ -594,3 +594,109 @@ Smaller points were taken into the plan:
 
 ``ID`` is not changed and stays ``0x5C6E0103``, because software sees no
 difference from release 1.3.
+
+Review of the release 1.5 plan
+------------------------------
+
+The review of the release 1.5 plan found five faults. Two of them are high,
+because they would have blocked the release or moved the engine's boundary
+under a chip that had closed against release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 33 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H-1
+     - The top's ECO repaired hold, then setup at a 30 ps margin, then
+       setup again on the routed wires, so its hold repair was not the last
+       change to the netlist. Upsizing for setup also speeds short paths:
+       release 1.4's top ended at +22.6 ps against its 25 ps target, while
+       the tile (setup before hold) ended at +25.3 ps and the merge
+       partition (hold only) at +25.9 ps. With the target cut to the floor
+       plus the estimate error, the same order leaves the top and flat
+       timing about 2.4 ps or more under +15 ps at FF.
+     - high
+     - At every level the hold repair on the routed database is the last
+       change to the netlist, and every setup round runs before it. Hold is
+       not repaired before routing at all.
+     - each level's ECO log (hold rounds last), sign-off hold at FF, flat
+       hold at FF
+   * - H-2
+     - The plan held each chain within one flop of its level's others, but
+       chains never mix clocks, and the top has five ``clk`` chains of
+       1,634 flops beside the ``pclk`` chain of 323. Release 1.4 itself
+       and every release 1.5 build would fail the rule at the top.
+     - medium
+     - The ``clk`` chains of a level stay within one flop of each other,
+       and the ``pclk`` chain holds exactly the top's ``pclk`` scan flops.
+     - ``make check-chains`` on each level's final DEF
+   * - H-3
+     - The chain check read only the placed DEF and had no balance rule.
+       Chains stitched again after the clock tree would be judged by CI and
+       ``make signoff`` as the placement chains that were thrown away, and
+       the delivered chains would meet only the scan flush, which tests
+       neither rule.
+     - medium
+     - The chain check, with the balance rule, runs on each level's clock
+       tree database and final DEF in ``make signoff``, and on the placed
+       tile in CI, each against its chain listing.
+     - ``make check-chains``, ``make check-chains-placed`` and
+       ``make check-chains-fails`` (one flop moved to the other clock's
+       chain)
+   * - H-4
+     - Hold repair pads each input path against a minimum input delay of
+       0 ps, so the Liberty hold arcs at the engine's pins move one for one
+       with the target. In release 1.4 the APB hold arcs at FF already rose
+       by up to 8 ps over release 1.3 (``apb_pwdata`` +12.1 ps). A target
+       cut from 25 to about 17 ps would raise every APB and stream input
+       hold arc by up to 8 ps and lower the outputs' minimum
+       clock-to-output by as much, while a chip closed against release
+       1.4's models takes release 1.5 on the engine's own sign-off, which
+       never sees the router or the APB bridge.
+     - high
+     - Paths from the top's input ports and to its output ports keep
+       release 1.4's 25 ps target, and the model comparison with release
+       1.4's hand-off fails where a hold arc at SS or FF rises, or a
+       minimum clock-to-output falls, by more than 1 ps.
+     - ``make check-boundary`` on the release 1.5 hand-off, and
+       ``make check-boundary-fails`` (one hold arc raised 5 ps)
+   * - H-5
+     - The plan asked for the smallest widths that release 1.5's placed
+       area allows at 53%, but the outline rule counts synthesized area
+       and scan growth, and hold buffers arrive only after placement. At
+       placed area the rule gives 128.2 um for the tile
+       ((3,391.2 + 6,224.4) um2 over 141.48 um) against 117.504 um built,
+       and still about 125 um at the area target, so the figure meant for
+       a shorter derivative would report a longer strip.
+     - medium
+     - The freed area is given in um2 by level, and each width is derived
+       at release 1.4's routed utilization (tile 58%, merge partition 57%,
+       the west end its own).
+     - ``make frees`` and the freed-area table of the release 1.5 run
+       record
+
+Smaller points were taken into the plan:
+
+- The target is taken per path class (scan links, macro clock pins, which
+  arrive later once extracted, partition pins, port paths), since the ECO
+  stages already repaired hold at 25 ps on extracted wires and the first
+  cause is the one margin for every error at once.
+- The baseline is release 1.4's final databases once rebuilt, since the
+  37,542 hold buffers were a count at global route.
+- The top's 10 ps port-register bound becomes a check that fails past
+  10 ps (``make check-port-registers``).
+- The kit's hold-buffer cells are tried with the DRC windows of a trial
+  area dense in them checked, and the reason for lifting the bar stands in
+  the layout setup.
+- A synchronizer's two stages share a clock leaf, so that no hold buffer
+  sits on the metastable net.
+- The power bar is release 1.4's unrounded 128.628 mW.
+
+Left to the designers: the macros' hold checks rest on typical-only views,
+and the tile chain length in the design plan (2,148 flops) differed from the
+2,228 built; the plan now gives 2,228.

@@ -1167,22 +1167,22 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
    * - 0, 1
      - ``u_tile_0``, its chains 0 and 1
      - ``clk``
-     - 2,148 each
+     - 2,228 each
      - even
    * - 2, 3
      - ``u_tile_1``, its chains 0 and 1
      - ``clk``
-     - 2,148 each
+     - 2,228 each
      - even
    * - 4, 5
      - ``u_tile_2``, its chains 0 and 1
      - ``clk``
-     - 2,148 each
+     - 2,228 each
      - even
    * - 6, 7
      - ``u_tile_3``, its chains 0 and 1
      - ``clk``
-     - 2,148 each
+     - 2,228 each
      - even
    * - 8
      - ``u_merge``, its chain 0
@@ -1207,6 +1207,9 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 The lengths are those of the chain listings that the flow writes when it
 stitches each level (``build/LEVEL/scan_chains.txt``) in the release build.
+From release 1.5 the chains are stitched again after the clock tree, by
+clock leaf and placement, so the order within each chain is that release's
+own, while the count, clocks, lengths and parities stay.
 Release 1.1's ECO adds the snapshot copy flag to chain 15, between
 ``apb_prdata[29]`` and ``apb_prdata[2]``, and writes its own listing of the
 top (``build/sge_top_eco/scan_chains.txt``, in the 1.1 hand-off as
@@ -1217,8 +1220,8 @@ partitions' own. The top joins ``scan_in[2k+1:2k]`` and
 ``scan_out[2k+1:2k]`` to the ``scan_in[1:0]`` and ``scan_out[1:0]`` pins of
 ``u_tile_k``, and bits 9:8 to those of ``u_merge``, through buffers alone.
 No flop or inverter lies between, so each of these chains has the length
-and parity of its partition chain. The 26,930 flops on the chains are the
-registers that the sign-off runs count (4,296 a tile, 1,253 in the merge
+and parity of its partition chain. The 27,570 flops on the chains are the
+registers that the sign-off runs count (4,456 a tile, 1,253 in the merge
 partition and 8,497 in the top) less the four synchronizer flops.
 
 The ASAP7 scan flop has only an inverting output (QN), so each stage
@@ -1232,7 +1235,7 @@ netlists) shifted a pattern through all 16 chains and saw each at its
 listed length and parity. Release 1.2 keeps release 1.1's chains, with
 chain 15 at 323 flops, and the listings of every level are in the hand-off.
 
-A full load takes 2,148 shift cycles, 21.5 us at 10 ns. Chains 0 to 14 shift
+A full load takes 2,228 shift cycles, 22.3 us at 10 ns. Chains 0 to 14 shift
 on ``clk`` and chain 15 on ``pclk``, and no chain mixes the two.
 
 Power
