@@ -84,8 +84,8 @@ top's dispatch register about 100 um west of tile 0's west edge, beside the
 value macros that feed it, and the drain register about 115 um west of that
 edge, beside the egress FIFO that it feeds. This is further west than the
 plan's floorplan draws them. At 800 ps the drain segment from tile 0 is the
-tightest of all (+156.7 ps), and the dispatch segment to tile 0 keeps
-+187.4 ps, so the registers stay where the placer put them.
+tightest of all (+128.1 ps), and the dispatch segment to tile 0 keeps
++151.9 ps, so the registers stay where the placer put them.
 
 Segments
 --------
@@ -115,112 +115,112 @@ hold slack and far more setup slack.
      - 19.4
      -
      - M2 to M7 (not measured)
-     - 381.2 (func SS)
-     - 161.6 (func SS)
+     - 387.0 (func SS)
+     - 169.0 (func FF)
    * - dispatch
      - top dispatch register
      - tile 0
      - 190.7
      - M6 74%, M5 15%, M4 9%
-     - M6 37%, M5 23%, M7 16%, M3 14%, M4 9%
-     - 187.4 (func SS)
-     - 76.0 (func FF)
+     - M6 39%, M5 22%, M7 15%, M3 14%, M4 9%
+     - 151.9 (func SS)
+     - 77.1 (func FF)
    * - dispatch
      - tile 0
      - tile 1
      - 121.0
      - M6 74%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 332.1 (func SS)
-     - 83.8 (func FF)
+     - 335.4 (func SS)
+     - 83.0 (func FF)
    * - dispatch
      - tile 1
      - tile 2
      - 121.0
      - M6 74%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 327.2 (func SS)
-     - 73.3 (func FF)
+     - 326.5 (func SS)
+     - 80.0 (func FF)
    * - dispatch
      - tile 2
      - tile 3
      - 121.0
      - M6 74%, M5 15%, M4 9%
      - M6 100% (channel)
-     - 335.6 (func SS)
-     - 79.1 (func FF)
+     - 340.5 (func SS)
+     - 76.5 (func FF)
    * - drain
      - tile 3
      - tile 2
      - 121.0
      - M6 87%, M4 7%
      - M6 100% (channel)
-     - 341.1 (func SS)
-     - 75.5 (func FF)
+     - 336.8 (func SS)
+     - 78.6 (func FF)
    * - drain
      - tile 2
      - tile 1
      - 121.0
      - M6 87%, M4 7%
      - M6 100% (channel)
-     - 330.4 (func SS)
-     - 68.4 (func FF)
+     - 340.5 (func SS)
+     - 67.6 (func FF)
    * - drain
      - tile 1
      - tile 0
      - 121.0
      - M6 87%, M4 7%
      - M6 100% (channel)
-     - 338.4 (func SS)
-     - 66.7 (func FF)
+     - 341.4 (func SS)
+     - 71.7 (func FF)
    * - drain
      - tile 0
      - top drain register
      - 213.9
      - M6 87%, M4 7%
-     - M6 44%, M7 24%, M5 19%, M3 7%
-     - 156.7 (func SS)
-     - 74.2 (func FF)
+     - M6 45%, M7 24%, M5 18%, M3 6%
+     - 128.1 (func SS)
+     - 81.4 (func FF)
    * - return
      - tile 3
      - tile 2
      - 121.0
      - M6 97%
      - M6 100% (channel)
-     - 391.4 (func SS)
-     - 91.4 (func FF)
+     - 387.2 (func SS)
+     - 94.6 (func FF)
    * - return
      - tile 2
      - tile 1
      - 121.0
      - M6 97%
      - M6 100% (channel)
-     - 380.9 (func SS)
-     - 84.3 (func FF)
+     - 390.9 (func SS)
+     - 83.5 (func FF)
    * - return
      - tile 1
      - tile 0
      - 121.0
      - M6 97%
      - M6 100% (channel)
-     - 388.7 (func SS)
-     - 82.6 (func FF)
+     - 391.6 (func SS)
+     - 87.6 (func FF)
    * - return
      - tile 0
      - top return register
      - 151.1
      - M6 97%
-     - M7 48%, M5 17%, M6 17%, M4 15%
-     - 354.9 (func SS)
-     - 88.8 (func FF)
+     - M7 40%, M5 25%, M6 17%, M4 15%
+     - 384.4 (func SS)
+     - 84.3 (func FF)
    * - pair
      - ``u_merge``
      - top dispatch queues
      - 94.3
      -
      - M2 to M7 (not measured)
-     - 293.8 (func SS)
-     - 47.7 (func FF)
+     - 309.2 (func SS)
+     - 46.1 (func FF)
 
 Layer shares are the routed length of the nets at the bus pins, by layer,
 inside the tile and in the top. Every channel is crossed on straight M6
@@ -231,7 +231,7 @@ The M7 share of the top's segments lies in the west end.
 The segments between tiles differ by up to 14 ps in setup slack, because
 each tile's clock pin is reached at a slightly different time by the top's
 tree (within 8 ps by design, see *Caverna-SGE design plan*, section *Clocks
-and modes*), and each tile's registers then arrive between 15.6 and 16.7 ps
+and modes*), and each tile's registers then arrive between 5.9 and 11.8 ps
 ahead of the top's.
 
 Feedthrough ports
@@ -291,11 +291,11 @@ at FF, and propagates the clocks through the top's tree and the partitions'
 trees.
 
 - The flat run meets setup and hold in both modes at 800 ps: ``func`` setup
-  49.4 ps at SS, hold 33.7 ps at SS and 15.2 ps at FF, and ``shift`` setup
-  4,298.4 ps with the same hold figures. No endpoint fails.
-- The partitions' flops are clocked from 16.7 ps to 6.7 ps before the top's
-  own flops at SS, on average (mean arrivals of 418.2 to 428.2 ps against
-  the top's 434.9 ps). Every segment that starts in one level and ends in
+  44.7 ps at SS, hold 30.1 ps at SS and 15.1 ps at FF, and ``shift`` setup
+  4,302.0 ps with the same hold figures. No endpoint fails.
+- The partitions' flops are clocked from 11.8 ps to 5.9 ps before the top's
+  own flops at SS, on average (mean arrivals of 417.5 to 423.4 ps against
+  the top's 429.3 ps). Every segment that starts in one level and ends in
   another includes that offset.
 - The macros have a typical view only, which the SDC derates by 10% both
   ways, so the value-read segment rests on that model.

@@ -15,11 +15,15 @@ set detached [detach_macro_clocks $macro_masters]
 # latency, the output registers are not held to the tree's aim, and the top
 # then missed setup and hold by far. Asked for -10 ps, the input registers
 # came out 8 to 21 ps early, so the figure is set by sign-off's measurement,
-# not by the tree's own estimate.
+# not by the tree's own estimate. Release 1.5's tree does not answer the
+# figure in proportion. On sign-off's extraction its input registers stood
+# 12.6 to 17.1 ps early at -5 ps, up to 23.9 ps late at +10 ps and up to
+# 23.6 ps late at 0 ps, and within 5.0 ps early to 1.4 ps late at +2 ps, with
+# the output registers within 7.9 ps early.
 set port_pins [stream_port_registers]
 set output_pins [stream_port_registers out]
 puts "clock: [llength $port_pins] port registers, [llength $output_pins] of them at outputs"
-set_clock_latency -5 [get_pins [stream_port_registers in]]
+set_clock_latency 2 [get_pins [stream_port_registers in]]
 set_clock_latency 0 [get_pins $output_pins]
 
 # TRUNK AND PARTITION PINS
