@@ -15,9 +15,15 @@ check-boundary:
 	$(boundary_check) --ff $(HANDOFF)/sge_top_ff.lib -o $(BOUNDARY_BUILD)/boundary.txt
 
 # A copy of the FF model with the hold arc of apb_pwdata[0] 5 ps higher must
-# fail on that arc alone
+# fail on that arc alone. The copy is judged against the hand-off's own
+# arcs, so that the case does not rest on how this hand-off stands against
+# release 1.4's.
 check-boundary-fails:
+	mkdir -p $(BOUNDARY_BUILD)/fails
+	$(PYTHON) flow/handoff/model_arcs.py write --ss $(HANDOFF)/sge_top_ss.lib --ff $(HANDOFF)/sge_top_ff.lib \
+	  --source "this build's hand-off" -o $(BOUNDARY_BUILD)/fails/own_arcs.tsv
 	$(PYTHON) flow/handoff/model_arcs.py damage --model $(HANDOFF)/sge_top_ff.lib --pin 'apb_pwdata[0]' \
 	  --arc hold_rising --by 5 -o $(BOUNDARY_BUILD)/fails/sge_top_ff.lib
-	$(boundary_check) --ff $(BOUNDARY_BUILD)/fails/sge_top_ff.lib \
+	$(PYTHON) flow/handoff/model_arcs.py check --table $(BOUNDARY_BUILD)/fails/own_arcs.tsv --limit $(BOUNDARY_LIMIT) \
+	  --ss $(HANDOFF)/sge_top_ss.lib --ff $(BOUNDARY_BUILD)/fails/sge_top_ff.lib \
 	  --expect-fail 'ff apb_pwdata[0] pclk hold_rising' -o $(BOUNDARY_BUILD)/fails.txt
