@@ -61,3 +61,11 @@ groute-1.4,sge_top,global route at 800 ps,19.7,0.0,25.0,,,,release_1_4.rst
 release-1.4,sge_tile,signed off,43.6,0.0,25.3,0,0,9661,release_1_4.rst
 release-1.4,sge_merge,signed off,85.3,0.0,25.9,0,0,2317,release_1_4.rst
 release-1.4,sge_top,signed off,33.7,0.0,22.6,0,0,85783,release_1_4.rst
+release-1.5a,sge_tile,signed off (not declared),49.9,0.0,14.9,0,0,9205,release_1_5.rst
+release-1.5a,sge_merge,signed off (not declared),72.0,0.0,14.9,0,0,2213,release_1_5.rst
+release-1.5b,sge_tile,signed off (not declared),49.9,0.0,15.2,0,0,9205,release_1_5.rst
+release-1.5b,sge_merge,signed off (not declared),72.0,0.0,15.2,0,0,2213,release_1_5.rst
+release-1.5b,sge_top,signed off (not declared),46.8,0.0,15.1,0,0,84271,release_1_5.rst
+release-1.5,sge_tile,signed off (not declared),49.9,0.0,15.2,0,0,9205,release_1_5.rst
+release-1.5,sge_merge,signed off (not declared),72.0,0.0,15.2,0,0,2213,release_1_5.rst
+release-1.5,sge_top,signed off (not declared),45.2,0.0,15.1,0,0,84253,release_1_5.rst
