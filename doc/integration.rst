@@ -14,6 +14,99 @@ release commit. That run built the delivered views and signed off every
 level, and the README names the commit. Each later sign-off run replaces
 these figures with its own.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 laid out again with a fraction of its hold and
+repair buffers. It keeps release 1.4's RTL, function, register map, cycles
+and constraints (``ID`` stays ``0x5C6E0103``), and release 1.2's outline,
+pins, partition outlines and LEF abstract. Every level was placed and routed
+again, so release 1.5 is a new mask set, and its scan chain order and test
+patterns are its own. What changes for the chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - ``clk`` in ``func``, ``pclk``, ``shift``
+     - 800 ps, 10 ns, 10 ns
+     - unchanged
+   * - LEF abstract, outline and pins
+     - release 1.2's
+     - unchanged, with release 1.2's checksum
+   * - Masks
+     - every layer new against release 1.3
+     - every layer new against release 1.4
+   * - Engine power, workload at TT at 0.8 ns
+     - 128.6 mW
+     - 124.2 mW
+   * - Standard-cell leakage at TT
+     - 0.311 mW
+     - 0.241 mW
+   * - Static IR drop (VDD, VSS)
+     - tile 0.27%, 0.41%; merge 0.27%, 0.22%; top 0.84%, 0.95%
+     - tile 0.26%, 0.39%; merge 0.28%, 0.24%; top 0.96%, 1.03%
+   * - Scan chains
+     - 16 chains, each tile's two at 2,228 flops
+     - the same count, clocks, lengths and parities in a new order; the
+       listings and patterns must come from release 1.5's netlists
+   * - Timing model
+     - release 1.4's
+     - 952 of 2,396 tables moved past 1 ps against release 1.4's
+       (below); release 1.5 is therefore not declared
+   * - Hand-off folder
+     - ``build/sge_top/handoff`` of commit ``7348f79``
+     - ``build/sge_top/handoff``
+
+Release 1.4 stays the 1.25 GHz part with its own masks. A chip may take
+release 1.5 in place of release 1.4 only once release 1.5 is signed off at
+800 ps with its boundary held, which the README would state with its
+commit. Release 1.5's build misses the boundary (below), so it is not
+declared.
+
+Power and IR feeds
+~~~~~~~~~~~~~~~~~~
+
+The supply pins, straps and feed points are release 1.2's. The engine draws 124.2 mW on the workload at TT and
+0.8 ns against release 1.4's 128.6 mW, and its standard cells leak 0.241 mW
+against 0.311 mW, so the chip grid above the engine carries about 3% less
+current. The tiles draw 2.8 mW less together, the top's own cells 1.6 mW
+less and the merge partition the same (``runs/power_1_5.rst``). The IR
+analysis feeds each rail at the same 96 points.
+
+Timing arcs of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths from the engine's input ports and to its output ports keep release
+1.4's hold target of 25 ps, so the hold arcs at the engine's pins stay where
+a chip closed them. ``make check-boundary`` compares the hand-off's SS and
+FF models with release 1.4's arcs (``flow/handoff/release_1_4_arcs.tsv``,
+the largest entry of each hold table and the smallest of each
+clock-to-output table) and fails where a hold arc rises, or a minimum
+clock-to-output falls, by more than 1 ps. On release 1.5's build it failed: 952 of 2,396 tables moved past 1 ps.
+At FF the stream inputs' hold arcs rose by up to 87 ps (``s_axis_tdata``),
+``m_axis_tdata``'s minimum clock-to-output fell by up to 26.6 ps, the APB
+hold arcs rose by up to 15.7 ps (``apb_pwdata``) and ``apb_prdata``'s
+minimum clock-to-output fell by up to 15.1 ps, and the scan ports moved by
+up to 110 ps, since their chains now begin and end at other flops. The
+report of every moved arc is ``build/sge_top/boundary/boundary.txt``. A chip
+closed against release 1.4 must not take release 1.5 as it stands: its
+router's and APB bridge's hold at the engine's pins would have to be checked
+again against release 1.5's models. The stream port registers stand within
+7.9 ps of the register mean, so the stream budgets of *Port timing* hold.
+
+Scan and test patterns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every level's chains are stitched again after the clock tree, by clock leaf
+and placement. The 16 chains keep their clocks, lengths and parities (section
+*Scan*), but the order of the flops within each chain is new, and the
+listings in the hand-off give it. Release 1.5 is a new mask set, and its test
+patterns must be generated from its own netlists. No pattern of release 1.4
+applies.
+
 Release 1.4
 -----------
 

@@ -600,7 +600,9 @@ Scan
 All flops except those of the reset synchronizers and the spare flops
 (section *Release 1.2*) are scan flops. The flow
 swaps the flops after the floorplan and stitches the chains by location after
-a first global placement. There are 16 chains:
+a first global placement. From release 1.5 the chains are stitched again
+after the clock tree, by clock leaf and placement (section *Release 1.5*).
+There are 16 chains:
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +616,7 @@ a first global placement. There are 16 chains:
      - ``u_tile_k``
      - ``clk``
      - 1,750
-     - 2,148
+     - 2,228
    * - 9 : 8
      - ``u_merge``
      - ``clk``
@@ -638,8 +640,8 @@ gates but no flop to any chain.
 A chain does not mix the clocks and does not end on the first stage of a
 synchronizer. The ASAP7 scan flop has only an inverting output. Each stage of
 a chain therefore inverts, and the shift test takes each chain's parity from
-the stitched netlist. A full load of the longest chain (2,148 flops, in each
-tile) takes about 21.5 us at 100 MHz, against 17.5 us estimated. The scan
+the stitched netlist. A full load of the longest chain (2,228 flops, in each
+tile) takes about 22.3 us at 100 MHz, against 17.5 us estimated. The scan
 shift simulation flushes all 16 chains.
 
 Size estimates
@@ -1881,9 +1883,13 @@ sits in the top, as release 1.4's flat timing showed it:
    * - Path class
      - Error measured
      - Target at FF
-   * - scan links, register D pins, macro pins inside a level
+   * - scan links and register D pins inside a level
      - nil (flat equals alone, 0.01 ps at the 99th percentile)
      - +15.2 ps
+   * - macro pins inside a level
+     - sign-off read them up to 0.35 ps under the flow on release 1.5's
+       first build
+     - +15.6 ps, and a floor of +15.4 ps for the further round
    * - partition ports
      - up to 2.2 ps worse in flat timing than alone
      - +17.4 ps
@@ -1896,7 +1902,7 @@ sits in the top, as release 1.4's flat timing showed it:
 
 A buffer that the repair adds brings wires of its own, so its level is
 extracted again once routed, and a further round (at most two more) mends
-any end that fell under +15.05 ps. The repair keeps nothing in hand at ends
+any end that fell under +15.05 ps, or a macro pin under +15.4 ps. The repair keeps nothing in hand at ends
 that already meet their target, and aims none past it.
 
 The kit's hold-buffer cells (``HB1xp67`` to ``HB4xp67``, low threshold)
@@ -1905,8 +1911,9 @@ hold repair alone may use them. Freed for every repair, they turned up as
 port and rebuffering cells too. At the macros' data pins, at the end of
 long pin wires, their weak output broke the 320 ps slew limit (169 pins of
 the tile), so macro pins get plain buffers. A trial on the merge partition
-placed, routed and checked them in every DRC window of its layout (run
-record *Release 1.5*).
+placed and routed them, and sign-off's DRC checked every window of its
+layout with no judged marker (run record *Release 1.5: hold and repair
+buffer recovery*).
 
 Paths from the top's input ports and to its output ports keep release
 1.4's 25 ps, since hold repair pads an input path against its minimum input
@@ -1931,6 +1938,15 @@ the tree's and the final layout's chains against their listings (clock,
 synchronizer order, every flop on one chain, balance), CI checks the placed
 tile's, and a listing with one flop moved to the other clock's chain must
 fail it (``make check-chains-fails``).
+
+Port register clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The stream input registers still ask the tree for a latency of their own,
+now +2 ps, and the output registers 0 ps. The tree answers the figure out
+of proportion, so it was set from sign-off's extraction of the top: -5 ps
+left the input registers up to 17.1 ps early, and 0 or +10 ps left some
+over 23 ps late. ``make check-port-registers`` fails past 10 ps.
 
 Repair limits
 ~~~~~~~~~~~~~
