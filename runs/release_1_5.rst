@@ -156,8 +156,8 @@ The release build is ``make signoff THREADS=4`` on a clean checkout of
 ``0d9be9d``, with an empty home folder, beside the locked limits. It took
 81 minutes and ended with 38 steps passed and 2 failed: the boundary check
 against release 1.4's models and its failing case (below). The sign-off
-command passed at every level, and again with ``--release`` at the tile
-(29 checks) and the merge partition (29 checks). Its layouts are equal,
+command passed at every level, and again with ``--release`` beside the
+lock at the tile (29 checks), the merge partition (29) and the top (30). Its layouts are equal,
 DEF for DEF, to those of the development builds that the flat timing and
 bus plan of ``doc/bus_plan.rst`` were taken from, and the partitions to those
 of ``893a44f``, whose DRC draws count below.
@@ -337,7 +337,6 @@ What failed on the way
 What went unchecked
 -------------------
 
-- The top's ``--release`` run had not ended when this record was written.
 - 79 of the tile's, none of the merge partition's and 665 of the top's DRC
   windows are unchecked.
 - The hold targets rest on release 1.4's flat timing for what a partition
