@@ -79,8 +79,11 @@ def main():
             total = count
             windows.add(window)
             times[window] = times.get(window, 0) + 1
+        # Two files placed in one window leave the other window unknown, so
+        # it is not counted: the total is then a lower bound.
         if len(windows) != len(files):
-            sys.exit(f"{run}: {len(files)} files but {len(windows)} distinct windows")
+            print(f"{run}: {len(files)} files but {len(windows)} distinct windows; "
+                  f"{len(files) - len(windows)} not counted")
         new = windows - covered
         covered |= windows
         print(f"{run}: {len(windows)} windows, {len(new)} new, {len(covered)} of {total} so far")
