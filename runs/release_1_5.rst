@@ -314,12 +314,15 @@ judged marker.
      - 47
    * - top
      - 1,120
-     - sign-off run, seeds 1 to 3
-     - 455
+     - sign-off run, seeds 1 to 4
+     - 514
      - 461
 
-The top stays 6 windows short of release 1.4's count. A fourth draw took
-54 minutes a seed on two cores and did not end inside the session.
+Two of the fourth top draw's 224 window files fell in one window by the
+count's estimate of their place, so the other window is not counted and 514
+is a lower bound. ``flow/drc/windows.py`` had stopped on such a draw; it now
+says so and goes on. A top draw took 34 to 54 minutes on two or three
+cores.
 
 What failed on the way
 ----------------------
@@ -337,7 +340,7 @@ What failed on the way
 What went unchecked
 -------------------
 
-- 79 of the tile's, none of the merge partition's and 665 of the top's DRC
+- 79 of the tile's, none of the merge partition's and 606 of the top's DRC
   windows are unchecked.
 - The hold targets rest on release 1.4's flat timing for what a partition
   loses in the top; release 1.5's flat run reads +15.1 ps at FF, so the
