@@ -624,7 +624,7 @@ proc write_cell_counts {path} {
       set kind physical
     } elseif {[regexp {^hold[0-9]} $name]} {
       set kind hold
-    } elseif {[regexp {^(input|output)[0-9]} $name]} {
+    } elseif {[regexp {^(input|output|input_port)[0-9]} $name]} {
       set kind ports
     } elseif {[regexp {^(load_slew|rebuffer|fanout|max_length|split|wire|gate_clone|max_cap)[0-9]} $name]} {
       set kind repair
@@ -785,6 +785,12 @@ proc hold_class_pins {} {
 # path ended 1.1 ps short of setup once routed.
 set hold_setup_guard 25
 
+# Classes whose hold repair takes plain buffers, not the hold-buffer cells.
+# The macros' data pins sit at the end of long pin wires, where the
+# hold-buffer cells' weak output broke the 320 ps slew limit (169 pins of
+# the tile). A level may add classes in its setup.
+set hold_cell_barred_classes {macro}
+
 # One hold repair a class, each to its own margin, with the other classes'
 # hold checks set aside for that pass. targets: class and margin (ps) in
 # pairs; a class that is not named is left as it stands. Ports come first, so
@@ -810,10 +816,8 @@ proc repair_hold_by_class {targets} {
     if {[llength $others]} {
       set_false_path -hold -to $others
     }
-    # The macros' data pins sit at the end of long pin wires, where the
-    # hold-buffer cells' weak output broke the 320 ps slew limit (169 pins
-    # of the tile), so those pins get plain buffers.
-    if {$class ne "macro"} {
+    # Some classes get plain buffers (hold_cell_barred_classes).
+    if {$class ni $::hold_cell_barred_classes} {
       unset_dont_use [get_lib_cells $::hold_cells]
     }
     repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_guard -skip_pin_swap {*}[hold_repair_options]

@@ -36,6 +36,14 @@ set grid_kind top
 set hold_targets {port 25 partition 17.6 scan 15.2 macro 15.6 functional 15.2}
 set hold_floor 15.05
 set hold_class_floors {macro 15.4}
+# The port paths take plain buffers too. The hold-buffer cells fall far
+# slower than they rise, so on a port path they spend setup that the
+# boundary stage then needs: on release 1.5's first build with that stage,
+# the stream inputs 49 and 53, whose input buffers the port class had made
+# HB1xp67 and HB2xp67, were left 31 ps of setup at SS on their falling edge
+# against 54 ps on their rising one, and missed release 1.4's FF hold arcs
+# by up to 3.8 ps at the stage's setup guard.
+set hold_cell_barred_classes {macro port}
 
 # ABSTRACT
 # The chip joins the engine's supplies on the M8 and M9 straps and routes
