@@ -83,12 +83,13 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.key
 	$(call stage_env,$(1)) $$(PNR) flow/$(1)/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/eco.log; exit 1; }
 
-# The router's check, outputs and extraction
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/eco.odb $(FINISH_FILES) flow/$(1)/setup.tcl $(2) FORCE
+# The router's check, outputs and extraction, of the ECO's database or of
+# the level's last stage after it (FINISH_FROM_level)
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/$(FINISH_FROM_$(1)).odb $(FINISH_FILES) flow/$(1)/setup.tcl $(2) FORCE
 	@$$(call content_key,$$(filter-out FORCE,$$^),finish)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc &: \
     $(BUILD)/$(1)/final.key
-	$(call stage_env,$(1)) $$(PNR) flow/common/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 \
+	$(call stage_env,$(1)) FINISH_FROM=$(FINISH_FROM_$(1)).odb $$(PNR) flow/common/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/finish.log; exit 1; }
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/gds.py $(3)
@@ -129,13 +130,31 @@ endef
 
 # The top reads each partition's abstract and timing views, written from its
 # routed database, at every stage, and merges the partitions' GDS into its
-# own.
+# own. Its boundary stage follows the ECO.
 BLOCKS_sge_top := $(PARTITIONS)
+FINISH_FROM_sge_tile := eco
+FINISH_FROM_sge_merge := eco
+FINISH_FROM_sge_top := boundary
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level),,)))
 $(eval $(call level_rules,sge_top,\
   $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef \
     $(foreach corner,ss tt ff,$(BUILD)/$(level)/$(level)_$(corner).lib)),\
   $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)))
+
+# BOUNDARY
+# The top's ports held to release 1.4's timing model: a buffer at each heavy
+# input pin, then pads at SS and at FF, each round judged on the models that
+# the finish stage and the views would write (flow/sge_top/boundary.py).
+BOUNDARY_STAGE_FILES := $(COMMON) flow/common/finish.tcl flow/common/abstract.tcl flow/sge_top/setup.tcl \
+  flow/sge_top/boundary.tcl flow/sge_top/boundary_pads.tcl flow/sge_top/boundary.py \
+  flow/handoff/model_arcs.py flow/handoff/compare_models.py flow/handoff/release_1_4_arcs.tsv
+$(BUILD)/sge_top/boundary.key: $(BUILD)/sge_top/eco.odb $(BOUNDARY_STAGE_FILES) \
+    $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(foreach corner,ss ff,$(BUILD)/$(level)/$(level)_$(corner).lib)) FORCE
+	@$(call content_key,$(filter-out FORCE,$^),boundary)
+$(BUILD)/sge_top/boundary.odb: $(BUILD)/sge_top/boundary.key
+	$(call stage_env,sge_top) $(PYTHON) flow/sge_top/boundary.py --pnr "$(PNR)" --table flow/handoff/release_1_4_arcs.tsv \
+	  > $(BUILD)/sge_top/boundary.log 2>&1 || { tail -n 20 $(BUILD)/sge_top/boundary.log; exit 1; }
+boundary-sge_top: $(BUILD)/sge_top/boundary.odb
 
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))

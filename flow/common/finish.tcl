@@ -1,7 +1,8 @@
 source [file dirname [info script]]/stage.tcl
 
 # READ
-read_stage $build_dir/eco.odb 1
+# The ECO's database, or that of a stage after it (FINISH_FROM)
+read_stage $build_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco.odb"}] 1
 
 # ROUTER CHECK
 detailed_route -check_only -output_drc $build_dir/final_drc.rpt

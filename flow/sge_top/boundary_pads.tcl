@@ -1,0 +1,198 @@
+# BOUNDARY PADS, ONE ROUND
+# Sourced by boundary.tcl on a database that it has read and opened for
+# changes.
+
+# PADS
+# port -> {side clock edges}, edges as edge and pad (ps) in pairs
+set pads [dict create]
+set file [open $::env(BOUNDARY_PADS)]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} {
+    continue
+  }
+  lassign [split $line "\t"] pin clock side edge excess pad
+  if {[dict exists $pads $pin] && [dict get $pads $pin clock] ne $clock} {
+    error "boundary: $pin has arcs from two clocks"
+  }
+  dict set pads $pin side $side
+  dict set pads $pin clock $clock
+  dict set pads $pin edges $edge $pad
+}
+close $file
+if {![dict size $pads]} {
+  error "boundary: no pads in $::env(BOUNDARY_PADS)"
+}
+
+# DELAYS
+# Each padded port's own early delay replaces the constraints' one, on the
+# edges that need padding only: at SS against the clock's edge at the port,
+# as the model counts it, and at FF against the clock pin of the register at
+# the edge's worst path (see boundary.tcl). The hold slack of an edge is read with a delay of 0 and of
+# 10 ps, which gives how it follows the delay, and the delay is then set so
+# that the slack is short by the pad, which the repair makes up. Delays of
+# one clock and edge on a port do not replace each other, so each setting
+# clears the port's early delays first.
+proc set_port_delays {pads values} {
+  dict for {pin entry} $pads {
+    set port [get_ports $pin]
+    set clock [dict get $entry clock]
+    set side [dict get $entry side]
+    if {$side eq "in"} {
+      unset_input_delay -min -clock $clock $port
+    } else {
+      unset_output_delay -min -clock $clock $port
+    }
+    dict for {edge pad} [dict get $entry edges] {
+      set value [dict get $values $pin $edge]
+      set reference {}
+      if {[dict exists $::references $pin $edge]} {
+        set reference [list -reference_pin [get_pins [dict get $::references $pin $edge]]]
+      }
+      if {$side eq "in"} {
+        set_input_delay -min -$edge $value -clock $clock -add_delay {*}$reference $port
+      } else {
+        set_output_delay -min -$edge $value -clock $clock -add_delay {*}$reference $port
+      }
+    }
+  }
+}
+
+# The hold path ends of an edge at the session's padded corner
+set padded_scene [expr {$corner eq "SS" ? {} : [list -corner $corner]}]
+proc edge_ends {pin side edge} {
+  set port [get_ports $pin]
+  set ends [expr {$side eq "in" ? [find_timing_paths -path_delay min -${edge}_from $port -group_path_count 4 -endpoint_path_count 1 {*}$::padded_scene] \
+                                : [find_timing_paths -path_delay min -${edge}_to $port -group_path_count 4 -endpoint_path_count 1 {*}$::padded_scene]}]
+  if {![llength $ends]} {
+    error "boundary: no hold path for $pin ($edge)"
+  }
+  return [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]]
+}
+
+proc edge_slack {pin side edge} {
+  return [lindex [edge_ends $pin $side $edge] 0 0]
+}
+
+# The clock pin of the register at an edge's worst path: its end for an
+# input, its start for an output. A partition's scan input is checked
+# against the partition's clock pin, which is named after the clock.
+proc worst_register_clock {pin side edge clock_name} {
+  set end [lindex [edge_ends $pin $side $edge] 0 1]
+  if {$side eq "in"} {
+    set cell [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+    set clock [get_pins -quiet $cell/CLK]
+    if {$clock eq ""} {
+      set clock [get_pins -quiet $cell/$clock_name]
+    }
+  } else {
+    set clock [get_property $end startpoint]
+  }
+  if {$clock eq "" || ![get_property $clock is_clock]} {
+    error "boundary: the worst path of $pin ($edge) has no register clock pin"
+  }
+  return [get_full_name $clock]
+}
+
+# pin -> edge -> slack, each edge at one delay
+proc slacks_at {pads value} {
+  set values [dict create]
+  dict for {pin entry} $pads {
+    dict for {edge pad} [dict get $entry edges] {
+      dict set values $pin $edge $value
+    }
+  }
+  set_port_delays $pads $values
+  set slacks [dict create]
+  dict for {pin entry} $pads {
+    dict for {edge pad} [dict get $entry edges] {
+      dict set slacks $pin $edge [edge_slack $pin [dict get $entry side] $edge]
+    }
+  }
+  return $slacks
+}
+
+set references [dict create]
+if {$corner ne "SS"} {
+  slacks_at $pads 0
+  dict for {pin entry} $pads {
+    dict for {edge pad} [dict get $entry edges] {
+      dict set references $pin $edge [worst_register_clock $pin [dict get $entry side] $edge [dict get $entry clock]]
+    }
+  }
+}
+set at_0 [slacks_at $pads 0]
+set at_10 [slacks_at $pads 10]
+set values [dict create]
+set aims {}
+dict for {pin entry} $pads {
+  dict for {edge pad} [dict get $entry edges] {
+    set slope [expr {([dict get $at_10 $pin $edge] - [dict get $at_0 $pin $edge]) / 10.0}]
+    if {abs(abs($slope) - 1) > 0.01} {
+      error [format "boundary: the slack of %s (%s) moves by %.3f ps a ps of delay" $pin $edge $slope]
+    }
+    dict set values $pin $edge [expr {(-$pad - [dict get $at_0 $pin $edge]) / $slope}]
+    lappend aims [list $pin [dict get $entry side] $edge $pad]
+  }
+}
+set_port_delays $pads $values
+# The slack of every padded edge must now stand at minus its pad.
+foreach aim $aims {
+  lassign $aim pin side edge pad
+  set slack [edge_slack $pin $side $edge]
+  if {abs($slack + $pad) > 0.05} {
+    error [format "boundary: %s (%s) stands at %.2f ps, not at -%.2f ps" $pin $edge $slack $pad]
+  }
+}
+puts [format "boundary: %d edges of %d ports to pad at %s, by up to %.2f ps" [llength $aims] [dict size $pads] \
+        $corner [tcl::mathfunc::max {*}[lmap aim $aims {lindex $aim 3}]]]
+
+# REPAIR
+# Other ends met hold in the ECO and only gain from the pads, so they stand
+# above a margin of 0 and are left as they are. The pads are plain buffers:
+# the hold-buffer cells fall far slower than they rise (HB3xp67 at SS, 42 ps
+# rising against 60 ps falling on the stream input 48), so a pad sized for a
+# rising arc took more of the falling path's setup. On the first trial, with
+# them, the SS round left 9 tables of the stream inputs 48 to 59 short of
+# release 1.4's arcs at the setup guard; with plain buffers, 4.
+# The setup guard is the floor of +20 ps and 2 ps for the pads' own wires,
+# which are short and by the registers: the rounds of the trials lost at
+# most 1.6 ps of setup between the repair's estimate and the routed wires.
+# The ECO's guard of 25 ps left the stream inputs 49 and 53 up to 6.1 ps
+# past release 1.4's FF arcs.
+set boundary_setup_guard 22
+repair_timing -hold -hold_margin 0 -setup_margin $boundary_setup_guard -skip_pin_swap {*}[hold_repair_options]
+
+proc short_edges {aims report} {
+  set short 0
+  foreach aim $aims {
+    lassign $aim pin side edge pad
+    set slack [edge_slack $pin $side $edge]
+    if {$slack < 0} {
+      incr short
+      if {$report} {
+        puts [format "boundary: %s (%s) still %.2f ps short at %s" $pin $edge [expr {-$slack}] $::corner]
+      }
+    }
+  }
+  return $short
+}
+
+# FINE PADS
+# The repair pads with one buffer cell, the plain BUFx2 of the low
+# threshold, some 17 ps rising and 22 ps falling at SS on a pad chain. An
+# edge short by less than that, on a port whose setup keeps less than one
+# such cell above the guard, is left short: the stream input 53 stood 9 ps
+# short of its SS arc with 43 ps of setup. The edges still short get a
+# second repair with the kit's smallest step, the super-low-threshold BUFx2
+# alone, about 14 ps rising and 18 ps falling.
+set fine_cell BUFx2_ASAP7_75t_SL
+if {[short_edges $aims 0]} {
+  set others [get_lib_cells -quiet [lmap pattern {BUF* HB*} {string cat */$pattern}]]
+  set others [lsearch -all -inline -not -exact [lmap cell $others {get_name $cell}] $fine_cell]
+  set_dont_use [get_lib_cells $others]
+  repair_timing -hold -hold_margin 0 -setup_margin $boundary_setup_guard -skip_pin_swap {*}[hold_repair_options]
+  unset_dont_use [get_lib_cells $others]
+  set_dont_use $dont_use_cells
+}
+puts "boundary: [short_edges $aims 1] of [llength $aims] edges short after the repair, on its estimate"
+
