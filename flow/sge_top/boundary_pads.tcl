@@ -196,3 +196,11 @@ if {[short_edges $aims 0]} {
 }
 puts "boundary: [short_edges $aims 1] of [llength $aims] edges short after the repair, on its estimate"
 
+# ELECTRICAL
+# A pad can land at the far end of a long wire: at the port of a scan output
+# whose driver sat 362 um away, the pad's input took a slew of 510 ps at SS
+# against the limit of 320 ps, which the port itself had not been held to.
+# Such wires are buffered again.
+repair_design
+report_check_types -max_slew -max_capacitance -violators
+
