@@ -1957,3 +1957,58 @@ nets into and over hardened blocks, on resets and on long nets among
 blocks are turned off, since no limit asks for them. The fanout bound of 24
 at placement gives ``scan_en``, the resets and the other wide nets their
 trees there.
+
+Boundary stage
+~~~~~~~~~~~~~~
+
+Keeping the port paths at release 1.4's 25 ps target does not keep release
+1.4's arcs. Release 1.4's port paths held more delay than their target,
+since its repair ran three times on estimates and padded ends that met the
+margin narrowly, and the stream input registers are clocked about 15 ps
+later than in release 1.4, to stand within 10 ps of the register mean. On
+the first release 1.5 build, 952 of the 2,396 tables of the SS and FF models
+stood past release 1.4's arcs by more than 1 ps. The top therefore ends
+with a boundary stage after its ECO stage, which holds each port to its own
+release 1.4 arc (``flow/handoff/release_1_4_arcs.tsv``, the largest entry
+of each hold table and the smallest of each clock-to-output table):
+
+- The stage judges the models themselves. Each round writes the top's
+  model of one corner as the hand-off writes it, one corner a session, and
+  lists each port and edge that stands more than 0.3 ps past its release
+  1.4 arc, with the pad that brings it 0.5 ps inside.
+- An input pin that the SS model gives more than 5 fF first gets a buffer
+  at the pin (``BUFx4``, super-low threshold), the size that the
+  constraints give the chip's drivers. Those inputs' buffers sat by the
+  registers, so the pin drove the whole wire across the west end (up to
+  24 fF against release 1.4's 2 to 17 fF), a delay that the model leaves
+  out of its arcs and that the chip's driver would take.
+- Each listed port and edge then gets its own minimum input or output delay,
+  set from its hold slack at 0 and 10 ps so that the slack stands short by
+  exactly the pad, and a hold repair with no margin pads it. Other ends met
+  hold in the ECO stage and only gain. The SS rounds come first and time
+  that corner alone; the FF rounds time both corners, with the delays taken
+  from the clock pin of the register at the port's worst path, so that the
+  setup guard still stands at SS. A pad only adds delay on a port's path, so
+  a round at one corner cannot undo the other's. At most three rounds a
+  corner are run.
+- The setup guard is the floor of +20 ps and 2 ps for the pads' own wires,
+  which are short and sit by the registers: the trials lost at most 1.6 ps
+  of setup between the repair's estimate and the routed wires. The ECO
+  stage's 25 ps left the stream inputs 49 and 53 up to 6.1 ps past their FF
+  arcs.
+- Pads are plain buffers. The hold-buffer cells fall far slower than they
+  rise (``HB3xp67`` at SS: 42 ps rising, 60 ps falling on the stream input
+  48), so a pad sized for a rising arc spent the falling path's setup. Edges
+  still short after the repair get a second one with the smallest step, the
+  super-low-threshold ``BUFx2`` alone (about 14 ps rising and 18 ps falling
+  at SS, against 17 and 22 ps for the low-threshold one).
+- An electrical repair of the pads' wires closes each round, since a pad can
+  land at the far end of a long wire (a scan output pad 362 um from its
+  driver took 510 ps of slew against the 320 ps limit).
+
+The stage's pads are hold repairs on the routed database, so hold repair
+stays the last change to the netlist apart from that electrical repair of
+the pads' own wires, and every setup round runs before it. The finish stage
+and the hand-off then read the stage's database. ``make check-boundary``
+judges the hand-off's models against the same arcs with the bound of 1 ps,
+and ``make check-model`` the models against flat timing.
