@@ -624,8 +624,11 @@ under a chip that had closed against release 1.4.
      - At every level the hold repair on the routed database is the last
        change to the netlist, and every setup round runs before it. Hold is
        not repaired before routing at all.
-     - each level's ECO log (hold rounds last), sign-off hold at FF, flat
-       hold at FF
+     - each level's ECO log (hold rounds last) and, at the top, the
+       boundary stage's log (its hold pads last, the electrical repair of
+       their wires changing 4 nets in the first round only); sign-off hold
+       at FF (+15.235, +15.222 and +15.193 ps) and flat hold at FF
+       (+15.2 ps) on the release build of ``a5a46bf``
    * - H-2
      - The plan held each chain within one flop of its level's others, but
        chains never mix clocks, and the top has five ``clk`` chains of
@@ -634,7 +637,8 @@ under a chip that had closed against release 1.4.
      - medium
      - The ``clk`` chains of a level stay within one flop of each other,
        and the ``pclk`` chain holds exactly the top's ``pclk`` scan flops.
-     - ``make check-chains`` on each level's final DEF
+     - ``make check-chains`` on each level's final DEF, on the release
+       build of ``a5a46bf``
    * - H-3
      - The chain check read only the placed DEF and had no balance rule.
        Chains stitched again after the clock tree would be judged by CI and
@@ -662,8 +666,12 @@ under a chip that had closed against release 1.4.
      - Paths from the top's input ports and to its output ports keep
        release 1.4's 25 ps target, and the model comparison with release
        1.4's hand-off fails where a hold arc at SS or FF rises, or a
-       minimum clock-to-output falls, by more than 1 ps.
-     - ``make check-boundary`` on the release 1.5 hand-off, and
+       minimum clock-to-output falls, by more than 1 ps. The target alone
+       did not hold the arcs (952 tables past 1 ps on ``0d9be9d``), so the
+       top ends with a boundary stage that pads each port and edge to its
+       own release 1.4 arc, judged on the models.
+     - ``make check-boundary`` on the hand-off of the release build of
+       ``a5a46bf`` (2,396 tables, none past 1 ps, the worst 0.87 ps), and
        ``make check-boundary-fails`` (one hold arc raised 5 ps)
    * - H-5
      - The plan asked for the smallest widths that release 1.5's placed

@@ -17,12 +17,14 @@ these figures with its own.
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4 laid out again with a fraction of its hold and
-repair buffers. It keeps release 1.4's RTL, function, register map, cycles
-and constraints (``ID`` stays ``0x5C6E0103``), and release 1.2's outline,
-pins, partition outlines and LEF abstract. Every level was placed and routed
-again, so release 1.5 is a new mask set, and its scan chain order and test
-patterns are its own. What changes for the chip team:
+Release 1.5 is release 1.4 laid out again with a third of its hold buffers
+and 29% of the top's repair buffers. It keeps release 1.4's RTL, function,
+register map, cycles and constraints (``ID`` stays ``0x5C6E0103``), and
+release 1.2's outline, pins, partition outlines and LEF abstract. Every
+level was placed and routed again, so release 1.5 is a new mask set, and
+its scan chain order and test patterns are its own. Release 1.5 is signed
+off at 800 ps at commit ``a5a46bf``. What changes for the chip
+team:
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +43,10 @@ patterns are its own. What changes for the chip team:
      - every layer new against release 1.4
    * - Engine power, workload at TT at 0.8 ns
      - 128.6 mW
-     - 124.2 mW
+     - 124.4 mW
    * - Standard-cell leakage at TT
      - 0.311 mW
-     - 0.241 mW
+     - 0.245 mW
    * - Static IR drop (VDD, VSS)
      - tile 0.27%, 0.41%; merge 0.27%, 0.22%; top 0.84%, 0.95%
      - tile 0.26%, 0.39%; merge 0.28%, 0.24%; top 0.96%, 1.03%
@@ -52,50 +54,137 @@ patterns are its own. What changes for the chip team:
      - 16 chains, each tile's two at 2,228 flops
      - the same count, clocks, lengths and parities in a new order; the
        listings and patterns must come from release 1.5's netlists
-   * - Timing model
+   * - Timing model, hold arcs and minimum clock-to-output
      - release 1.4's
-     - 952 of 2,396 tables moved past 1 ps against release 1.4's
-       (below); release 1.5 is therefore not declared
+     - none past release 1.4's by more than 1 ps at SS or FF (worst
+       0.87 ps); nearly all lower or earlier (below)
+   * - Timing model, setup arcs, maximum clock-to-output, pin capacitance
+     - release 1.4's
+     - moved both ways (below)
    * - Hand-off folder
      - ``build/sge_top/handoff`` of commit ``7348f79``
-     - ``build/sge_top/handoff``
+     - ``build/sge_top/handoff`` of commit ``a5a46bf``
 
 Release 1.4 stays the 1.25 GHz part with its own masks. A chip may take
-release 1.5 in place of release 1.4 only once release 1.5 is signed off at
-800 ps with its boundary held, which the README would state with its
-commit. Release 1.5's build misses the boundary (below), so it is not
-declared.
+release 1.5 in place of release 1.4, since release 1.5 is signed off at
+800 ps with its boundary held, once it has checked the setup and slew items
+below at the engine's pins.
 
 Power and IR feeds
 ~~~~~~~~~~~~~~~~~~
 
-The supply pins, straps and feed points are release 1.2's. The engine draws 124.2 mW on the workload at TT and
-0.8 ns against release 1.4's 128.6 mW, and its standard cells leak 0.241 mW
-against 0.311 mW, so the chip grid above the engine carries about 3% less
-current. The tiles draw 2.8 mW less together, the top's own cells 1.6 mW
-less and the merge partition the same (``runs/power_1_5.rst``). The IR
-analysis feeds each rail at the same 96 points.
+The supply pins, straps and feed points are release 1.2's. The engine draws
+124.4 mW on the workload at TT and 0.8 ns against release 1.4's 128.6 mW,
+and its standard cells leak 0.245 mW against 0.311 mW, so the chip grid
+above the engine carries about 3% less current. The tiles draw 2.8 mW less
+together, the top's own cells 1.5 mW less and the merge partition the same
+(``runs/power_1_5.rst``). The IR analysis feeds each rail at the same 96
+points; the top's drop rose from 0.84% and 0.95% to 0.96% and 1.03%, inside
+the 2% limit.
 
 Timing arcs of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Paths from the engine's input ports and to its output ports keep release
-1.4's hold target of 25 ps, so the hold arcs at the engine's pins stay where
-a chip closed them. ``make check-boundary`` compares the hand-off's SS and
-FF models with release 1.4's arcs (``flow/handoff/release_1_4_arcs.tsv``,
+Every arc of the top's models moved, since every cell and wire is new. The
+top's layout ends with a boundary stage that pads each port and edge to its
+own release 1.4 arc, so that a chip closed against release 1.4's models
+keeps its hold closure. ``make check-boundary`` compares the hand-off's SS
+and FF models with release 1.4's arcs (``flow/handoff/release_1_4_arcs.tsv``,
 the largest entry of each hold table and the smallest of each
 clock-to-output table) and fails where a hold arc rises, or a minimum
-clock-to-output falls, by more than 1 ps. On release 1.5's build it failed: 952 of 2,396 tables moved past 1 ps.
-At FF the stream inputs' hold arcs rose by up to 87 ps (``s_axis_tdata``),
-``m_axis_tdata``'s minimum clock-to-output fell by up to 26.6 ps, the APB
-hold arcs rose by up to 15.7 ps (``apb_pwdata``) and ``apb_prdata``'s
-minimum clock-to-output fell by up to 15.1 ps, and the scan ports moved by
-up to 110 ps, since their chains now begin and end at other flops. The
-report of every moved arc is ``build/sge_top/boundary/boundary.txt``. A chip
-closed against release 1.4 must not take release 1.5 as it stands: its
-router's and APB bridge's hold at the engine's pins would have to be checked
-again against release 1.5's models. The stream port registers stand within
-7.9 ps of the register mean, so the stream budgets of *Port timing* hold.
+clock-to-output falls, by more than 1 ps. On release 1.5 it passed: of 2,396
+tables, 2,395 moved, and only 4 the wrong way, all at FF on stream data
+inputs and by at most 0.87 ps (``s_axis_tdata[49]`` hold, falling). Every
+other hold arc fell and every other minimum clock-to-output rose. Every
+table is listed in ``runs/boundary_1_5.txt``.
+
+The arcs that the boundary check does not bound moved both ways. ``make
+compare-models OLD_HANDOFF=...`` with release 1.4's hand-off gives the
+largest entry of each port group's tables at SS, TT and FF
+(``runs/model_compare_1_5/``). The entries that matter most, at SS unless
+the row says FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.4
+     - Release 1.5
+   * - ``clk`` minimum period
+     - 769.6 ps
+     - 722.0 ps
+   * - ``clk`` insertion, latest (``max_clock_tree_path``)
+     - 456.5 ps
+     - 445.3 ps
+   * - ``s_axis_tdata`` setup (falling)
+     - 23.9 ps
+     - 53.1 ps
+   * - ``s_axis_tvalid`` setup (falling)
+     - -9.3 ps
+     - 31.3 ps
+   * - ``s_axis_tlast`` setup (rising)
+     - -60.8 ps
+     - -33.4 ps
+   * - ``m_axis_tready`` setup (falling)
+     - 26.1 ps
+     - 52.6 ps
+   * - ``m_axis_tdata`` clock-to-output (rising)
+     - 861.4 ps
+     - 898.6 ps
+   * - ``m_axis_tlast`` clock-to-output (rising)
+     - 779.7 ps
+     - 803.2 ps
+   * - ``s_axis_tready`` clock-to-output (rising)
+     - 849.2 ps
+     - 840.2 ps
+   * - ``apb_psel`` setup (rising)
+     - 359.1 ps
+     - 386.9 ps
+   * - ``apb_prdata`` clock-to-output (rising)
+     - 465.6 ps
+     - 474.5 ps
+   * - ``scan_out`` clock-to-output from ``clk`` (falling)
+     - 1,307.0 ps
+     - 1,634.2 ps
+   * - ``scan_out`` transition from ``clk`` (falling)
+     - 567.0 ps
+     - 1,297.8 ps
+   * - ``s_axis_tdata`` hold at FF (falling)
+     - 206.2 ps
+     - 200.9 ps
+   * - ``apb_pwdata`` hold at FF (falling)
+     - 12.1 ps
+     - 8.1 ps
+   * - ``m_axis_tdata`` clock-to-output at FF (falling)
+     - 473.0 ps
+     - 505.2 ps
+
+These are the largest entries of their tables, at the largest load and
+slew of the table. The pads that hold the hold arcs lengthen the port
+paths, so the stream inputs' setup arcs and the stream outputs' maximum
+clock-to-output rose by up to about 40 ps. The engine is still signed off
+against the budgets of *Port timing* (360 ps each side of the stream
+ports), and the port registers stand within 7.91 ps of the register mean,
+so a chip that keeps to those budgets is unaffected; a chip that closed
+setup at these pins against release 1.4's model with less than those
+budgets must check it again.
+
+The scan ports' pads are long (up to 306 ps at SS on ``scan_out[7]``),
+because release 1.4's scan chains ended at other flops with more delay.
+``scan_out`` therefore ends on a long wire: its pin capacitance is up to
+40.5 fF (release 1.4: 12.7 fF), and at the model's largest load its
+clock-to-output reaches 1.63 ns and its transition 1.30 ns at SS. Both lie
+far inside the 5 ns budget of the scan ports in ``shift``; a chip that
+loads ``scan_out`` heavily must check its slew there.
+
+Pin capacitances at SS moved as well. Forty input pins that had grown
+heavy in release 1.5's first layout (up to 24 fF) now have a buffer at the
+pin, so the heaviest ``s_axis_tdata`` pin is 5.2 fF (release 1.4:
+17.3 fF), ``s_axis_tvalid`` 0.63 fF (6.0 fF) and ``scan_in`` 4.3 fF
+(12.4 fF). Others rose: ``scan_mode`` to 22.3 fF (11.7 fF), ``clk`` to
+14.8 fF (11.7 fF), ``scan_en`` to 10.0 fF (7.5 fF) and ``pclk`` to 7.5 fF
+(6.0 fF). The chip's drivers of ``clk``, ``pclk``, ``scan_mode`` and
+``scan_en`` see those loads.
 
 Scan and test patterns
 ~~~~~~~~~~~~~~~~~~~~~~
