@@ -69,3 +69,6 @@ release-1.5b,sge_top,signed off (not declared),46.8,0.0,15.1,0,0,84271,release_1
 release-1.5,sge_tile,signed off (not declared),49.9,0.0,15.2,0,0,9205,release_1_5.rst
 release-1.5,sge_merge,signed off (not declared),72.0,0.0,15.2,0,0,2213,release_1_5.rst
 release-1.5,sge_top,signed off (not declared),45.2,0.0,15.1,0,0,84253,release_1_5.rst
+release-1.5c,sge_tile,signed off (release),49.9,0.0,15.2,0,0,9205,release_1_5.rst
+release-1.5c,sge_merge,signed off (release),72.0,0.0,15.2,0,0,2213,release_1_5.rst
+release-1.5c,sge_top,signed off (release),22.6,0.0,15.2,0,0,84416,release_1_5.rst

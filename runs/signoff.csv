@@ -36,19 +36,19 @@ sge_top,bench_cycles,24823
 sge_top,bench_macs_per_tile,16
 sge_top,bench_utilization_pct,40.5
 sge_top,busy_throughput_vs_peak,0.9718
-sge_top,cell_area_um2,5127.3
+sge_top,cell_area_um2,5289.94
 sge_top,core_area_um2,104022
 sge_top,die_area_um2,104022
 sge_top,excepted_endpoints,1828
 sge_top,exceptions,12
-sge_top,hold_slack_ns,0.015064
+sge_top,hold_slack_ns,0.015193
 sge_top,max_delays_ns,10.8
 sge_top,period_ns,0.8
-sge_top,power_mw,124.234
-sge_top,setup_slack_ns,0.045207
+sge_top,power_mw,124.367
+sge_top,setup_slack_ns,0.022578
 sge_top,synth_cells,22142
 sge_top,timed_endpoints,40189
-sge_top,wire_length_um,412008
+sge_top,wire_length_um,416322
 sge_top_eco,bench_busy_pairs_per_cycle,0.9718
 sge_top_eco,bench_cycles,24571
 sge_top_eco,bench_macs_per_tile,16
