@@ -141,7 +141,12 @@ the last two of the top too, judged on the routed and extracted layout.
    latency asked of them out of proportion: at +10 ps they came out up to
    23.9 ps late, at 0 ps up to 23.6 ps late, and at +2 ps within 5.0 ps
    early to 1.4 ps late, with the output registers within 7.9 ps early. The
-   top of release 1.5 asks +2 ps. This is the flow of release 1.5.
+   top of release 1.5 asks +2 ps.
+#. The release build of that flow (``0d9be9d``) passed sign-off at every
+   level but missed the boundary against release 1.4's models. The top now
+   ends with a boundary stage (section *Boundary against release 1.4*),
+   and the ECO stage's hold repair of the top's port paths takes plain
+   buffers. This is the flow of release 1.5 (``a5a46bf``).
 
 The kit's hold-buffer cells were tried on the merge partition. The
 sign-off run and eight seeded DRC draws of its layout checked all 48 of its
@@ -153,65 +158,145 @@ Release build
 -------------
 
 The release build is ``make signoff THREADS=4`` on a clean checkout of
-``0d9be9d``, with an empty home folder, beside the locked limits. It took
-81 minutes and ended with 38 steps passed and 2 failed: the boundary check
-against release 1.4's models and its failing case (below). The sign-off
+``a5a46bf``, with an empty home folder, beside the locked limits. It took
+137 minutes, on cores that release 1.4's rebuild, the DRC draws and the
+release runs shared, and ended with all 40 steps passed. The sign-off
 command passed at every level, and again with ``--release`` beside the
-lock at the tile (29 checks), the merge partition (29) and the top (30). Its layouts are equal,
-DEF for DEF, to those of the development builds that the flat timing and
-bus plan of ``doc/bus_plan.rst`` were taken from, and the partitions to those
-of ``893a44f``, whose DRC draws count below.
+lock at the tile (29 checks), the merge partition (29) and the top
+(30). The partitions' layouts are equal, DEF for DEF, to those of
+``893a44f`` and ``0d9be9d``, whose DRC draws count below; the top's differs
+from ``0d9be9d``'s by the boundary stage. The first release build, of
+``0d9be9d``, had failed the boundary check (below). In the run table,
+``release-1.5a`` is ``3d056ba``, ``release-1.5b`` ``893a44f``,
+``release-1.5`` ``0d9be9d`` and ``release-1.5c`` this build.
 
 ::
 
    SIGNOFF PASS sge_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS sge_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   BOUNDARY FAIL
-   38 passed, 2 failed
+   599 arcs in the reference, 599 in the new models, 2396 tables compared, 2395 moved, 0 arcs over the limit
+   BOUNDARY PASS
+   530 port registers, mean 429.34 ps over 8172 clock pins, largest offset 7.91 ps at u_egress.out_data[167]$_DFF_P_, 0 over 10.0 ps
+   40 passed, 0 failed
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.4
-     - Release 1.5
+     - Release 1.5 (``0d9be9d``, before the boundary stage)
+     - Release 1.5 (``a5a46bf``)
    * - Setup at SS, tile, merge, top
      - +43.6, +85.3, +33.7 ps
      - +49.9, +72.0, +45.2 ps
+     - +49.9, +72.0, +22.6 ps
    * - Hold at FF, tile, merge, top
      - +25.3, +25.9, +22.6 ps
      - +15.23, +15.22, +15.06 ps
+     - +15.235, +15.222, +15.193 ps
    * - Flat timing, setup at SS, hold at SS and FF, ``shift`` setup
      - +36.8, +54.7, +22.6, +4,060.5 ps
      - +44.7, +30.1, +15.1, +4,302.0 ps
+     - +27.3, +30.0, +15.2, +3,806.5 ps
    * - Worst bus segment, setup and hold
      - +36.8 ps (top to tile 0), +76.4 ps
      - +128.1 ps (tile 0 to the top's drain register), +46.1 ps (pair)
+     - +128.1 ps, +46.1 ps, the same segments
    * - Port registers from the register mean, on sign-off's extraction
      - 8.6 ps
      - 7.9 ps
+     - 7.91 ps
+   * - Boundary: tables past release 1.4's arcs by more than 1 ps
+     - (reference)
+     - 952 of 2,396
+     - 0 of 2,396 (worst 0.87 ps)
    * - Hold buffers, tile, merge, top (engine)
      - 7,467, 1,755, 12,044 (43,667; 3,604.1 um2)
      - 2,359, 614, 2,368 (12,418; 877.8 um2)
+     - 2,359, 614, 4,290 (14,340; 1,035.3 um2)
    * - The top's repair buffers (``load_slew``)
      - 10,612 (7,620)
      - 3,083 (247)
+     - 3,087 (251)
+   * - The top's port buffers
+     - 586
+     - 586
+     - 629
    * - Engine standard-cell area
      - 21,111.2 um2
      - 17,653.6 um2
+     - 17,816.2 um2
    * - Engine power at TT, workload at 0.8 ns; standard-cell leakage
      - 128.628 mW; 0.311 mW
      - 124.234 mW; 0.241 mW
+     - 124.367 mW; 0.245 mW
    * - SLVT share, tile, merge, top, engine
      - 5.7, 2.7, 5.9, 5.6%
      - 5.9, 2.6, 4.4, 5.4%
+     - 5.9, 2.6, 4.2, 5.3%
    * - Static IR drop, VDD and VSS
      - tile 0.27, 0.41%; merge 0.27, 0.22%; top 0.84, 0.95%
      - tile 0.26, 0.39%; merge 0.28, 0.24%; top 0.96, 1.03%
+     - the same
    * - Model check against flat timing (48 arcs)
      - largest 2.35 ps
      - largest 3.49 ps
+     - largest 2.93 ps
+
+The release 1.4 column is its rebuild from ``7348f79`` (``make flow-all``
+and the three levels' sign-off runs), whose cell split, power and
+utilization equal those of its release build. The cell split by level and
+kind is ``make cell-split-compare``'s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and kind
+     - Release 1.4 (count, um2)
+     - Release 1.5 (count, um2)
+   * - tile: hold
+     - 7,467, 610.9
+     - 2,359, 168.0
+   * - tile: repair (rebuffer, fanout)
+     - 557, 52.3
+     - 565, 45.1
+   * - tile: standard cells
+     - 22,799, 3,391.2
+     - 17,700, 2,935.2
+   * - merge: hold
+     - 1,755, 147.1
+     - 614, 43.8
+   * - merge: repair (rebuffer, fanout)
+     - 174, 12.1
+     - 169, 11.8
+   * - merge: standard cells
+     - 5,689, 889.4
+     - 4,543, 785.5
+   * - top: hold
+     - 12,044, 1,013.2
+     - 4,290, 319.7
+   * - top: repair ``load_slew``
+     - 7,620, 687.1
+     - 251, 21.5
+   * - top: repair rebuffer, fanout, length, wire
+     - 2,992, 254.9
+     - 2,836, 222.5
+   * - top: port buffers
+     - 586, 43.3
+     - 629, 48.1
+   * - top: clock tree
+     - 732, 129.5
+     - 697, 127.5
+   * - top: standard cells
+     - 46,708, 6,657.1
+     - 31,320, 5,289.9
+   * - engine: hold
+     - 43,667, 3,604.1
+     - 14,340, 1,035.3
+   * - engine: standard cells
+     - 143,593, 21,111.2
+     - 106,663, 17,816.2
 
 The power comparison by level and group is ``runs/power_1_5.rst`` (``make
 power-compare``). Every other project check passed: constraints equal to
@@ -225,7 +310,7 @@ failing case.
 What release 1.5 frees
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make frees`` against release 1.4's release build. Utilization counts the
+``make frees`` against release 1.4's rebuild. Utilization counts the
 standard cells and the macros or blocks over the level's outline.
 
 .. list-table::
@@ -247,44 +332,143 @@ standard cells and the macros or blocks over the level's outline.
      - 56.6%, 54.0%
      - 67.639 um (built 70.848 um)
    * - top
-     - 1,529.7 um2
+     - 1,367.1 um2
      - 80.7%, 80.6%
-     - 82.3%, 80.9%
-     - west end 186.086 um at its 62.9% (built 202.176 um)
+     - 82.3%, 81.0%
+     - west end 187.762 um at its 62.9% (built 202.176 um)
 
-The engine frees 3,457.6 um2, the tile counted four times. The outline does
-not move.
+The engine frees 3,295.0 um2, the tile counted four times; the boundary
+stage took 162.6 um2 of the top's 1,529.7 um2 that ``0d9be9d`` had freed.
+The outline does not move.
 
 Boundary against release 1.4
 ----------------------------
 
-``make check-boundary`` failed. Of 2,396 tables of the hand-off's SS and FF
-models, 952 moved past 1 ps in the direction that a chip closed against
-release 1.4 cannot take: hold arcs up or minimum clock-to-output down. At
-FF the stream inputs' hold arcs rose by up to 87 ps (``s_axis_tdata``) and
-50 ps (``s_axis_tvalid``), ``m_axis_tdata``'s minimum clock-to-output fell
-by up to 26.6 ps, the APB arcs moved by up to 15.7 ps (``apb_pwdata``
-hold) and 15.1 ps (``apb_prdata`` clock-to-output), and the scan ports by
-up to 110 ps, since their chains now begin and end at other flops. Setup
-arcs are not judged.
+The first release build (``0d9be9d``) failed ``make check-boundary``: of
+2,396 tables of the hand-off's SS and FF models, 952 moved past 1 ps in the
+direction that a chip closed against release 1.4 cannot take, hold arcs up
+or minimum clock-to-output down. At FF the stream inputs' hold arcs rose by
+up to 87 ps (``s_axis_tdata``), ``m_axis_tdata``'s minimum clock-to-output
+fell by up to 26.6 ps, the APB arcs moved by up to 15.7 ps and the scan
+ports by up to 110 ps, since their chains now begin and end at other flops.
 
-Two causes are clear. Release 1.4's port paths had far more delay than
-their 25 ps target, since its repair ran three times on estimates and padded
-ends that met the margin narrowly, and release 1.5 repairs them once, to
-the target. The stream input registers are also clocked about 15 ps later
-than in release 1.4, to keep them within 10 ps of the register mean, and
-their hold arcs rise with their clock. Keeping every port path at the
-target does not keep the arcs, so H-4's fix as planned does not hold the
-boundary: each port needs a pad to its own release 1.4 arc, for example a
-minimum input or output delay per port in the top's hold repair taken from
-``flow/handoff/release_1_4_arcs.tsv``, and the scan ports need a rule of
-their own. This was not tried in this session, and release 1.5 is not
-declared.
+Two causes were clear. Release 1.4's port paths had far more delay than
+their 25 ps target, since its repair ran three times on estimates and
+padded ends that met the margin narrowly, while release 1.5 repairs them
+once, to the target. And the stream input registers are clocked about
+15 ps later than in release 1.4, to stand within 10 ps of the register
+mean, so their hold arcs rose with their clock. Keeping each port path at
+the target does not keep the arcs, so the top now ends with a boundary
+stage that pads each port and edge to its own release 1.4 arc (*Caverna-SGE
+design plan*, section *Boundary stage*). Each trial below ran the stage on
+the same routed top of ``0d9be9d``'s partitions and was judged on the
+models that the finish stage and the views write, one corner a session,
+and then by sign-off's extraction:
 
-The check's failing case was judged against release 1.4's arcs too, so it
-failed with the check. ``385140e`` judges the damaged copy against the
-hand-off's own arcs: it is refused on the damaged arc alone, on release
-1.4's and on release 1.5's hand-off.
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 1
+     - pads through hold repair with the hold-buffer cells, one round at SS
+       and one at FF, each timing its own corner alone
+     - no table past 1 ps, but the FF round was blind to setup: the top's
+       setup at SS fell to -57 ps (``s_axis_tdata[48]`` at -26 ps)
+   * - 2
+     - plain buffers as pads
+     - the SS rounds left 4 tables short at the setup guard, and the FF
+       round again broke setup (-21 ps)
+   * - 3
+     - a buffer at each input pin over 5 fF (40 pins, up to 24 fF)
+     - the SS rounds converged; the FF round, still blind, left setup at
+       -1.5 ps
+   * - 4
+     - the FF round timed with the fast cells for hold and the slow ones
+       for setup
+     - wrong: the capture clock stood late at SS, and 274 hold violations
+       that sign-off does not see were reported
+   * - 5
+     - rounds on OpenROAD's extraction of the routed wires, as sign-off
+       extracts them
+     - 4 FF tables of ``s_axis_tdata[49]`` and ``[53]`` past 1 ps, up to
+       6.7 ps
+   * - 6
+     - port buffers of the super-low threshold; the FF round times both
+       corners, each port's delay taken from the clock pin of the register
+       at its worst path
+     - up to 6.1 ps past, on the same two inputs
+   * - 7
+     - setup guard of 22 ps (the ECO stage keeps 25)
+     - up to 3.8 ps past
+   * - 8
+     - the top's port class in the ECO stage's hold repair takes plain
+       buffers, since the hold-buffer cells fall far slower than they rise
+       (``HB3xp67`` at SS: 42 ps rising, 60 ps falling)
+     - with the hold-buffer cells, ``s_axis_tdata[53]`` had kept 31 ps of
+       setup falling against 54 ps rising after the ECO stage; trials 9 and
+       10 ran on plain buffers, and no separate figure was kept
+   * - 9
+     - a second repair with the super-low-threshold ``BUFx2`` alone for
+       edges still short
+     - no table past 1 ps (worst 0.86 ps, ``s_axis_tdata[49]`` falling at
+       FF), but a scan output pad 362 um from its driver took 510 ps of slew
+       against the 320 ps limit
+   * - 10
+     - an electrical repair of the pads' wires after each round
+     - no table past 1 ps; sign-off's setup at SS +22.6 ps, hold at FF
+       +15.19 ps, electrical checks clean; this is release 1.5's stage
+
+In the release build the stage buffered 40 input pins, then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Padded
+     - Changes
+   * - SS 1
+     - 918 edges of 483 ports, by up to 306.4 ps (``scan_out[7]``; the
+       stream data by up to 113.8 ps at ``s_axis_tdata``, 77.4 ps at
+       ``m_axis_tdata``)
+     - 949 hold buffers, 44 cells resized; the electrical repair buffered
+       4 nets for slew
+   * - SS 2
+     - 3 edges of 3 ports, by up to 1.05 ps
+     - 1 hold buffer, 2 cells resized
+   * - FF 1
+     - 85 edges of 46 ports, by up to 13.6 ps
+     - 41 hold buffers, 8 cells resized; ``s_axis_tdata[49]`` falling left
+       1.38 ps short on the repair's estimate
+   * - FF 2, FF 3
+     - that edge, by 1.37 ps
+     - none: the repair reported the end unrepaired (RSZ-0066) and
+       changed nothing
+
+::
+
+   boundary: 40 input ports buffered at the pin with BUFx4_ASAP7_75t_SL
+   boundary: 918 edges of 483 ports to pad at SS, by up to 306.44 ps
+   boundary: 85 edges of 46 ports to pad at FF, by up to 13.61 ps
+   boundary: 0 tables past release 1.4's arcs by more than 1 ps after the stage
+   boundary: after the stage, on the router's extraction: worst slack max 25.39, worst slack min 15.14, tns max 0.00
+
+``make check-boundary`` then passed on the hand-off: 2,396 tables compared,
+2,395 moved, none past the bound. Four tables moved the wrong way at all,
+all at FF on the stream data inputs, the worst by 0.87 ps
+(``s_axis_tdata[49]`` hold, falling); every other hold arc fell and every
+other minimum clock-to-output rose. The report of every table is
+``runs/boundary_1_5.txt``, generated by ``make check-boundary``. The check's
+failing case, a copy of the FF model with the hold arc of
+``apb_pwdata[0]`` raised by 5 ps, is refused on that arc alone, judged
+against the hand-off's own arcs.
+
+The stage costs the top setup: its worst setup at SS fell from +45.2 ps
+(``0d9be9d``) to +22.6 ps, on the stream input paths that the pads lengthen,
+and flat setup from +44.7 to +27.3 ps. The setup arcs of the padded inputs
+and the maximum clock-to-output of the padded outputs rose with them
+(*Caverna-SGE integration notes*, section *Release 1.5*).
 
 DRC coverage
 ------------
@@ -314,15 +498,18 @@ judged marker.
      - 47
    * - top
      - 1,120
-     - sign-off run, seeds 1 to 4
-     - 514
+     - sign-off run of ``a5a46bf``'s release build, seeds 1 to 4, and the
+       ``--release`` run
+     - 512
      - 461
 
 Two of the fourth top draw's 224 window files fell in one window by the
-count's estimate of their place, so the other window is not counted and 514
-is a lower bound. ``flow/drc/windows.py`` had stopped on such a draw; it now
-says so and goes on. A top draw took 34 to 54 minutes on two or three
-cores.
+count's estimate of their place, so the other window is not counted and 512
+is a lower bound; the ``--release`` run drew the sign-off run's windows
+again. The top's draws of ``0d9be9d``'s layout had reached 514 windows, but
+its layout differs from the release's by the boundary stage and is not
+counted. A top draw took 87 to 93 minutes on two cores that other runs
+shared.
 
 What failed on the way
 ----------------------
@@ -334,16 +521,25 @@ What failed on the way
   17.1 ps; the build was stopped after its flat timing.
 - Development layouts of the top with the input registers at 0 and +10 ps
   failed the same check at 23.6 and 23.9 ps.
-- The release build failed the boundary check, and its failing case with
-  it.
+- The release build of ``0d9be9d`` failed the boundary check, and its
+  failing case with it (since judged against the hand-off's own arcs).
+- The boundary stage's first trials broke setup at the top (-57, -21 and
+  -1.5 ps), timed the FF round against the wrong corner (274 false hold
+  violations), or left tables up to 6.7 ps past the bound (trials 1 to 7
+  above); a pad at the end of a long wire broke the slew limit (trial 9).
 
 What went unchecked
 -------------------
 
-- 79 of the tile's, none of the merge partition's and 606 of the top's DRC
+- 79 of the tile's, none of the merge partition's and 608 of the top's DRC
   windows are unchecked.
+- The boundary check bounds the hold arcs and the minimum clock-to-output
+  of the SS and FF models. The TT model, the setup arcs, the maximum
+  clock-to-output, the transitions and the pin capacitances are compared
+  with release 1.4's (``runs/model_compare_1_5/``) but not bounded; the
+  scan outputs' clock-to-output and transition at large loads rose most.
 - The hold targets rest on release 1.4's flat timing for what a partition
-  loses in the top; release 1.5's flat run reads +15.1 ps at FF, so the
+  loses in the top; release 1.5's flat run reads +15.2 ps at FF, so the
   assumption held there.
 - The 0.35 ps gap between the flow's and sign-off's hold at macro pins has
   no found cause; the macro class's target covers it.
