@@ -443,7 +443,7 @@ In the release build the stage buffered 40 input pins, then:
        1.38 ps short on the repair's estimate
    * - FF 2, FF 3
      - that edge, by 1.37 ps
-     - none: the repair reported the end unrepaired (RSZ-0066) and
+     - none: the repair reported the end unrepaired and
        changed nothing
 
 ::
