@@ -213,7 +213,8 @@ module sge_merge
   // A row fails when start - base + count exceeds the window count. It is
   // compared as start + count against base + count of the window, the same
   // rule without a sign. A non-empty row that starts below the base fails too,
-  // because its A addresses would wrap.
+  // because its A addresses would wrap. An empty row is not checked: its end
+  // is taken as 0, so its start is free.
   assign check_row = state == CHECK && phase >= 3'd2 && phase < 3'd6;
   assign check_index = 2'(phase - 3'd2);
   assign pointer_start = pointer_word[15:0];
@@ -229,7 +230,7 @@ module sge_merge
       limit <= {1'b0, pointer_start} + {7'd0, window_count};
     end
     if (check_row) begin
-      row_end <= {1'b0, pointer_start} + {1'b0, pointer_count};
+      row_end <= (pointer_count == 16'd0) ? 17'd0 : {1'b0, pointer_start} + {1'b0, pointer_count};
       row_below <= check_index != 2'd0 && pointer_start < base_start && pointer_count != 16'd0;
     end
   end

@@ -54,6 +54,8 @@ module sge_regs_apb (
   logic             ctrl_enable;         // CTRL.ENABLE as last written here
   logic             snap_copy;
   logic             copy_valid;          // a snapshot was copied since presetn
+  logic [1:0]       released;            // pclk edges since presetn, up to two
+  logic             request_seen_low;    // the request was low after presetn
   logic [10:0]      copy_status;
   logic [7:0]       copy_errors;
   logic [7:0][31:0] copy_counters;
@@ -158,10 +160,27 @@ module sge_regs_apb (
     end
   end
 
+  // A request that is high when presetn is released may hold a capture from
+  // the start of the APB reset. The copy flag is therefore set only by a
+  // request that rose after the core's request was low after the release:
+  // the synchronized request counts from the second edge after it, when it
+  // shows the request as sampled after the release.
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      released <= 2'b00;
+      request_seen_low <= 1'b0;
+    end else begin
+      released <= {released[0], 1'b1};
+      if (released[1] && !snap_req_sync) begin
+        request_seen_low <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       copy_valid <= 1'b0;
-    end else if (snap_copy) begin
+    end else if (snap_copy && request_seen_low) begin
       copy_valid <= 1'b1;
     end
   end

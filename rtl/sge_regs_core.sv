@@ -31,6 +31,11 @@ module sge_regs_core (
   logic [7:0][31:0] counters;
   logic             clear_counters;
   logic             apply;
+  logic             clearing;            // the request clears ERROR or the counters
+  logic             ctrl_taken;          // applied, acknowledge held for its snapshot
+  logic             clear_settle;        // the clear does not show in the inputs yet
+  logic             clear_captured;      // a snapshot with the clear in it is held
+  logic             clear_delivered;     // and the APB side has copied it
   logic             snap_capture;
   logic             snap_fresh;          // captured since the last reset
   logic             snap_delivered;      // and copied by the APB side
@@ -58,20 +63,50 @@ module sge_regs_core (
   // A request is never applied while a reset event is pending. The APB side
   // drops a stale request when it sees the event, and the event is kept until
   // that drop is seen here, so a request from before a core reset is lost.
-  assign apply = ctrl_req_sync && !ctrl_ack && !reset_event;
+  // A request that clears is acknowledged only once the APB side has copied a
+  // snapshot captured after the clear took effect, so that no read after the
+  // write has completed returns ERROR or a counter from before the clear.
+  assign apply = ctrl_req_sync && !ctrl_ack && !ctrl_taken && !reset_event;
+  assign clearing = ctrl_word[1] || ctrl_word[2];
+  assign clear_delivered = clear_captured && snap_req && snap_ack_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_ack <= 1'b0;
+      ctrl_taken <= 1'b0;
       ctrl_enable <= 1'b1;
       clear_errors <= 1'b0;
       clear_counters <= 1'b0;
     end else begin
-      ctrl_ack <= ctrl_req_sync && !reset_event;
+      ctrl_ack <= ctrl_req_sync && !reset_event
+                  && (ctrl_ack || (apply && !clearing) || (ctrl_taken && clear_delivered));
       clear_errors <= apply && ctrl_word[1];
       clear_counters <= apply && ctrl_word[2];
       if (apply) begin
         ctrl_enable <= ctrl_word[0];
+      end
+      if (apply && clearing) begin
+        ctrl_taken <= 1'b1;
+      end else if (!ctrl_req_sync || reset_event || clear_delivered) begin
+        ctrl_taken <= 1'b0;
+      end
+    end
+  end
+
+  // The clear reaches the ingress's ERROR and the counters at the second edge
+  // after apply, so a capture counts from the edge after that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_settle <= 1'b0;
+      clear_captured <= 1'b0;
+    end else begin
+      clear_settle <= apply && clearing;
+      if (apply && clearing) begin
+        clear_captured <= 1'b0;
+      end else if (ctrl_taken && !clear_settle && snap_capture) begin
+        clear_captured <= 1'b1;
+      end else if (!ctrl_taken) begin
+        clear_captured <= 1'b0;
       end
     end
   end
@@ -125,7 +160,10 @@ module sge_regs_core (
 
   // Checks wait eight cycles after reset is high, so that a random power-up state
   // is not judged before reset has come down the pipeline to this unit
-  ctrl_one_action: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (rst_n && apply) |=> ctrl_ack && !apply);
+  ctrl_one_action: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (rst_n && apply) |=> (ctrl_ack || ctrl_taken) && !apply);
+
+  // A clearing request is acknowledged only after its snapshot was copied
+  clear_ack_after_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (rst_n && ctrl_taken && !ctrl_ack) |=> !ctrl_ack || $past(clear_delivered));
 
   ctrl_ack_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (rst_n && ctrl_ack && ctrl_req_sync) |=> ctrl_ack);
 

@@ -17,6 +17,15 @@ module sge_reset_ctrl
 
   localparam int GUARD_BITS = $clog2(RESET_GUARD_CYCLES + 1);
 
+  // The top's registers stay in reset for HOLD_EDGES edges after the
+  // synchronizer releases, so that even a reset with no clk edge inside it
+  // holds them until every tile has been reset through the spine (tile 3
+  // five edges after the top) and none of a tile's beats from before the
+  // reset reaches them.
+  localparam int HOLD_EDGES = 5;
+  localparam int HOLD_BITS = $clog2(HOLD_EDGES + 1);
+
+  logic [HOLD_BITS-1:0] hold_count;
   logic [4:0] spine;
   logic [GUARD_BITS-1:0] guard_count;
 
@@ -37,7 +46,12 @@ module sge_reset_ctrl
 
   // CORE COPY
   always_ff @(posedge clk) begin
-    core_rst_n <= core_async_n;
+    if (!core_async_n) begin
+      hold_count <= '0;
+    end else if (hold_count != HOLD_BITS'(HOLD_EDGES)) begin
+      hold_count <= hold_count + 1'b1;
+    end
+    core_rst_n <= core_async_n && hold_count == HOLD_BITS'(HOLD_EDGES);
   end
 
   // SPINE PIPELINE
@@ -54,15 +68,15 @@ module sge_reset_ctrl
   assign tile_rst_n = spine[4:1];
 
   // STREAM GUARD
-  // The count starts three edges after rst_n is first seen high, so the guard ends
-  // RESET_GUARD_CYCLES edges after that first edge.
+  // The count starts HOLD_EDGES + 3 edges after rst_n is first seen high, so the
+  // guard ends RESET_GUARD_CYCLES edges after that first edge.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       guard_count <= '0;
       guard_done <= 1'b0;
     end else if (!guard_done) begin
       guard_count <= guard_count + 1'b1;
-      guard_done <= guard_count == GUARD_BITS'(RESET_GUARD_CYCLES - 4);
+      guard_done <= guard_count == GUARD_BITS'(RESET_GUARD_CYCLES - 4 - HOLD_EDGES);
     end
   end
 

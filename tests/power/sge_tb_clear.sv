@@ -175,6 +175,8 @@ module sge_clear_tb;
     finish_run();
   endtask
 
+  `include "sge_tb_rules.svh"
+
   // RUN
   counter_set_t reference;
   counter_set_t at_rest;
@@ -321,6 +323,8 @@ module sge_clear_tb;
       expect_counter(k, after[k], middle[k] + reference[k]);
     end
     expect_idle(32'h000000F0);
+
+    check_rules();
     finish_run();
   end
 
