@@ -147,7 +147,7 @@ ci:
 # the top, and the project's checks follow. Each step runs even when an
 # earlier one failed, and each step's log stays in $(BUILD)/signoff.
 SIGNOFF_STEPS = check-constraints check-constraints-fails signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
-	flat-timing flat-floor flat-floor-fails bus-plan check-model check-model-fails latency-netlist targets targets-fails \
+	flat-timing flat-floor flat-floor-fails bus-plan check-model check-model-fails check-shift-models check-shift-models-fails latency-netlist targets targets-fails \
 	check-floorplan check-floorplan-fails check-spare-fails check-abstract check-abstract-fails \
 	check-chains check-chains-fails check-boundary check-boundary-fails check-port-registers check-port-registers-fails \
 	scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails latency \
@@ -183,6 +183,7 @@ help:
 	@echo "  flat-timing, bus-plan   flat timing of every level and the bus plan's figures"
 	@echo "  handoff            the hand-off folder $(BUILD)/sge_top/handoff and its list of files"
 	@echo "  check-model, check-model-fails   the top's timing models against flat timing, and a damaged copy"
+	@echo "  check-shift-models, check-shift-models-fails   scan arcs of the shift models at every corner, and the func models refused"
 	@echo "  latency-netlist    latency testbench on the top netlist"
 	@echo "  targets, targets-fails   targets that sign-off does not measure, and their bad case"
 	@echo "  scan-shift, scan-shift-fails   scan chains flushed on the top netlist, and a broken copy"
@@ -190,7 +191,7 @@ help:
 	@echo "  check-top-power, check-top-power-fails   the top's macro power against the partitions' runs, and a run without the merge entry"
 	@echo "  tile-instances     the tile's power run for each of the four tiles, and their table"
 	@echo "  compare-cycles, compare-cycles-fails   every bench run on release 1.1's RTL and this one, and a planted one-cycle change"
-	@echo "  bench-power, bench-power-fails   core reset and counter clear bench, and three planted faults"
+	@echo "  bench-power, bench-power-fails   core reset and counter clear bench with the port rules, and seven planted faults"
 	@echo "  xcheck-netlist, xcheck-netlist-fails   four-state reset check on the routed netlists, and a broken copy"
 	@echo "  check-abstract, check-abstract-fails   the top's abstracts against release 1.1's checksums"
 	@echo "  check-spare-fails  spare groups that the floorplan check must refuse"

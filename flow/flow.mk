@@ -110,7 +110,11 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key
 	$(call stage_env,$(1)) CORNER=$$(call upper,$$*) $$(PNR) flow/common/abstract.tcl \
 	  > $(BUILD)/$(1)/abstract_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/abstract_$$*.log; exit 1; }
+$(BUILD)/$(1)/$(1)_shift_%.lib: $(BUILD)/$(1)/views.key $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_shift_%.lib)
+	$(call stage_env,$(1)) SDC_MODE=shift CORNER=$$(call upper,$$*) $$(PNR) flow/common/abstract.tcl \
+	  > $(BUILD)/$(1)/abstract_shift_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/abstract_shift_$$*.log; exit 1; }
 views-$(1): $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib)
+shift-views-$(1): $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_shift_$(corner).lib)
 
 cts-$(1): $(BUILD)/$(1)/cts.odb
 groute-$(1): $(BUILD)/$(1)/groute.odb
@@ -181,7 +185,7 @@ pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
 # and their list.
 HANDOFF := $(BUILD)/sge_top/handoff
 HANDOFF_MODES := func shift
-HANDOFF_FILES := sge_top.gds sge_top.lef $(foreach corner,ss tt ff,sge_top_$(corner).lib) \
+HANDOFF_FILES := sge_top.gds sge_top.lef $(foreach corner,ss tt ff,sge_top_$(corner).lib sge_top_shift_$(corner).lib) \
   $(foreach level,$(LEVELS),$(level).v $(level).spef) $(foreach mode,$(HANDOFF_MODES),sge_top_$(mode).sdc) \
   bus_plan.rst $(foreach level,$(LEVELS),$(level)_scan_chains.txt $(level)_spare_cells.txt)
 

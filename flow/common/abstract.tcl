@@ -4,8 +4,13 @@ source [file dirname [info script]]/stage.tcl
 # One corner a session, so the view takes that corner's clock-to-output. A
 # driving cell on any port would be counted into the view's arcs, so the
 # SDC is read with set_driving_cell turned off.
+# The shift views are written apart from the func views and read the
+# partitions' shift views.
 read_kit $macro_masters
 set suffix [string tolower $corner]
+if {$::env(SDC_MODE) eq "shift"} {
+  set suffix shift_$suffix
+}
 foreach block $blocks {
   read_lef $::env(BLOCK_DIR)/$block/$block.lef
   read_liberty $::env(BLOCK_DIR)/$block/${block}_$suffix.lib
@@ -27,7 +32,7 @@ read_spef $build_dir/final.spef
 # every strap of the chip's layers in full as a supply pin, since the writer
 # lists only the ends of the M8 straps. Its shapes are cut back to the
 # outline too.
-if {$corner eq "SS"} {
+if {$suffix eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
   set die [[ord::get_db_block] getDieArea]
   set width [ord::dbu_to_microns [$die xMax]]

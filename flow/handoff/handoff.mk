@@ -40,3 +40,17 @@ compare-models:
 	    --new $(HANDOFF)/sge_top_$$corner.lib -o $(BUILD)/sge_top/model_compare/$$corner.txt > /dev/null || exit 1; \
 	done
 	@echo "model comparison in $(BUILD)/sge_top/model_compare"
+
+# SHIFT MODELS
+# Each corner's shift model has setup and hold arcs at every scan input and
+# a clock-to-output arc at every scan output. The func models, which time no
+# setup at the scan inputs, must fail the same check.
+SHIFT_MODELS = $(foreach corner,ss tt ff,$(HANDOFF)/sge_top_shift_$(corner).lib)
+FUNC_MODELS = $(foreach corner,ss tt ff,$(HANDOFF)/sge_top_$(corner).lib)
+
+.PHONY: check-shift-models check-shift-models-fails
+check-shift-models: $(SHIFT_MODELS)
+	cd flow/handoff && $(PYTHON) check_shift_models.py $(abspath $(SHIFT_MODELS))
+
+check-shift-models-fails: $(FUNC_MODELS)
+	cd flow/handoff && $(PYTHON) check_shift_models.py --expect-fail $(abspath $(FUNC_MODELS))
