@@ -52,6 +52,14 @@ if {$corner eq "SS"} {
 extract_from_def $build_dir/boundary.spef
 read_spef $build_dir/boundary.spef
 
+# SETUP GUARD
+# The floor of +20 ps and 2 ps for the pads' own wires, which are short and
+# by the registers: the rounds of the trials lost at most 1.6 ps of setup
+# between the repair's estimate and the routed wires. The ECO's guard of
+# 25 ps left the stream inputs 49 and 53 up to 6.1 ps past release 1.4's FF
+# arcs.
+set boundary_setup_guard 22
+
 # PORT BUFFERS
 # The size that the constraints give the chip's drivers, with a light input
 # pin and little delay into the wire, as the setup slack of these ports is
@@ -61,9 +69,16 @@ read_spef $build_dir/boundary.spef
 # 1.4's FF arcs, with this one up to 6.1 ps (before the fine pads).
 set port_buffer_cell BUFx4_ASAP7_75t_SL
 
+# A buffer at the pin adds up to 25 ps to the port's paths at SS, so a port
+# with less setup than that above the guard keeps its heavy pin: on
+# m_axis_tready, whose paths run through the output queue's control, the
+# buffer took the top from +29.7 to +8.4 ps.
+set port_buffer_cost 25.0
+
 proc buffer_ports {list} {
   set block [ord::get_db_block]
   set count 0
+  set kept 0
   set file [open $list]
   foreach line [split [read $file] "\n"] {
     if {$line eq "" || [string match "#*" $line] || [string match "pin\t*" $line]} {
@@ -74,6 +89,15 @@ proc buffer_ports {list} {
     if {$bterm eq "NULL"} {
       error "boundary: no port $pin"
     }
+    set paths [find_timing_paths -path_delay max -from [get_ports $pin] -group_path_count 1]
+    if {[llength $paths]} {
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack < $::boundary_setup_guard + $::port_buffer_cost} {
+        puts [format "boundary: %s keeps its heavy pin, with %.1f ps of setup" $pin $slack]
+        incr kept
+        continue
+      }
+    }
     set box [$bterm getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -82,10 +106,10 @@ proc buffer_ports {list} {
     incr count
   }
   close $file
-  if {!$count} {
+  if {!$count && !$kept} {
     error "boundary: no ports in $list"
   }
-  puts "boundary: $count input ports buffered at the pin with $::port_buffer_cell"
+  puts "boundary: $count input ports buffered at the pin with $::port_buffer_cell, $kept kept"
 }
 
 remove_fillers

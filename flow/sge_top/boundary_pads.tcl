@@ -154,12 +154,7 @@ puts [format "boundary: %d edges of %d ports to pad at %s, by up to %.2f ps" [ll
 # rising arc took more of the falling path's setup. On the first trial, with
 # them, the SS round left 9 tables of the stream inputs 48 to 59 short of
 # release 1.4's arcs at the setup guard; with plain buffers, 4.
-# The setup guard is the floor of +20 ps and 2 ps for the pads' own wires,
-# which are short and by the registers: the rounds of the trials lost at
-# most 1.6 ps of setup between the repair's estimate and the routed wires.
-# The ECO's guard of 25 ps left the stream inputs 49 and 53 up to 6.1 ps
-# past release 1.4's FF arcs.
-set boundary_setup_guard 22
+# The setup guard is set in boundary.tcl.
 repair_timing -hold -hold_margin 0 -setup_margin $boundary_setup_guard -skip_pin_swap {*}[hold_repair_options]
 
 proc short_edges {aims report} {

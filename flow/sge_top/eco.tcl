@@ -12,9 +12,13 @@ repair_design
 # SETUP
 # The value-macro read to the dispatch register crosses the west end in one
 # cycle, and its slack is repaired again on the extracted wires. The
-# specification's floor is +20 ps at sign-off, and 30 ps are kept in hand
-# for the hold buffers that follow, which take some setup slack.
-repair_timing -setup -setup_margin 30 -skip_pin_swap
+# specification's floor is +20 ps at sign-off, and 40 ps are kept in hand
+# for the hold buffers that follow, which take some setup slack, and for the
+# finish and boundary stages: on release 1.6's first layout the ingress
+# decode from the stream input registers stood at +27.3 ps after this stage
+# and at +17.2 ps on the finish stage's extraction.
+set top_setup_margin 40
+repair_timing -setup -setup_margin $top_setup_margin -skip_pin_swap
 eco_close $before
 
 # SECOND ROUND
@@ -24,7 +28,7 @@ eco_close $before
 # once more on the wires as routed and extracted.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 30 -skip_pin_swap
+repair_timing -setup -setup_margin $top_setup_margin -skip_pin_swap
 eco_close $before
 
 # HOLD
@@ -33,6 +37,7 @@ eco_close $before
 # had ended 2.4 ps under its target.
 remove_fillers
 global_route -start_incremental
+set hold_setup_guard 35
 repair_hold_rounds $before
 port_register_offsets [stream_port_registers]
 exit
