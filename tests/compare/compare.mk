@@ -74,10 +74,18 @@ compare_runs = for period in $(COMPARE_PERIODS); do \
 	done
 
 # CHECKS
+# A CTRL write that clears now completes once a snapshot taken after the
+# clear has been copied, and the first snapshot reads after presetn are
+# refused until one taken after the release arrives. The runs that make such
+# accesses shift from their first one on, so they are held to the same
+# output beats in the same order, without times. The others stay cycle for
+# cycle.
+COMPARE_BEATS_ONLY ?= workload malformed core_reset apb_reset review apb_snapshot apb_unmapped
+
 compare-cycles: $(call compare_binaries,release) $(call compare_binaries,current)
-	@$(call compare_runs,current,)
+	@$(call compare_runs,current,--beats-only "$(COMPARE_BEATS_ONLY)")
 
 # The planted patch delays the merge's window start by one cycle and must be
-# caught at each period.
+# caught at each period, in the runs held cycle for cycle.
 compare-cycles-fails: $(call compare_binaries,release) $(call compare_binaries,planted)
-	@$(call compare_runs,planted,--expect-difference)
+	@$(call compare_runs,planted,--beats-only "$(COMPARE_BEATS_ONLY)" --expect-difference)

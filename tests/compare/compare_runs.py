@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--expect-difference", action="store_true")
+    parser.add_argument("--beats-only", default="",
+                        help="runs compared by their output beats alone, in order and without times")
     options = parser.parse_args()
 
     # RUNS
@@ -119,11 +121,16 @@ def main():
             print(f"{name:<12} FAILED     {'; '.join(problems)}")
             broken.append(name)
             continue
+        summary_line = summary(traces["reference"])
+        beats_only = name in options.beats_only.split()
+        if beats_only:
+            for side in sides:
+                traces[side] = [line.split(" ", 2)[2] for line in traces[side] if " out " in line]
         traces["reference"].append(verdicts["reference"])
         traces["candidate"].append(verdicts["candidate"])
         difference = first_difference(traces["reference"], traces["candidate"])
         if difference is None:
-            print(f"{name:<12} identical  {summary(traces['reference'])}")
+            print(f"{name:<12} {'same beats' if beats_only else 'identical '} {summary_line}")
             continue
         number, left, right = difference
         print(f"{name:<12} DIFFERS    line {number}")
