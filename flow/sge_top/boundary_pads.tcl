@@ -189,6 +189,88 @@ if {[short_edges $aims 0]} {
   unset_dont_use [get_lib_cells $others]
   set_dont_use $dont_use_cells
 }
+
+# TRIM
+# An edge short by less than the fine cell's step, on a port whose setup
+# keeps less than that step above the guard, is closed by resizing buffers
+# already on its path: each takes the plain buffer, of either threshold,
+# that raises the edge's hold slack most while setup at SS through it stays
+# above the guard. On release 1.6's layout the stream input 53 stood 4.0 ps
+# short at FF with 31.9 ps of setup, where the fine cell takes 14 to 18 ps.
+# Size is no guide to speed here: BUFx3 is faster than BUFx4 on these pads.
+set trim_masters {}
+foreach threshold {L SL} {
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+    set name ${size}_ASAP7_75t_$threshold
+    if {[llength [get_lib_cells -quiet */$name]] && $name ni $dont_use_cells} {
+      lappend trim_masters $name
+    }
+  }
+}
+
+proc setup_through {instance} {
+  set paths [find_timing_paths -path_delay max -through [get_pins $instance/Y] -group_path_count 1 -corner SS]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+# The worst hold slack over a port's padded edges
+proc port_slack {pin side edges} {
+  return [tcl::mathfunc::min {*}[lmap edge $edges {edge_slack $pin $side $edge}]]
+}
+
+proc trim_port {pin side edges} {
+  set buffers {}
+  foreach edge $edges {
+    set end [lindex [edge_ends $pin $side $edge] 0 1]
+    foreach point [get_property $end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [string match BUFx* [get_property $cell ref_name]]
+          && [get_full_name $cell] ni $buffers} {
+        lappend buffers [get_full_name $cell]
+      }
+    }
+  }
+  set changes 0
+  foreach instance $buffers {
+    set slack [port_slack $pin $side $edges]
+    if {$slack >= 0} {
+      break
+    }
+    set current [get_property [get_cells $instance] ref_name]
+    set best $current
+    set best_slack $slack
+    foreach master $::trim_masters {
+      if {$master eq $current || [catch {replace_cell $instance $master}]} {
+        continue
+      }
+      set trial [port_slack $pin $side $edges]
+      if {$trial > $best_slack + 0.05 && [setup_through $instance] >= $::boundary_setup_guard} {
+        set best $master
+        set best_slack $trial
+      }
+    }
+    replace_cell $instance $best
+    if {$best ne $current} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+set port_sides [dict create]
+set port_edges [dict create]
+foreach aim $aims {
+  lassign $aim pin side edge pad
+  dict set port_sides $pin $side
+  dict lappend port_edges $pin $edge
+}
+set trimmed 0
+dict for {pin edges} $port_edges {
+  if {[port_slack $pin [dict get $port_sides $pin] $edges] < 0} {
+    incr trimmed [trim_port $pin [dict get $port_sides $pin] $edges]
+  }
+}
+puts "boundary: $trimmed buffers resized on ports still short"
 puts "boundary: [short_edges $aims 1] of [llength $aims] edges short after the repair, on its estimate"
 
 # ELECTRICAL
