@@ -734,6 +734,9 @@ level's chain listing and spare cell list.
      - timing model of the engine at TT
    * - ``sge_top_ff.lib``
      - timing model of the engine at FF
+   * - ``sge_top_shift_ss.lib``, ``sge_top_shift_tt.lib``,
+       ``sge_top_shift_ff.lib``
+     - timing models of the engine in ``shift`` at SS, TT and FF
    * - ``sge_top.v``
      - Verilog netlist of the top, which instantiates the partitions
    * - ``sge_tile.v``
@@ -968,6 +971,16 @@ well. The scan ports get half of the 10 ns cycle in ``shift``. In ``func``
 ``scan_en`` holds them off and their setup is not timed. Their hold is timed
 in ``func`` as well, so that the flow, which repairs in ``func``, also
 repairs it for ``shift``.
+
+The ``func`` models (``sge_top_ss.lib`` and its corners) therefore carry
+only hold arcs at ``scan_in``. A chip times scan shift with the ``shift``
+models (``sge_top_shift_ss.lib``, ``_tt`` and ``_ff``), which are written
+from the routed engine with the ``shift`` constraints and with the
+partitions' own ``shift`` views: both clocks at 10 ns, ``scan_en`` and
+``scan_mode`` high, and setup and hold arcs at every ``scan_in`` pin and
+clock-to-output arcs at every ``scan_out`` pin. ``make check-shift-models``
+checks those arcs at every corner and refuses the ``func`` models in their
+place.
 
 ``rst_n`` and ``presetn`` are asynchronous. The engine's SDC bounds every
 path from ``rst_n`` to one core cycle (800 ps) and every path from
@@ -1233,8 +1246,12 @@ synchronously by a two-flop synchronizer in its own clock domain. The
 specification sets no order between them. Either may be asserted and
 released alone at any time, while the other domain goes on running. The
 engine's registers take their reset on clock edges from the synchronized
-copy, because the ASAP7 scan flops have no asynchronous reset, so each clock
-must run while its reset is low.
+copy, because the ASAP7 scan flops have no asynchronous reset. The
+synchronizer holds its output low from the assertion until its second edge
+after the release, and the core's registers stay in reset for five edges
+more, so a low pulse on ``rst_n`` of any length resets the core, also one
+with no ``clk`` edge inside it, provided ``clk`` runs after it. A pulse of
+any length on ``presetn`` likewise resets the APB side once ``pclk`` runs.
 
 At power-up both resets are held low while both clocks run. The four-state
 reset check (``make xcheck`` on the RTL, part of the release build) holds them
@@ -1302,8 +1319,10 @@ section *Resets*:
 - The APB registers return to their reset values. A running job keeps
   running with the core's ``CTRL`` value, and no control write reaches the
   core.
-- The snapshot registers read 0 until the next snapshot arrives, and a
-  ``CTRL`` write completes once the control handshake is at rest.
+- Reads of the snapshot registers complete with ``apb_pslverr`` until a
+  snapshot that the core captured after the release has been copied, at
+  most 12 ``pclk`` cycles after ``presetn`` rises, and a ``CTRL`` write
+  completes once the control handshake is at rest.
 
 In ``scan_mode`` both synchronizers pass their pin straight through, so
 that scan controls the resets.

@@ -232,7 +232,7 @@ A pointer word is 32 bits: ``start`` in bits 15:0 and ``count`` in bits
 word m of payload beat b. An index beat carries index m in
 ``tdata[8*m +: 8]``. A value beat carries block 2m in ``tdata[127:0]`` and
 block 2m + 1 in ``tdata[255:128]``. Entries past the count in the last beat
-are ignored.
+are not checked, and they are written with the rest of the beat.
 
 Block-CSR layout. B row k (0 to 255) owns the B blocks ``start`` to
 ``start + count - 1`` of the B value and B index arrays, and the B index of a
@@ -247,8 +247,10 @@ Checks on input packets
 -----------------------
 
 A packet is malformed when any of the following holds. The engine then sets
-the matching bit of ``ERROR``, discards the packet up to and including its
-``tlast`` beat, and leaves the valid flag of the structure clear (see below).
+the matching bit of ``ERROR``, drops the rest of the packet up to and
+including its ``tlast`` beat, and leaves the valid flag of the structure clear
+(see below). The beats before the one that breaks a rule are written, that
+beat may be written in part, and no later beat is written.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +284,11 @@ the matching bit of ``ERROR``, discards the packet up to and including its
        ``start + count`` over 65,535.
    * - window refused
      - 6
-     - An A window arrives while a valid flag is clear, with a window number
-       w where 4w is at or above the A row count.
+     - An A window arrives while a valid flag is clear, or with a window
+       number w where 4w is at or above the A row count.
+
+A packet that breaks several rules sets the bit of at least one of them;
+which of them is free.
 
 Bit 7 of ``ERROR`` is set when a window is refused at compute start (see
 Windows). Error bits are sticky until ``CTRL.CLEAR_ERRORS`` is written or the
@@ -300,16 +305,20 @@ provided.
 
 Each resident structure (B pointers, B indexes, B values, A pointers) has a
 valid flag. Its header clears the flag, and only a clean ``tlast`` of that
-packet sets it. A flag is clear after a core reset.
+packet sets it. A packet without the marker or of an unknown kind changes no
+valid flag. A flag is clear after a core reset.
 
 Order of packets
 ----------------
 
 Packets are taken in arrival order. An A or B row pointer packet, a B index or
-B value packet, or an A window packet is held at its header (``s_axis_tready`` stays low) while
-an earlier window has been accepted and has not finished computing. A window
-has finished computing when its last pair and its window-end token have left
-the dispatcher. The drain of that window may still be running.
+B value packet, or an A window packet is held at its header (``s_axis_tready``
+stays low) while an earlier window has been accepted and has not finished
+computing. Every header is held in this way, whatever its kind, and none is
+taken before the previous packet has been checked, so the header that
+follows a window is held from that window's ``tlast``. A window has
+finished computing when its last pair and its window-end token have left the
+dispatcher. The drain of that window may still be running.
 
 A new window's packet is therefore loaded while the previous window drains,
 and its compute starts when that drain has ended. A job can load its B once
@@ -409,15 +418,20 @@ changes of each release are listed at the end of the section.
      - ``0x00000001``
      - Bit 0 ``ENABLE``: 0 holds ``s_axis_tready`` low at the next packet
        boundary. Bit 1 ``CLEAR_ERRORS`` and bit 2 ``CLEAR_COUNTERS`` act when
-       written as 1 and read as 0.
+       written as 1 and read as 0. Bits 31:3 are ignored on write and read
+       as 0.
    * - 0x008
      - ``STATUS``
      - RO, core
      - 0
      - Bit 0 busy (a window is loaded, computing or draining). Valid flags:
        bit 4 B pointers, bit 5 B indexes, bit 6 B values, bit 7 A pointers.
-       Bit 8
-       a window is loaded. Bit 9 a window computes. Bit 10 a window drains.
+       Bit 8 a window is loaded and has not started computing. Bit 9 a
+       window computes. Bit 10 a window drains. A drain ends when its last
+       beat has been queued for ``m_axis``, so up to 15 beats of the window
+       may still wait for the sink when busy and bit 10 read 0 and
+       ``WINDOWS`` has counted it. Output has left when the sink has taken
+       the ``tlast`` of the window's last row.
    * - 0x00C
      - ``ERROR``
      - RO, core
@@ -462,9 +476,8 @@ rest, so a read returns values at most 12 ``pclk`` cycles old.
 
 The snapshot registers are ``STATUS``, ``ERROR`` and ``PAIRS`` to ``STALL3``.
 A flag on the APB side marks that their copy is valid. ``presetn`` clears it,
-and it is set at the ``pclk`` edge at which a snapshot is copied. The first
-copy after ``presetn`` may hold a snapshot that the core took before the
-release, which is a value that the core had. While the flag is clear, a read
+and it is set at the ``pclk`` edge at which a snapshot that the core captured
+after the release is copied. While the flag is clear, a read
 of a snapshot register completes with ``apb_pslverr`` and read data 0, and
 has no effect. A read whose setup phase comes after the copy's edge
 completes normally with the copy. Writes to the
@@ -476,11 +489,16 @@ that the core did not have. If ``clk`` is stopped, no snapshot arrives and
 the reads keep completing with ``apb_pslverr``.
 
 A ``CTRL`` write is not posted. It completes (``apb_pready`` high,
-``apb_pslverr`` low) once the core has applied it. A read of ``CTRL`` returns
-the APB side's copy: the value of the last write that completed without
-error, or the reset value after an APB reset. A write that completes with
-``apb_pslverr`` leaves the copy unchanged. When the APB side acknowledges a
-core reset event, its copy returns to ``0x00000001``, as the core's does.
+``apb_pslverr`` low) once the core has applied it. A write that sets
+``CLEAR_ERRORS`` or ``CLEAR_COUNTERS`` completes only once the APB side has
+copied a snapshot that the core captured after the clear took effect, so no
+read after it returns a cleared cause or a counter from before the clear.
+While ``clk`` runs, such a write completes at most 14 ``pclk`` cycles
+after its setup phase, and any other ``CTRL`` write in about four. A read of ``CTRL`` returns
+the APB side's copy of ``ENABLE`` in bit 0. The copy holds bit 0 of the last
+write that completed without error, or 1 after an APB reset. A write that
+completes with ``apb_pslverr`` leaves the copy unchanged. When the APB side
+acknowledges a core reset event, its copy returns to 1, as the core's does.
 
 Changes in release 1.1:
 
@@ -531,6 +549,29 @@ reads ``0x5C6E0103``. The scan chains keep their count and clocks and are
 stitched in a new order, so the chain listings and the test patterns of
 release 1.5 are its own (see the integration notes).
 
+Changes in release 1.6 from release 1.5:
+
+- A window is no longer refused for an empty row whose ``start`` lies past
+  the window. Rows with a count of 0 are not checked (see Windows).
+- A ``CTRL`` write that clears completes once a snapshot taken after the
+  clear has been copied, so a read of ``ERROR`` or a counter that follows it
+  never returns a value from before the clear. Such a write takes longer
+  than before, as given above.
+- After ``presetn``, the copy flag is set only by a snapshot that the core
+  captured after the release. Release 1.5 could set it with a snapshot from
+  the start of the APB reset and answer the first reads with values as old
+  as the reset.
+- A core reset too short to hold a ``clk`` edge keeps the stream ports
+  closed for the stated 24 to 32 cycles and lets no beat of the abandoned
+  output packet out.
+- ``s_axis_tready`` and ``m_axis_tvalid`` fall with ``rst_n`` through a gate
+  on the pin itself, so a zero-delay simulation sees them low in the same
+  time step as the pin, also at a ``clk`` edge.
+- ``ID`` still reads ``0x5C6E0103``. The clocks, the register map, the
+  packet formats and every other response and cycle count are unchanged.
+  Every level is laid out again, so the scan chain listings and the test
+  patterns are the release's own.
+
 Resets
 ------
 
@@ -539,6 +580,8 @@ Resets
 - The engine abandons the job. Every queue, FIFO, written map and valid flag
   is emptied or cleared, ``ERROR`` and the counters are cleared and
   ``CTRL.ENABLE`` returns to 1 on the core side.
+- A low pulse of any length on ``rst_n`` resets the core, also one so short
+  that no ``clk`` edge falls while it is low.
 - ``s_axis_tready`` and ``m_axis_tvalid`` fall while ``rst_n`` is low, without
   waiting for a clock edge. After ``rst_n`` rises they stay low for at least
   24 and at most 32 cycles of ``clk`` (``s_axis_tready`` rises at the end of
@@ -553,7 +596,8 @@ Resets
   cycle, is reported. The APB side sees the event at most 3 ``pclk`` cycles
   after ``rst_n`` falls, and it stays pending until at most 12 ``pclk``
   cycles after ``rst_n`` rises. While it is pending, every access to a
-  core-side register completes with ``apb_pslverr`` and has no effect.
+  core-side register completes with ``apb_pslverr`` and read data 0, and has
+  no effect.
   A ``CTRL`` write whose acknowledge has not been seen on the APB side when
   the event is seen there completes with ``apb_pslverr``, and the core does
   not apply it. A write acknowledged before that completes normally, and the
@@ -571,9 +615,9 @@ Resets
   ``pclk`` cycle after ``presetn`` is released. It may take wait states, and a
   ``CTRL`` write completes once the control handshake has returned to rest.
 - The snapshot copy flag is cleared. Reads of the snapshot registers complete
-  with ``apb_pslverr`` and read data 0 until the first snapshot after the
-  release has been copied, at most 12 ``pclk`` cycles after ``presetn``
-  rises while ``clk`` runs. Writes to them, reads of ``ID`` and ``CTRL``, and
+  with ``apb_pslverr`` and read data 0 until a snapshot that the core
+  captured after the release has been copied, at most 12 ``pclk`` cycles
+  after ``presetn`` rises while ``clk`` runs. Writes to them, reads of ``ID`` and ``CTRL``, and
   ``CTRL`` writes are answered as at any other time.
 
 ``rst_n`` and ``presetn`` together (power-on):
@@ -601,7 +645,7 @@ Where requests meet
    * - A drain command against a window load
      - No conflict. The load writes the top's A value and merge macros only,
        and the next window computes only after the drain has ended.
-   * - A row pointer, B or A window packet while a window waits or computes
+   * - Any packet while a window waits or computes
      - The header is held until the window has finished computing.
    * - A window while a valid flag is clear
      - Refused with ``ERROR`` bit 6 and discarded.

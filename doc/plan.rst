@@ -72,9 +72,9 @@ The drain of window w overlaps the load of window w + 1. The compute of
 window w + 1 waits until the drain of w has ended, because the partial tiles
 hold one window only.
 
-Packets are taken in arrival order. A packet that would change a resident
-structure or load a window is held at its header while an accepted window has
-not finished computing (*Caverna-SGE interface*, section *Order of packets*).
+Packets are taken in arrival order. Every packet is held at its header while
+an accepted window has not finished computing (*Caverna-SGE interface*,
+section *Order of packets*).
 The next job's B can therefore follow the last window of a job at once,
 without overwriting a B that a window still needs.
 
@@ -112,10 +112,12 @@ Capacities
      - 512
      - 4 tiles x 128 slots
 
-Sums cannot overflow. An element of C sums four products for each A block
-of its row. An A row holds at most 256 blocks, which makes at most 1,024
-products. A product of two INT8 values is at most 2^14 in magnitude
-(-128 x -128), and the sum stays within 2^24, well inside INT32.
+Sums cannot overflow while no B row repeats a block column. A B row may
+repeat one, and its sums then wrap modulo 2^32. Without repeats, an element
+of C sums four products for each A block of its row. An A row holds at most
+256 blocks, which makes at most 1,024 products. A product of two INT8 values
+is at most 2^14 in magnitude (-128 x -128), and the sum stays within 2^24,
+well inside INT32.
 Inside the array a PE sums the four products of one pair, at most 2^16 in
 magnitude, which fits an 18-bit signed register. Larger problems are split by
 the host.
@@ -142,9 +144,9 @@ payload.
   comes from a register through a skid buffer, because the router takes 360
   ps of each cycle at these ports.
 - The header is checked for marker, kind, count range and a length that
-  matches the count. A malformed packet sets its ``ERROR`` bit and is
-  discarded up to its ``tlast``. After a core reset the first beat is taken
-  as a header only if it carries the marker.
+  matches the count. A malformed packet sets its ``ERROR`` bit, and the rest
+  of it is dropped up to its ``tlast``. After a core reset the first beat is
+  taken as a header only if it carries the marker.
 - Pointer and index beats are written into the merge macros through the
   merge's ``wr_*`` port, one 32-bit word a cycle. Such a beat takes eight
   cycles, and ``s_axis_tready`` stays low meanwhile.
@@ -191,9 +193,10 @@ The top writes these macros only while the merge is not busy.
 Window start. On ``win_start`` the merge reads the A row pointers of rows 4w
 to 4w + 3, takes ``start`` of row 4w as the base and turns each row's start
 into a local start within the window. Rows at or above ``a_rows`` are empty.
-If a row's local start plus count exceeds ``win_count``, the merge issues the
-window-end token with ``pair_refused`` and no pair, and the top sets
-``ERROR`` bit 7.
+Only rows with a non-zero count are checked, and an empty row's start is
+free. If a checked row starts below the base, or its local start plus count
+exceeds ``win_count``, the merge issues the window-end token with
+``pair_refused`` and no pair, and the top sets ``ERROR`` bit 7.
 
 Cursors and min-finder. Four row cursors hold each row's position (its next
 A block address within the window), its end and its current k. The
@@ -413,11 +416,21 @@ The rules:
 - A control request that is already high when a core reset ends is never
   applied. The reset event blocks it, and the event ends only after the
   ``pclk`` side has dropped that request.
+- A control request that clears ``ERROR`` or the counters is acknowledged
+  only after the ``pclk`` side has copied a snapshot captured after the
+  clear took effect. The clear reaches the ingress's ``ERROR`` and the
+  counters at the second ``clk`` edge after the request is applied, so a
+  capture counts from the edge after that.
+- After ``presetn``, the copy flag is set only by a snapshot request that
+  rose after the ``pclk`` side has seen the request low, two edges or more
+  after the release. A request that was already high may hold a capture
+  from the start of the APB reset.
 
 A toggle handshake cannot tell the reset of one side from a transfer, which
 is why all three crossings use levels. A read returns a snapshot at most 12
 ``pclk`` cycles old. A ``CTRL`` write completes in about four ``pclk``
-cycles.
+cycles, and one that clears in at most 14, since it waits for up to two
+rounds of the snapshot handshake.
 
 Buses and latencies
 -------------------
@@ -518,22 +531,32 @@ Core reset alone (``rst_n``):
   ``first``.
 - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the asynchronously
   asserted synchronizer output. They fall with ``rst_n`` and not a cycle
-  later. Open packets in both directions are abandoned, which is why the
-  router's stream ports must be reset with ``rst_n``.
+  later. The synchronizer's output is its second stage gated by the pin
+  itself, so the ports fall in the same time step as the pin in a zero-delay
+  simulation too, also at a ``clk`` edge. Open packets in both directions are
+  abandoned, which is why the router's stream ports must be reset with
+  ``rst_n``.
 - The partitions take a registered synchronous reset through a pipeline along
-  the spine, one stage more for each tile further east. A tile can still pop
-  a pair and return a credit for a few cycles after the top's counters were
-  reset. The top therefore keeps its stream ports closed and its credit
-  counters in reset for ``RESET_GUARD_CYCLES`` (24) cycles after release. The
-  reset pipeline to tile 3 and the return path from it (five registers) must
-  together stay below these 24 cycles.
+  the spine, one stage more for each tile further east, so tile 3 is reset
+  five edges after the top's registers. The top's registers stay in reset
+  for five edges more than the synchronizer (``HOLD_EDGES``), so that a reset
+  with no ``clk`` edge inside it still holds them until every tile has been
+  reset, and no beat or credit of a tile from before the reset reaches
+  them. A tile can still pop a pair and return a credit for a few cycles
+  after the top's counters were reset. The top therefore keeps its stream
+  ports closed and its credit counters in reset for ``RESET_GUARD_CYCLES``
+  (24) cycles after release, counted from the first edge that sees
+  ``rst_n`` high. The reset pipeline to tile 3 and the return path from it
+  (five registers) must together stay below the 16 of those cycles that
+  follow the top's release.
 - The APB side keeps its registers and sees the reset event.
 
 APB reset alone (``presetn``):
 
-- The APB registers return to their reset values, and the snapshot copies
-  read 0 until the next snapshot arrives. A running job keeps running with
-  the core's ``CTRL`` value.
+- The APB registers return to their reset values, and reads of the snapshot
+  registers complete with ``apb_pslverr`` until a snapshot captured after
+  the release has been copied. A running job keeps running with the core's
+  ``CTRL`` value.
 - An access in progress is abandoned. The next access may start in the first
   ``pclk`` cycle after release, and a ``CTRL`` write then waits until the
   control handshake is at rest.
@@ -1141,11 +1164,12 @@ sends one, and each tile takes one in four cycles. The three rates match.
 
 The workload run measures the figures and prints them:
 
-- ``FIGURE busy_pairs_per_cycle X``. X is the pairs of the balanced windows,
-  where all tiles have work throughout, divided by their cycles. A window's
-  cycles run from the later of its last input beat and the previous window's
-  last output beat, to its first output beat, all seen at the ports.
-  Balanced windows carry at least 2,048 pairs each.
+- ``FIGURE busy_pairs_per_cycle X``. X is the pairs of the balanced windows
+  divided by their cycles. A balanced window's B rows hold whole groups of
+  four block columns (4g to 4g + 3), so that the pairs of a B row go to the
+  tiles in turn. A window's cycles run from the later of its last input
+  beat and the previous window's last output beat, to its first output beat,
+  all seen at the ports. Balanced windows carry at least 2,048 pairs each.
 - ``FIGURE macs_per_tile N``.
 - ``FIGURE utilization_pct U``. U is the MACs done over 4 x N x cycles for
   the sparse windows with uneven pairing, with each window's cycles counted
@@ -1155,12 +1179,16 @@ The specification's goal is X x 16 / N of at least 0.97. Utilization has no
 bound. It shows what uneven pairing across the tiles and short B rows cost.
 
 A balanced window loses the fill at its start and the drain start at its end,
-estimated at 40 to 50 cycles. X should then be about 0.98 for a window of
-2,048 pairs, and the workload run measured 0.9718. The drain itself is left
-out of X, because the next window cannot compute while it runs (see *Drain
-and egress*). A whole job
-therefore runs well below the busy figure. A stream of balanced windows that
-each write all 512 blocks runs at about two thirds of the peak.
+which take 62 to 67 cycles. A window of 2,048 pairs therefore runs at 0.968
+measured alone (from its own last input beat) and at 0.970 to 0.973 behind
+another window, and the workload run measured 0.9718. Windows whose B rows
+take random columns give 0.949 to 0.963, and windows whose B rows take whole
+groups of four columns give 0.970 to 0.975.
+
+The drain itself is left out of X, because the next window cannot compute
+while it runs (see *Drain and egress*). A whole job therefore runs well below
+the busy figure. A stream of balanced windows that each write all 512 blocks
+runs at about two thirds of the peak.
 
 .. list-table::
    :header-rows: 1
