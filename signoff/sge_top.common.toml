@@ -186,9 +186,10 @@ reason = "four-phase request and acknowledge levels of the control, reset-event 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_apb.ctrl_word"]
-to = ["u_regs.u_core.ctrl_enable", "u_regs.u_core.clear_errors", "u_regs.u_core.clear_counters"]
+to = ["u_regs.u_core.ctrl_enable", "u_regs.u_core.clear_errors", "u_regs.u_core.clear_counters",
+      "u_regs.u_core.ctrl_ack", "u_regs.u_core.ctrl_taken", "u_regs.u_core.clear_settle"]
 modes = ["func"]
-reason = "the control word is held still while the request is up, and the core applies it only on the synchronized request"
+reason = "the control word is held still while the request is up, and the core applies it, and tells a clearing request from another, only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
