@@ -564,9 +564,9 @@ Changes in release 1.6 from release 1.5:
 - A core reset too short to hold a ``clk`` edge keeps the stream ports
   closed for the stated 24 to 32 cycles and lets no beat of the abandoned
   output packet out.
-- ``s_axis_tready`` and ``m_axis_tvalid`` fall with ``rst_n`` through a gate
-  on the pin itself, so a zero-delay simulation sees them low in the same
-  time step as the pin, also at a ``clk`` edge.
+- The reset synchronizers' outputs are gated by their pins, so
+  ``s_axis_tready`` and ``m_axis_tvalid`` fall in the same time step as
+  ``rst_n`` in a zero-delay simulation, also at a ``clk`` edge.
 - ``ID`` still reads ``0x5C6E0103``. The clocks, the register map, the
   packet formats and every other response and cycle count are unchanged.
   Every level is laid out again, so the scan chain listings and the test

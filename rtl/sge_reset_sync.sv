@@ -16,7 +16,9 @@ module sge_reset_sync (
     end
   end
 
-  // The pin drives the reset directly in test mode, so scan can control it
-  assign rst_out_n = scan_mode ? rst_in_n : stages[1];
+  // The pin drives the reset directly in test mode, so scan can control it.
+  // Otherwise the pin also gates the output, so that it falls in the same
+  // simulation step as the pin, also where the pin falls at a clock edge.
+  assign rst_out_n = scan_mode ? rst_in_n : stages[1] & rst_in_n;
 
 endmodule

@@ -155,11 +155,8 @@ module sge_top
 
   // STREAM PORTS
   // Both ports close as soon as rst_n falls, ahead of the synchronous reset.
-  // The pin gates them as well as the synchronizer's output, so that they
-  // fall in the same simulation step as the pin, also where the pin falls at
-  // a clock edge.
-  assign s_axis_tready = stream_ready & core_async_n & rst_n;
-  assign m_axis_tvalid = out_valid & core_async_n & rst_n;
+  assign s_axis_tready = stream_ready & core_async_n;
+  assign m_axis_tvalid = out_valid & core_async_n;
 
   // INGRESS
   sge_ingress u_ingress (

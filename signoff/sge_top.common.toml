@@ -177,6 +177,22 @@ to = ["u_reset.u_apb_sync.stages"]
 modes = ["func"]
 reason = "APB reset pin, asserted asynchronously on both synchronizer stages and released on pclk"
 
+# Each synchronizer's output is its second stage gated by the pin, so that
+# the stream ports fall in the same simulation step as rst_n. The pin then
+# reaches every register that the synchronized reset clears.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.hold_count"]
+modes = ["func"]
+reason = "the pin reaches the core reset's hold counter only through the gate on the synchronizer's output: it can lower that reset at any time, as the synchronizer's asynchronous clear already does, and cannot raise it, since the second stage is still low when the pin rises, so the release stays on a clk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["func"]
+reason = "the pin reaches the APB side's registers only through the gate on the synchronizer's output: it can lower that reset at any time, as the synchronizer's asynchronous clear already does, and cannot raise it, since the second stage is still low when the pin rises, so the release stays on a pclk edge"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_apb.ctrl_req", "u_regs.u_apb.reset_ack", "u_regs.u_apb.snap_ack", "u_regs.u_core.ctrl_ack", "u_regs.u_core.reset_event", "u_regs.u_core.snap_req"]

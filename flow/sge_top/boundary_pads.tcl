@@ -208,8 +208,10 @@ foreach threshold {L SL} {
   }
 }
 
+# Setup at SS, the session's only scene in an SS round
+set setup_scene [expr {$corner eq "SS" ? {} : [list -corner SS]}]
 proc setup_through {instance} {
-  set paths [find_timing_paths -path_delay max -through [get_pins $instance/Y] -group_path_count 1 -corner SS]
+  set paths [find_timing_paths -path_delay max -through [get_pins $instance/Y] -group_path_count 1 {*}$::setup_scene]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
 
