@@ -14,6 +14,94 @@ release commit. That run built the delivered views and signed off every
 level, and the README names the commit. Each later sign-off run replaces
 these figures with its own.
 
+Release 1.6
+-----------
+
+Release 1.6 mends four faults of release 1.5 at the engine's ports and adds
+timing models of the ``shift`` mode to the hand-off. Its function differs
+from release 1.5's only where *Caverna-SGE interface* lists the changes of
+release 1.6 (section *APB registers*); ``ID`` stays ``0x5C6E0103``, and the
+clocks, constraints, outline, pins, partition outlines and LEF abstract are
+release 1.5's. The tile's layout is release 1.5's, DEF for DEF; the merge
+partition and the top are laid out again. Release 1.6 is signed off at
+800 ps at commit ``4873ce2``. What changes for the chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - ``clk`` in ``func``, ``pclk``, ``shift``
+     - 800 ps, 10 ns, 10 ns
+     - unchanged
+   * - LEF abstract, outline and pins
+     - release 1.2's
+     - unchanged, with release 1.2's checksum
+   * - Masks
+     - every layer new against release 1.4
+     - the tile's layout unchanged; every layer of the merge partition and
+       the top new
+   * - Clearing ``CTRL`` write
+     - about four ``pclk`` cycles
+     - 9 to 14 ``pclk`` cycles, and no read after it returns a cleared
+       cause or a counter from before the clear
+   * - First snapshot read after ``presetn``
+     - from edge 4 to 8, possibly holding a snapshot as old as the APB
+       reset
+     - from edge 9 to 11, always a snapshot taken after the release
+   * - ``rst_n`` pulse with no ``clk`` edge
+     - two beats of the abandoned output packet could leave
+     - ports closed for 24 to 32 cycles, nothing of the abandoned packet
+   * - Engine power, workload at TT at 0.8 ns
+     - 124.4 mW
+     - 124.4 mW
+   * - Static IR drop (VDD, VSS)
+     - tile 0.26%, 0.39%; merge 0.28%, 0.24%; top 0.96%, 1.03%
+     - tile 0.26%, 0.39%; merge 0.23%, 0.22%; top 0.82%, 0.96%
+   * - Scan chains
+     - 16 chains
+     - the same count and clocks; the tile's chains unchanged, the merge
+       partition's and the top's in a new order, chain 15 at 326
+       flops; the listings and patterns must come from release 1.6's
+       netlists
+   * - Timing models
+     - ``func`` at SS, TT and FF
+     - ``func`` and ``shift`` at SS, TT and FF; in ``func`` no hold arc at
+       SS or FF past release 1.4's by more than 1 ps (worst 0.24 ps)
+   * - Hand-off folder
+     - ``build/sge_top/handoff`` of commit ``a5a46bf``
+     - ``build/sge_top/handoff`` of commit ``4873ce2``
+
+A chip that took release 1.5 takes release 1.6's masks, netlists, models
+and patterns together, and checks again the setup and slew arcs at the
+engine's pins, which moved (below). A chip that closed hold against release
+1.4's or 1.5's models keeps that closure: the boundary check holds release
+1.6's hold arcs and minimum clock-to-output to release 1.4's.
+
+Timing arcs of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-boundary`` compared the hand-off's SS and FF models with
+release 1.4's arcs (``flow/handoff/release_1_4_arcs.tsv``). Of 2,396 tables
+all moved, five the wrong way and by at most 0.24 ps; every other hold
+arc fell and every other minimum clock-to-output rose. The setup arcs, the
+maximum clock-to-output and the pin capacitances were not compared with
+release 1.5's models in this build. The assertion arcs from ``rst_n`` to
+``s_axis_tready`` and ``m_axis_tvalid`` now run through the gate on the
+synchronizer's output. ``make check-model`` compared the SS and FF models
+with flat timing at 48 points, the largest difference 2.48 ps (``m_axis_tvalid`` clock-to-output at SS).
+
+Shift timing models
+~~~~~~~~~~~~~~~~~~~
+
+The ``func`` models (``sge_top_ss.lib`` and its corners) carry only hold
+arcs at ``scan_in``, since ``func`` takes the scan inputs' setup off. A chip
+times scan shift with ``sge_top_shift_ss.lib``, ``sge_top_shift_tt.lib`` and
+``sge_top_shift_ff.lib`` (section *Hand-off*), which time ``clk`` and
+``pclk`` at 10 ns with ``scan_en`` and ``scan_mode`` high.
+
+
 Release 1.5
 -----------
 
@@ -1395,22 +1483,30 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - ``clk``
      - 627
      - odd
-   * - 10 to 14
+   * - 10 to 13
      - top
      - ``clk``
-     - 1,634 each
+     - 1,635 each (1,634 before release 1.6)
+     - odd (even before release 1.6)
+   * - 14
+     - top
+     - ``clk``
+     - 1,636 (1,634 before release 1.6)
      - even
    * - 15
      - top
      - ``pclk``
-     - 323 (322 in release 1.0)
-     - odd (even in release 1.0)
+     - 326 (323 from release 1.1 to 1.5, 322 in release 1.0)
+     - even (odd from release 1.1 to 1.5)
 
 The lengths are those of the chain listings that the flow writes when it
 stitches each level (``build/LEVEL/scan_chains.txt``) in the release build.
 From release 1.5 the chains are stitched again after the clock tree, by
 clock leaf and placement, so the order within each chain is that release's
-own, while the count, clocks, lengths and parities stay.
+own. Release 1.6 adds six ``clk`` flops and three ``pclk`` flops to the top
+(the reset hold count, the state of a clearing request, and the copy flag's wait
+after ``presetn``), so the top's chains grow and chains 10 to 13 and 15
+change parity; the partitions' chains keep their lengths and parities.
 Release 1.1's ECO adds the snapshot copy flag to chain 15, between
 ``apb_prdata[29]`` and ``apb_prdata[2]``, and writes its own listing of the
 top (``build/sge_top_eco/scan_chains.txt``, in the 1.1 hand-off as
