@@ -1,7 +1,9 @@
 # FLAT TIMING
 # The top and both partitions as netlists, linked with the top as root and
 # timed by the top's SDC, one mode and corner a session. Each level takes its
-# routed netlist when that is newer than its placed one. Routed levels take
+# routed netlist when it has one, else its placed one. File dates do not
+# choose: a stage reruns by content, so a placement run again with the same
+# result is newer than the routing that it leaves current. Routed levels take
 # the sign-off's extracted parasitics when they are newer than the netlist,
 # else the router's own extraction, and placed levels take an estimate from
 # their placement. Any of these can be set on the command line
@@ -17,7 +19,7 @@ FLAT_SIGNOFF_CORNER_SS ?= SS
 FLAT_SIGNOFF_CORNER_FF ?= FF
 
 newer = $(shell test -f $(1) && { test ! -f $(2) || test $(1) -nt $(2); } && echo $(1))
-flat_stage = $(if $(call newer,$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/placed.v),final,placed)
+flat_stage = $(if $(wildcard $(BUILD)/$(1)/final.v),final,placed)
 flat_spef = $(if $(filter final,$(call flat_stage,$(1))),$(or \
   $(call newer,$(BUILD)/signoff/$(1)/parasitics/$(FLAT_SIGNOFF_CORNER_$(2)).spef,$(BUILD)/$(1)/final.v),\
   $(BUILD)/$(1)/final.spef),$(FLAT_BUILD)/parasitics/$(1).spef)
@@ -118,7 +120,8 @@ latency-netlist:
 
 # TARGETS
 # The floorplan, SLVT and clock targets that the sign-off command does not
-# measure, on each level's newest DEF, with clock arrivals from the flat run.
+# measure, on each level's routed DEF or else its placed one, with clock
+# arrivals from the flat run.
 # targets-fails must see the bad case refused by every one of them.
 .PHONY: targets targets-fails
 targets:

@@ -45,10 +45,10 @@ class TargetReport(floorplan.Report):
             super().check(name, ok, f"{self.level}: {detail}")
 
 
-def newest_def(build, level, folder=None):
+def layout_def(build, level, folder=None):
     placed = os.path.join(build, level, "placed.def")
     final = os.path.join(folder or os.path.join(build, level), "final.def")
-    if os.path.exists(final) and (not os.path.exists(placed) or os.path.getmtime(final) > os.path.getmtime(placed)):
+    if os.path.exists(final):
         return final
     return placed
 
@@ -176,7 +176,7 @@ def main():
     else:
         folders = {"sge_top": args.top} if args.top else {}
         levels = [(level, os.path.join(args.build, level, "placed.def"),
-                   newest_def(args.build, level, folders.get(level)),
+                   layout_def(args.build, level, folders.get(level)),
                    os.path.join(FLOW, level, "setup.tcl"),
                    floorplan.lef_files(args.build, BLOCKS.get(level, []))) for level in LEVELS]
         clock_file = args.clock or os.path.join(args.build, "flat", "func_SS.clock")
