@@ -24,7 +24,8 @@ release 1.6 (section *APB registers*); ``ID`` stays ``0x5C6E0103``, and the
 clocks, constraints, outline, pins, partition outlines and LEF abstract are
 release 1.5's. The tile's layout is release 1.5's, DEF for DEF; the merge
 partition and the top are laid out again. Release 1.6 is signed off at
-800 ps at commit ``4873ce2``. What changes for the chip team:
+800 ps at commit ``ace4224``, whose layout was built at ``4873ce2``. What
+changes for the chip team:
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +72,7 @@ partition and the top are laid out again. Release 1.6 is signed off at
        SS or FF past release 1.4's by more than 1 ps (worst 0.24 ps)
    * - Hand-off folder
      - ``build/sge_top/handoff`` of commit ``a5a46bf``
-     - ``build/sge_top/handoff`` of commit ``4873ce2``
+     - ``build/sge_top/handoff`` of commit ``ace4224``
 
 A chip that took release 1.5 takes release 1.6's masks, netlists, models
 and patterns together, and checks again the setup and slew arcs at the

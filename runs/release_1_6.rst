@@ -209,7 +209,10 @@ Sign-off
 The build ran ``make flow-all`` and every step of ``make signoff
 THREADS=4`` at ``4873ce2``, one by one in one build folder; the partitions'
 and the top's sign-off runs, their ``--release`` runs beside the lock, and
-the project's checks. The figures below come from it.
+the project's checks. Flat timing, its floor, the bus plan and the targets
+ran again at ``ace4224``, which changes only how they choose each level's
+netlist and DEF, and release 1.6 is that commit. The figures below come from
+this build.
 
 ::
 
@@ -277,10 +280,11 @@ What failed or went unchecked
   undamaged layout.
 - The top's hold at FF is +14.90 ps at the A value macro's write data pin,
   0.10 ps short of the +15 ps target; flat timing reads +15.2 ps.
-- ``make flat-timing``, ``flat-floor`` and ``targets`` took the placed top by
-  file date (hold -11.1 ps at FF with ideal clocks), because the top's
-  placement had run again with an unchanged result after its routing. They
-  pass with the routed top and sign-off's parasitics named.
+- ``make flat-timing``, ``flat-floor`` and ``targets`` first took the placed
+  top by file date (hold -11.1 ps at FF with ideal clocks), because the
+  top's placement had run again with an unchanged result after its routing.
+  ``ace4224`` makes them take the routed level whenever there is one, and
+  run again at that commit all three pass with the figures above.
 - The top's first ``--release`` run failed its record check: it compared
   ``excepted_endpoints`` (2,488, from the listed reset crossings) with
   release 1.5's recorded 1,828 while the normal run of the same build was
