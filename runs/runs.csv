@@ -74,4 +74,4 @@ release-1.5c,sge_merge,signed off (release),72.0,0.0,15.2,0,0,2213,release_1_5.r
 release-1.5c,sge_top,signed off (release),22.6,0.0,15.2,0,0,84416,release_1_5.rst
 release-1.6,sge_tile,signed off (release),49.9,0.0,15.2,0,0,9205,release_1_6.rst
 release-1.6,sge_merge,signed off (release),57.8,0.0,15.2,0,0,2202,release_1_6.rst
-release-1.6,sge_top,signed off,23.5,0.0,14.9,0,0,84201,release_1_6.rst
+release-1.6,sge_top,signed off (release),23.5,0.0,14.9,0,0,84201,release_1_6.rst
