@@ -288,8 +288,8 @@ What failed or went unchecked
 - The top's first ``--release`` run failed its record check: it compared
   ``excepted_endpoints`` (2,488, from the listed reset crossings) with
   release 1.5's recorded 1,828 while the normal run of the same build was
-  still to record the new figure. Run again on the same build once the figures were recorded, the top's
-  ``--release`` run passed (30 checks).
+  still to record the new figure. Run again on the same build once the
+  figures were recorded, the top's ``--release`` run passed (30 checks).
 - DRC: the top's sign-off runs checked 224 of its 1,120 windows, against
   release 1.4's 461 and release 1.5's 512; no seeded draw of the new top was
   made. The merge partition's runs and eight draws checked 47 of 48.
