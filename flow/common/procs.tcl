@@ -185,6 +185,8 @@ proc late_arrival {pin_name} {
   return [expr {$arrival eq "" ? 0.0 : $arrival}]
 }
 
+# Mean arrival at every scan register of the level, the APB registers on
+# pclk included: the aim of the macros' clock pins.
 proc mean_register_arrival {} {
   set sum 0.0
   set count 0
@@ -756,8 +758,26 @@ proc stream_port_registers {{side any}} {
   return [dict keys $pins]
 }
 
+# Mean arrival at the registers that clk reaches, macros and partitions
+# aside: the reference of the stream budgets, as sign-off's port register
+# check takes it. The APB registers on pclk arrive some 100 ps earlier, and
+# counting them in put the mean 13.6 ps low on release 1.6's tree.
+proc clock_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [late_arrival [get_full_name $pin]]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
 proc port_register_offsets {pins} {
-  set mean [mean_register_arrival]
+  set mean [clock_register_mean]
   set offsets [lmap pin $pins {expr {[late_arrival $pin] - $mean}}]
   puts [format "clock: %d port registers from %+.1f to %+.1f ps of the mean of %.1f ps" [llength $pins] \
           [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]

@@ -56,6 +56,151 @@ balance_copies sge_tile {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_
 attach_macro_clocks $detached
 settle_tree
 
+# PORT REGISTERS, LATE ONES
+# The tree builder stacks whole delay stages of some 20 ps at one place to
+# meet its aim, so a group of port registers can end a stage past the mean:
+# on release 1.6's tree the input registers stood 7.6 to 18.4 ps late on
+# this estimate and 7.8 to 17.5 ps at sign-off. Each leaf buffer whose port
+# registers end more than 4 ps late, the latest first, tries in turn: the
+# three feeds of the ungated tree within 50 um that should bring them
+# nearest the mean (its own subtree and the macros' nets aside, a far feed
+# counting 0.05 ps a micron against its wire), the next buffer size up, the
+# next size up for its feed's driver, and the two feeds nearest the mean
+# for that driver, which moves the leaf's whole group. A change stays only
+# if the estimate, timed again, lowers the port registers' summed excess
+# over 4 ps by 0.5 ps or more: the leaves of one feed load it, so a change
+# judged on its own leaf moved the others back and forth. Up to three
+# passes.
+set port_late_bound 4.0
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root [[ord::get_db_block] findNet clk]
+
+# Sum over the port registers of their distance from the mean past the
+# bound, timed afresh
+proc port_excess {pins bound} {
+  estimate_parasitics -placement
+  set mean [clock_register_mean]
+  set excess 0.0
+  foreach pin $pins {
+    set excess [expr {$excess + max(0.0, abs([late_arrival $pin] - $mean) - $bound)}]
+  }
+  return $excess
+}
+
+# Feeds of the ungated tree within 50 um of a buffer that should bring the
+# registers STAGE ps after the feed's driver nearest MEAN, best first
+proc feed_options {buffer stage mean count} {
+  set output [[$buffer findITerm Y] getNet]
+  set feed [[$buffer findITerm A] getNet]
+  set below [lmap net [ungated_tree_nets $output] {$net getName}]
+  lassign [$buffer getLocation] x y
+  set options {}
+  foreach candidate [ungated_tree_nets [[ord::get_db_block] findNet clk]] {
+    if {$candidate eq $feed || [$candidate getName] in $below || [string match *_clock [$candidate getName]]
+        || [net_distance $candidate $x $y] > 50.0} {
+      continue
+    }
+    set miss [expr {abs([feed_arrival $candidate] + $stage - $mean) + 0.05 * [net_distance $candidate $x $y]}]
+    lappend options [list $candidate $miss]
+  }
+  return [lmap option [lrange [lsort -real -index 1 $options] 0 [expr {$count - 1}]] {lindex $option 0}]
+}
+
+proc next_size {inst sizes} {
+  set size [lsearch $sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size >= [llength $sizes] - 1} {
+    return ""
+  }
+  return [lindex $sizes [expr {$size + 1}]]
+}
+
+# A try is {size INST MASTER} or {feed INST NET}; applying it returns its undo
+proc apply_try {try} {
+  lassign $try kind inst value
+  if {$kind eq "size"} {
+    set old [[$inst getMaster] getName]
+    replace_cell [$inst getName] $value
+    return [list size $inst $old]
+  }
+  set input [$inst findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $value
+  return [list feed $inst $old]
+}
+
+set excess [port_excess $port_pins $port_late_bound]
+puts [format "clock: port registers %.1f ps past %.1f ps of the mean, summed" $excess $port_late_bound]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set mean [clock_register_mean]
+  set leaves [dict create]
+  foreach pin $port_pins {
+    dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+  set late_leaves {}
+  dict for {net pins} $leaves {
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {expr {[late_arrival $pin] - $mean}}]]
+    if {$worst > $port_late_bound} {
+      lappend late_leaves [list $net $worst]
+    }
+  }
+  set kept 0
+  foreach entry [lsort -real -decreasing -index 1 $late_leaves] {
+    lassign $entry net
+    set pins [dict get $leaves $net]
+    set leaf [[[ord::get_db_block] findNet $net] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$leaf getInst]
+    set mean [clock_register_mean]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {expr {[late_arrival $pin] - $mean}}]]
+    if {$worst <= $port_late_bound} {
+      continue
+    }
+    set feed [[$buffer findITerm A] getNet]
+    set tries {}
+    foreach candidate [feed_options $buffer [expr {$worst + $mean - [feed_arrival $feed]}] $mean 3] {
+      lappend tries [list feed $buffer $candidate]
+    }
+    set size [next_size $buffer $leaf_sizes]
+    if {$size ne ""} {
+      lappend tries [list size $buffer $size]
+    }
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [$driver getInst]
+      set size [next_size $driver $leaf_sizes]
+      if {$size ne ""} {
+        lappend tries [list size $driver $size]
+      }
+      set upper [[$driver findITerm A] getNet]
+      foreach candidate [feed_options $driver [expr {$worst + $mean - [feed_arrival $upper]}] $mean 2] {
+        lappend tries [list feed $driver $candidate]
+      }
+    }
+    foreach try $tries {
+      set undo [apply_try $try]
+      set after [port_excess $port_pins $port_late_bound]
+      if {$after < $excess - 0.5} {
+        lassign $try kind inst value
+        puts [format "clock: %s late by %.1f ps, %s of %s to %s, excess %.1f to %.1f ps" $net $worst $kind \
+                [$inst getName] [expr {$kind eq "size" ? $value : [$value getName]}] $excess $after]
+        set excess $after
+        incr kept
+        break
+      }
+      apply_try $undo
+    }
+  }
+  puts "clock: pass $pass, $kept of [llength $late_leaves] late port leaves changed"
+  if {!$kept} {
+    break
+  }
+  estimate_parasitics -placement
+}
+settle_tree
+
 # PORT REGISTERS, EARLY ONES
 # Port registers that the tree still clocks more than 10 ps ahead of the mean
 # get a buffer of their own on their net, measured and repeated. A buffer adds
@@ -64,7 +209,7 @@ settle_tree
 set port_window 10.0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
-  set mean [mean_register_arrival]
+  set mean [clock_register_mean]
   set early [dict create]
   foreach pin $port_pins {
     if {[late_arrival $pin] - $mean < -$port_window} {
@@ -89,7 +234,7 @@ set late_window 8.0
 set buffer_sizes {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
-  set mean [mean_register_arrival]
+  set mean [clock_register_mean]
   set resized 0
   foreach inst [get_cells port_clock_delay_*] {
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/Y]] -filter "direction == input"]
