@@ -25,17 +25,20 @@ set grid_kind top
 # routed wires. Those wires are extracted as sign-off extracts them, so each
 # target is the floor of +15 ps, 0.2 ps of rounding, and what the class loses
 # once the level sits in the top: up to 2.2 ps at the partitions' ports in
-# release 1.4's flat timing, nothing inside them. Sign-off read the macro
-# pins of release 1.5's first build up to 0.35 ps under the flow, so they
-# take 0.4 ps more and a floor of their own. A further round mends any end
-# that the new buffers' own wires took under its floor.
+# release 1.4's flat timing, nothing inside them. Each value macro's clock
+# comes through its own clock gate, whose arc sign-off's copy of the
+# library times 0.8 ps slower than the flow's (on the same parasitics, the
+# A value macro's write data pin read +15.76 ps in the flow and +14.90 ps
+# at sign-off), so the macro pins take 1.4 ps more and a floor of their
+# own. A further round mends any end that the new buffers' own wires took
+# under its floor.
 # Paths from and to the engine's ports keep release 1.4's 25 ps, so that
 # the hold arcs of its timing model stay where a chip closed them, and the
 # partitions' pins take the 2.4 ps by which their views may miss flat
 # timing.
-set hold_targets {port 25 partition 17.6 scan 15.2 macro 15.6 functional 15.2}
+set hold_targets {port 25 partition 17.6 scan 15.2 macro 16.6 functional 15.2}
 set hold_floor 15.05
-set hold_class_floors {macro 15.4}
+set hold_class_floors {macro 16.4}
 # The port paths take plain buffers too. The hold-buffer cells fall far
 # slower than they rise, so on a port path they spend setup that the
 # boundary stage then needs: on release 1.5's first build with that stage,
