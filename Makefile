@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/handoff/boundary.mk
 -include flow/timing/port_registers.mk
 -include flow/timing/cells.mk
+-include flow/drc/drc.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function $(CI_FUNCTION) signoff signoff-partitions \
@@ -143,15 +144,21 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Every level is rebuilt, the partitions are signed off side by side, then
-# the top, and the project's checks follow. Each step runs even when an
-# earlier one failed, and each step's log stays in $(BUILD)/signoff.
-SIGNOFF_STEPS = check-constraints check-constraints-fails signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
-	flat-timing flat-floor flat-floor-fails bus-plan check-model check-model-fails check-shift-models check-shift-models-fails latency-netlist targets targets-fails \
-	check-floorplan check-floorplan-fails check-spare-fails check-abstract check-abstract-fails \
-	check-chains check-chains-fails check-boundary check-boundary-fails check-port-registers check-port-registers-fails \
+# Every level is rebuilt; then three lists run side by side, each step even
+# when an earlier one failed, and each step's log stays in $(BUILD)/signoff.
+# The first holds the sign-off runs (the partitions side by side, then the
+# top) and the checks that read them; the second the checks that read only
+# the layouts and the RTL; the third the top's seeded DRC draws. The count
+# of the top's DRC windows follows all three.
+SIGNOFF_CHAIN = signoff-partitions signoff-sge_top check-top-power check-top-power-fails tile-instances \
+	flat-timing flat-floor flat-floor-fails bus-plan check-model check-model-fails check-shift-models check-shift-models-fails \
+	latency-netlist targets targets-fails check-port-registers check-port-registers-fails power-breakdown
+SIGNOFF_SIDE = check-constraints check-constraints-fails check-floorplan check-floorplan-fails check-spare-fails \
+	check-abstract check-abstract-fails check-chains check-chains-fails check-boundary check-boundary-fails \
 	scan-shift scan-shift-fails xcheck xcheck-netlist xcheck-netlist-fails latency \
-	compare-cycles compare-cycles-fails bench-tile fifo-check-fails bench-power bench-power-fails power-breakdown
+	compare-cycles compare-cycles-fails bench-tile fifo-check-fails bench-power bench-power-fails
+SIGNOFF_LAST = check-drc-windows check-drc-windows-fails
+SIGNOFF_STEPS = $(SIGNOFF_CHAIN) $(SIGNOFF_SIDE) drc-draws $(SIGNOFF_LAST)
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
@@ -169,9 +176,25 @@ run_steps = passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+.PHONY: signoff-chain signoff-side signoff-draws
+signoff-chain:
+	@$(call run_steps,$(SIGNOFF_CHAIN))
+signoff-side:
+	@$(call run_steps,$(SIGNOFF_SIDE))
+signoff-draws:
+	@$(call run_steps,drc-draws)
+
 signoff:
 	$(MAKE) -j 2 flow-all
-	@$(call run_steps,$(SIGNOFF_STEPS))
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-chain signoff-side signoff-draws || status=1; \
+	$(MAKE) --no-print-directory signoff-last || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: a step failed"; fi; \
+	exit $$status
+
+.PHONY: signoff-last
+signoff-last:
+	@$(call run_steps,$(SIGNOFF_LAST))
 
 help:
 	@echo "Targets:"
@@ -202,6 +225,8 @@ help:
 	@echo "  bench-tile, fifo-check-fails   the tile bench with the pair FIFO check, and the check on a planted overflow"
 	@echo "  cell-split, cell-split-compare   placed cells by kind, count and area, and against another build (OLD_BUILD)"
 	@echo "  power-breakdown    power by unit and group from each level's sign-off run"
+	@echo "  drc-draws          the top's seeded DRC draws (TOP_DRC_SEEDS)"
+	@echo "  check-drc-windows, check-drc-windows-fails   the top's DRC windows checked by its sign-off run and draws, and the run alone"
 	@echo "  ci                 what CI runs on every landing"
 	@echo "  signoff            the whole rebuild and sign-off of every level, and the project's checks"
 	@echo "THREADS (default $(THREADS)) sets the threads of each tool."

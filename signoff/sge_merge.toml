@@ -91,3 +91,13 @@ model = ["tests/models/fakeram7_64x256.sv"]
 what = "unread_input"
 names = ["scan_mode"]
 reason = "every level takes the same scan controls from the spine; only the top's reset synchronizers use scan_mode, and the partition has none"
+
+# The design plan's floor at every level: setup at SS and hold at FF, in
+# both modes, at least +20 ps and +15 ps (worst over corners and modes).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015

@@ -98,3 +98,13 @@ reason = "every level takes the same scan controls from the spine; only the top'
 top = "sge_tile_tb"
 files = ["tests/tile/sge_tile_tb.sv", "tests/fifo/sge_pair_fifo_check.sv"]
 plusargs = ["+tile=0 +seed=1", "+tile=1 +seed=2", "+tile=2 +seed=3", "+tile=3 +seed=4"]
+
+# The design plan's floor at every level: setup at SS and hold at FF, in
+# both modes, at least +20 ps and +15 ps (worst over corners and modes).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015

@@ -18,3 +18,13 @@ merge_fast = "build/sge_merge/sge_merge_ff.lib"
 
 # The partitions' macro_mw entries, written by make partition-power
 partition_power = "build/sge_top/partition_power.toml"
+
+# The design plan's floor at every level: setup at SS and hold at FF, in
+# both modes, at least +20 ps and +15 ps (worst over corners and modes).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015

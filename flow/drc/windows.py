@@ -60,6 +60,10 @@ def main():
     parser.add_argument("runs", nargs="+", help="sign-off output folders of one level")
     parser.add_argument("--map", action="store_true",
                         help="also print the die's windows, north up: times checked, '.' for never")
+    parser.add_argument("--need", type=int,
+                        help="fail unless at least this many windows were checked")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="pass only if the count falls short of --need")
     args = parser.parse_args()
 
     covered = set()
@@ -93,6 +97,18 @@ def main():
             print("".join(str(min(times[(column, row)], 9)) if (column, row) in times else "."
                           for column in range(columns)))
     print(f"checked {len(covered)} of {total} windows, {total - len(covered)} unchecked")
+    if args.need is None:
+        if args.expect_fail:
+            sys.exit("--expect-fail needs --need")
+        return
+    short = len(covered) < args.need
+    print(f"DRC WINDOWS {'FAIL' if short else 'PASS'}: {len(covered)} checked, {args.need} needed")
+    if args.expect_fail:
+        if not short:
+            sys.exit("expected the count to fall short, and it did not")
+        print("the short count was refused, as expected")
+    elif short:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
