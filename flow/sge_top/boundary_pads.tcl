@@ -78,14 +78,12 @@ proc edge_slack {pin side edge} {
 # against the partition's clock pin, which is named after the clock.
 proc worst_register_clock {pin side edge clock_name} {
   set end [lindex [edge_ends $pin $side $edge] 0 1]
-  if {$side eq "in"} {
-    set cell [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
-    set clock [get_pins -quiet $cell/CLK]
-    if {$clock eq ""} {
-      set clock [get_pins -quiet $cell/$clock_name]
-    }
-  } else {
-    set clock [get_property $end startpoint]
+  # A path's start is the register's output pin, not its clock pin
+  set register_pin [get_property $end [expr {$side eq "in" ? "endpoint" : "startpoint"}]]
+  set cell [get_full_name [get_cells -of_objects $register_pin]]
+  set clock [get_pins -quiet $cell/CLK]
+  if {$clock eq ""} {
+    set clock [get_pins -quiet $cell/$clock_name]
   }
   if {$clock eq "" || ![get_property $clock is_clock]} {
     error "boundary: the worst path of $pin ($edge) has no register clock pin"
