@@ -56,40 +56,70 @@ balance_copies sge_tile {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_
 attach_macro_clocks $detached
 settle_tree
 
-# PORT REGISTERS, LATE ONES
+# PORT REGISTERS ON THEIR AIM
 # The tree builder stacks whole delay stages of some 20 ps at one place to
-# meet its aim, so a group of port registers can end a stage past the mean:
-# on release 1.6's tree the input registers stood 7.6 to 18.4 ps late on
-# this estimate and 7.8 to 17.5 ps at sign-off. Each leaf buffer whose port
-# registers end more than 4 ps late, the latest first, tries in turn: the
-# three feeds of the ungated tree within 50 um that should bring them
-# nearest the mean (its own subtree and the macros' nets aside, a far feed
-# counting 0.05 ps a micron against its wire), the next buffer size up, the
-# next size up for its feed's driver, and the two feeds nearest the mean
-# for that driver, which moves the leaf's whole group. A change stays only
-# if the estimate, timed again, lowers the port registers' summed excess
-# over 4 ps by 0.5 ps or more: the leaves of one feed load it, so a change
-# judged on its own leaf moved the others back and forth. Up to three
-# passes.
-set port_late_bound 4.0
+# meet its aim, so a group of port registers can end a stage off it: on
+# release 1.6's tree the input registers stood 7.6 to 18.4 ps late on this
+# estimate and 7.8 to 17.5 ps at sign-off. The output registers aim at the
+# mean and the input registers at 5 ps after it, which their setup needs:
+# the stream inputs' paths carry the boundary stage's pads, and with the
+# input registers on the mean the pads left s_axis_tdata[53] at +15.8 ps of
+# setup, against +28 ps with them 5 ps late. Each leaf buffer whose port
+# registers stand more than 3 ps off their aim, the farthest first, tries
+# in turn: the three feeds of the ungated tree within 50 um that should
+# bring them nearest the aim (its own subtree and the macros' nets aside, a
+# far feed counting 0.05 ps a micron against its wire), the next buffer
+# size up and down, and then every size for its feed's driver, fed as it is
+# or from one of the two feeds nearest the aim, which moves the leaf's
+# whole group. A change stays only if the estimate, timed again, lowers the
+# port registers' summed excess over 3 ps by 0.5 ps or more: the leaves of
+# one feed load it, so a change judged on its own leaf moved the others
+# back and forth. Nor may it take any port register past 5 ps of its aim,
+# or past the farthest one, whichever is more: a driver slowed for one leaf
+# took another of its leaves 8 ps further off. Up to four passes.
+set port_bound 3.0
+set port_farthest 5.0
+set port_input_aim 5.0
+set port_aims [dict create]
+foreach pin [stream_port_registers in] {
+  dict set port_aims $pin $port_input_aim
+}
+foreach pin $output_pins {
+  dict set port_aims $pin 0.0
+}
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_root [[ord::get_db_block] findNet clk]
 
-# Sum over the port registers of their distance from the mean past the
-# bound, timed afresh
+# Sum over the port registers of their distance from their aim past the
+# bound, and the farthest distance, timed afresh
 proc port_excess {pins bound} {
   estimate_parasitics -placement
   set mean [clock_register_mean]
   set excess 0.0
+  set farthest 0.0
   foreach pin $pins {
-    set excess [expr {$excess + max(0.0, abs([late_arrival $pin] - $mean) - $bound)}]
+    set distance [expr {abs([late_arrival $pin] - $mean - [dict get $::port_aims $pin])}]
+    set excess [expr {$excess + max(0.0, $distance - $bound)}]
+    set farthest [expr {max($farthest, $distance)}]
   }
-  return $excess
+  return [list $excess $farthest]
+}
+
+# The offset from their aim of a leaf's port registers that stands farthest
+# from it
+proc port_deviation {pins mean} {
+  set far 0.0
+  foreach pin $pins {
+    set deviation [expr {[late_arrival $pin] - $mean - [dict get $::port_aims $pin]}]
+    if {abs($deviation) > abs($far)} {
+      set far $deviation
+    }
+  }
+  return $far
 }
 
 # Feeds of the ungated tree within 50 um of a buffer that should bring the
-# registers STAGE ps after the feed's driver nearest MEAN, best first
-proc feed_options {buffer stage mean count} {
+# registers STAGE ps after the feed's driver nearest TARGET, best first
+proc feed_options {buffer stage target count} {
   set output [[$buffer findITerm Y] getNet]
   set feed [[$buffer findITerm A] getNet]
   set below [lmap net [ungated_tree_nets $output] {$net getName}]
@@ -100,52 +130,55 @@ proc feed_options {buffer stage mean count} {
         || [net_distance $candidate $x $y] > 50.0} {
       continue
     }
-    set miss [expr {abs([feed_arrival $candidate] + $stage - $mean) + 0.05 * [net_distance $candidate $x $y]}]
+    set miss [expr {abs([feed_arrival $candidate] + $stage - $target) + 0.05 * [net_distance $candidate $x $y]}]
     lappend options [list $candidate $miss]
   }
   return [lmap option [lrange [lsort -real -index 1 $options] 0 [expr {$count - 1}]] {lindex $option 0}]
 }
 
-proc next_size {inst sizes} {
+proc step_size {inst sizes step} {
   set size [lsearch $sizes [[$inst getMaster] getName]]
-  if {$size < 0 || $size >= [llength $sizes] - 1} {
+  set next [expr {$size + $step}]
+  if {$size < 0 || $next < 0 || $next >= [llength $sizes]} {
     return ""
   }
-  return [lindex $sizes [expr {$size + 1}]]
+  return [lindex $sizes $next]
 }
 
-# A try is {size INST MASTER} or {feed INST NET}; applying it returns its undo
+# A try is {INST NET MASTER}: the buffer's feed and cell, either left as it
+# is when empty. Applying it returns its undo.
 proc apply_try {try} {
-  lassign $try kind inst value
-  if {$kind eq "size"} {
-    set old [[$inst getMaster] getName]
-    replace_cell [$inst getName] $value
-    return [list size $inst $old]
-  }
+  lassign $try inst net master
   set input [$inst findITerm A]
-  set old [$input getNet]
-  $input disconnect
-  $input connect $value
-  return [list feed $inst $old]
+  set undo [list $inst [$input getNet] [[$inst getMaster] getName]]
+  if {$net ne ""} {
+    $input disconnect
+    $input connect $net
+  }
+  if {$master ne "" && $master ne [[$inst getMaster] getName]} {
+    replace_cell [$inst getName] $master
+  }
+  return $undo
 }
 
-set excess [port_excess $port_pins $port_late_bound]
-puts [format "clock: port registers %.1f ps past %.1f ps of the mean, summed" $excess $port_late_bound]
-for {set pass 1} {$pass <= 3} {incr pass} {
+lassign [port_excess $port_pins $port_bound] excess farthest
+puts [format "clock: port registers %.1f ps past %.1f ps of their aim, summed, the farthest %.1f ps off" \
+        $excess $port_bound $farthest]
+for {set pass 1} {$pass <= 4} {incr pass} {
   set mean [clock_register_mean]
   set leaves [dict create]
   foreach pin $port_pins {
     dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
   }
-  set late_leaves {}
+  set off_leaves {}
   dict for {net pins} $leaves {
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins {expr {[late_arrival $pin] - $mean}}]]
-    if {$worst > $port_late_bound} {
-      lappend late_leaves [list $net $worst]
+    set deviation [port_deviation $pins $mean]
+    if {abs($deviation) > $port_bound} {
+      lappend off_leaves [list $net [expr {abs($deviation)}]]
     }
   }
   set kept 0
-  foreach entry [lsort -real -decreasing -index 1 $late_leaves] {
+  foreach entry [lsort -real -decreasing -index 1 $off_leaves] {
     lassign $entry net
     set pins [dict get $leaves $net]
     set leaf [[[ord::get_db_block] findNet $net] getFirstOutput]
@@ -154,50 +187,55 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     set buffer [$leaf getInst]
     set mean [clock_register_mean]
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins {expr {[late_arrival $pin] - $mean}}]]
-    if {$worst <= $port_late_bound} {
+    set deviation [port_deviation $pins $mean]
+    if {abs($deviation) <= $port_bound} {
       continue
     }
+    set aim [dict get $port_aims [lindex $pins 0]]
+    set target [expr {$mean + $aim}]
     set feed [[$buffer findITerm A] getNet]
     set tries {}
-    foreach candidate [feed_options $buffer [expr {$worst + $mean - [feed_arrival $feed]}] $mean 3] {
-      lappend tries [list feed $buffer $candidate]
+    foreach candidate [feed_options $buffer [expr {$deviation + $target - [feed_arrival $feed]}] $target 3] {
+      lappend tries [list $buffer $candidate ""]
     }
-    set size [next_size $buffer $leaf_sizes]
-    if {$size ne ""} {
-      lappend tries [list size $buffer $size]
+    foreach step {1 -1} {
+      set size [step_size $buffer $leaf_sizes $step]
+      if {$size ne ""} {
+        lappend tries [list $buffer "" $size]
+      }
     }
     set driver [$feed getFirstOutput]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set driver [$driver getInst]
-      set size [next_size $driver $leaf_sizes]
-      if {$size ne ""} {
-        lappend tries [list size $driver $size]
-      }
       set upper [[$driver findITerm A] getNet]
-      foreach candidate [feed_options $driver [expr {$worst + $mean - [feed_arrival $upper]}] $mean 2] {
-        lappend tries [list feed $driver $candidate]
+      set feeds [concat [list $upper] [feed_options $driver [expr {$deviation + $target - [feed_arrival $upper]}] $target 2]]
+      foreach candidate $feeds {
+        foreach size $leaf_sizes {
+          if {$candidate ne $upper || $size ne [[$driver getMaster] getName]} {
+            lappend tries [list $driver $candidate $size]
+          }
+        }
       }
     }
     foreach try $tries {
       set undo [apply_try $try]
-      set after [port_excess $port_pins $port_late_bound]
-      if {$after < $excess - 0.5} {
-        lassign $try kind inst value
-        puts [format "clock: %s late by %.1f ps, %s of %s to %s, excess %.1f to %.1f ps" $net $worst $kind \
-                [$inst getName] [expr {$kind eq "size" ? $value : [$value getName]}] $excess $after]
+      lassign [port_excess $port_pins $port_bound] after after_farthest
+      if {$after < $excess - 0.5 && $after_farthest <= max($farthest, $port_farthest)} {
+        lassign $try inst candidate size
+        puts [format "clock: %s off by %+.1f ps, %s fed from %s as %s, excess %.1f to %.1f ps" $net $deviation \
+                [$inst getName] [[[$inst findITerm A] getNet] getName] [[$inst getMaster] getName] $excess $after]
         set excess $after
+        set farthest $after_farthest
         incr kept
         break
       }
       apply_try $undo
     }
   }
-  puts "clock: pass $pass, $kept of [llength $late_leaves] late port leaves changed"
+  puts "clock: pass $pass, $kept of [llength $off_leaves] port leaves off their aim changed"
   if {!$kept} {
     break
   }
-  estimate_parasitics -placement
 }
 settle_tree
 
