@@ -107,10 +107,14 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/common/picture.tcl
 $(BUILD)/$(1)/views.key: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/common/abstract.tcl $(COMMON) flow/$(1)/setup.tcl $(2) FORCE
 	@$$(call content_key,$$(filter-out FORCE,$$^),views)
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key
+# Static pattern rules: as implicit rules, a top's shift view whose
+# partitions' shift views did not exist yet was made by the func rule, with
+# the corner taken as SHIFT_SS.
+$(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.key
 	$(call stage_env,$(1)) CORNER=$$(call upper,$$*) $$(PNR) flow/common/abstract.tcl \
 	  > $(BUILD)/$(1)/abstract_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/abstract_$$*.log; exit 1; }
-$(BUILD)/$(1)/$(1)_shift_%.lib: $(BUILD)/$(1)/views.key $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_shift_%.lib)
+$(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_shift_$(corner).lib): $(BUILD)/$(1)/$(1)_shift_%.lib: $(BUILD)/$(1)/views.key \
+    $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_shift_%.lib)
 	$(call stage_env,$(1)) SDC_MODE=shift CORNER=$$(call upper,$$*) $$(PNR) flow/common/abstract.tcl \
 	  > $(BUILD)/$(1)/abstract_shift_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/abstract_shift_$$*.log; exit 1; }
 views-$(1): $(foreach corner,ss tt ff,$(BUILD)/$(1)/$(1)_$(corner).lib)
