@@ -14,6 +14,121 @@ release commit. That run built the delivered views and signed off every
 level, and the README names the commit. Each later sign-off run replaces
 these figures with its own.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's RTL with the top laid out again from its clock
+tree on. Its function, cycles, registers (``ID`` stays ``0x5C6E0103``),
+clocks, constraints, outline, pins, partition outlines and LEF abstract are
+release 1.6's, and the tile's and the merge partition's layouts are
+release 1.6's, DEF for DEF. Release 1.7 is signed off at 800 ps at commit ``000170f``, from one ``make signoff`` on a clean checkout. What changes for the chip
+team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - Function, registers, clocks, constraints, LEF abstract, pins
+     - as in *Caverna-SGE interface*
+     - unchanged
+   * - Masks
+     - the merge partition and the top new against release 1.5
+     - the top's own layers new; the tile and the merge partition
+       unchanged
+   * - Top's port registers from the register mean
+     - up to 17.54 ps late
+     - all within 7.32 ps (input registers about 5 ps late, output registers near the mean)
+   * - Scan chains
+     - 16 chains
+     - the same count, clocks and lengths; the top's chains in a new
+       order, the partitions' unchanged; the top's listing and the
+       patterns must come from release 1.7's netlist
+   * - Engine power, workload at TT at 0.8 ns
+     - 124.4 mW
+     - 124.7 mW
+   * - Static IR drop at the top (VDD, VSS)
+     - 0.82%, 0.96%
+     - worst rail 0.85%
+   * - Timing models
+     - ``func`` and ``shift`` at SS, TT and FF
+     - the same files; hold arcs and minimum clock-to-output still within
+       1 ps of release 1.4's at SS and FF; other arcs moved (below)
+   * - Hand-off folder
+     - ``build/sge_top/handoff`` of commit ``ace4224``
+     - ``build/sge_top/handoff`` of commit ``000170f``
+
+A chip that took release 1.6 takes release 1.7's top masks, netlist,
+models and patterns together. A chip that closed hold against release
+1.4's models keeps that closure: the boundary check holds release 1.7's
+hold arcs and minimum clock-to-output to release 1.4's. Against release
+1.6's models some hold arcs rose (below), so a chip that closed hold
+against release 1.6's arcs must check them again.
+
+Timing arcs of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-models OLD_HANDOFF=...`` against release 1.6's hand-off
+(``4873ce2``) gives the largest entry of each port group's tables. Entries
+that moved by more than 5 ps, at SS unless the row says FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.6
+     - Release 1.7
+   * - ``clk`` minimum period
+     - 765.9 ps
+     - 753.2 ps
+   * - ``s_axis_tvalid`` setup (rising)
+     - 34.1 ps
+     - 13.8 ps
+   * - ``s_axis_tvalid`` hold (rising)
+     - 201.1 ps
+     - 217.0 ps
+   * - ``s_axis_tlast`` setup (rising)
+     - 0.2 ps
+     - -9.0 ps
+   * - ``s_axis_tlast`` hold (rising)
+     - 236.2 ps
+     - 249.6 ps
+   * - ``s_axis_tdata`` setup (falling)
+     - 52.0 ps
+     - 45.5 ps
+   * - ``m_axis_tready`` setup (falling)
+     - 43.6 ps
+     - 29.7 ps
+   * - ``scan_in`` hold (rising)
+     - 253.3 ps
+     - 265.6 ps
+   * - ``s_axis_tready`` clock-to-output (rising)
+     - 903.5 ps
+     - 843.2 ps
+   * - ``m_axis_tlast`` clock-to-output (rising)
+     - 798.1 ps
+     - 814.0 ps
+   * - ``apb_psel``, ``apb_paddr``, ``apb_pwrite`` setup (rising and
+       falling)
+     - 444.9 to 716.3 ps
+     - 585.5 to 836.3 ps (up to +141.8 ps)
+   * - ``scan_out`` clock-to-output from ``clk`` (falling)
+     - 1,886.0 ps
+     - 1,657.9 ps
+   * - ``apb_psel``, ``apb_paddr``, ``apb_pwrite`` setup at FF
+     - 247.3 to 385.8 ps
+     - 299.9 to 441.3 ps
+
+The stream input registers now stand about 5 ps after the register mean
+and the output registers on it, where release 1.6 had the input registers
+up to 17.5 ps late; the stream inputs' setup arcs therefore fell or rose
+by the difference and the pads that follow it. The APB decode paths keep
+some 4.8 ns of slack against the 4.5 ns budget, and the buffers that the
+repairs gave them differ between layouts, hence the rise of their setup
+arcs; every APB setup arc stays far inside the budget. Every other entry
+moved by 5 ps or less. The files are ``runs/model_compare_1_7/``.
+
 Release 1.6
 -----------
 
@@ -23,8 +138,11 @@ from release 1.5's only where *Caverna-SGE interface* lists the changes of
 release 1.6 (section *APB registers*); ``ID`` stays ``0x5C6E0103``, and the
 clocks, constraints, outline, pins, partition outlines and LEF abstract are
 release 1.5's. The tile's layout is release 1.5's, DEF for DEF; the merge
-partition and the top are laid out again. Release 1.6 is signed off at
-800 ps at commit ``ace4224``, whose layout was built at ``4873ce2``. What
+partition and the top are laid out again. Release 1.6 (commit ``ace4224``,
+layout built at ``4873ce2``) passed sign-off at every level but missed
+three targets of *Caverna-SGE design plan* at the top: port registers up
+to 17.54 ps from the register mean, hold at FF of +14.90 ps, and 224 of
+1,120 DRC windows checked; release 1.7 replaces its top. What
 changes for the chip team:
 
 .. list-table::

@@ -1857,7 +1857,8 @@ Targets
      - top's sign-off run, ``make power-compare``
    * - setup at SS, hold at FF, ``func`` and ``shift``
      - at least +20 ps and +15 ps at every level and in flat timing
-     - sign-off runs, flat timing
+     - sign-off runs (each level's configuration holds the floor as
+       goals), ``make flat-floor``
    * - bus segments
      - positive at 800 ps
      - bus plan on flat timing
@@ -1875,7 +1876,9 @@ Targets
    * - SLVT share, IR drop, DRC window coverage
      - as release 1.4: 35%, 1.0% a partition and 2.0% at the top, at least
        99 of 180, 47 of 48 and 461 of 1,120 windows
-     - sign-off runs and draws
+     - sign-off runs and draws; at the top, its sign-off run and four
+       seeded draws in ``make signoff``, counted by ``make
+       check-drc-windows``
    * - RTL, constraints, outline, pins, abstract, spare groups
      - release 1.4's, with the constraint check allowing no change
      - ``make check-constraints``, ``make check-floorplan``,
@@ -1914,10 +1917,16 @@ sits in the top, as release 1.4's flat timing showed it:
    * - scan links and register D pins inside a level
      - nil (flat equals alone, 0.01 ps at the 99th percentile)
      - +15.2 ps
-   * - macro pins inside a level
+   * - macro pins inside a partition
      - sign-off read them up to 0.35 ps under the flow on release 1.5's
        first build
      - +15.6 ps, and a floor of +15.4 ps for the further round
+   * - the top's value macro pins
+     - each macro's clock comes through its own clock gate, whose arc
+       sign-off's copy of the library times 0.8 ps slower than the flow's
+       (+15.76 against +14.90 ps at the A value macro's write data pin on
+       release 1.6's top)
+     - +16.6 ps, and a floor of +16.4 ps for the further round
    * - partition ports
      - up to 2.2 ps worse in flat timing than alone
      - +17.4 ps
@@ -1930,7 +1939,7 @@ sits in the top, as release 1.4's flat timing showed it:
 
 A buffer that the repair adds brings wires of its own, so its level is
 extracted again once routed, and a further round (at most two more) mends
-any end that fell under +15.05 ps, or a macro pin under +15.4 ps. The repair keeps nothing in hand at ends
+any end that fell under +15.05 ps, or a macro pin under its floor. The repair keeps nothing in hand at ends
 that already meet their target, and aims none past it.
 
 The kit's hold-buffer cells (``HB1xp67`` to ``HB4xp67``, low threshold)
@@ -1970,11 +1979,24 @@ fail it (``make check-chains-fails``).
 Port register clocks
 ~~~~~~~~~~~~~~~~~~~~
 
-The stream input registers still ask the tree for a latency of their own,
-now +2 ps, and the output registers 0 ps. The tree answers the figure out
-of proportion, so it was set from sign-off's extraction of the top: -5 ps
-left the input registers up to 17.1 ps early, and 0 or +10 ps left some
-over 23 ps late. ``make check-port-registers`` fails past 10 ps.
+The reference of the stream budgets is the mean late arrival at the
+registers that ``clk`` reaches, macros and partitions aside, and the flow
+measures the port registers against that mean, as sign-off's port
+register check does. The stream input registers ask the tree builder for
+a latency of +2 ps and the output registers for 0 ps, and the builder
+answers the figure out of proportion, in whole delay stages of some 20 ps.
+A pass after the tree then brings each leaf of port registers onto its
+aim: the output registers on the mean, the input registers 5 ps after it,
+since the stream inputs' paths carry the boundary stage's pads and need
+that setup (with the input registers on the mean, ``s_axis_tdata[53]``
+kept +15.8 ps of setup after the pads; 5 ps late, +28 ps). A leaf more
+than 3 ps off its aim tries other feeds of the ungated tree nearby, its
+next sizes, and every size of its feed's driver fed as it is or from a
+nearby feed, which moves the leaf's whole group. A change stays only if
+the estimate, timed again, lowers the port registers' summed excess over
+3 ps and takes none of them past 5 ps of its aim or past the farthest
+one. ``make check-port-registers`` fails past 10 ps on sign-off's
+extraction.
 
 Repair limits
 ~~~~~~~~~~~~~

@@ -75,3 +75,6 @@ release-1.5c,sge_top,signed off (release),22.6,0.0,15.2,0,0,84416,release_1_5.rs
 release-1.6,sge_tile,signed off (release),49.9,0.0,15.2,0,0,9205,release_1_6.rst
 release-1.6,sge_merge,signed off (release),57.8,0.0,15.2,0,0,2202,release_1_6.rst
 release-1.6,sge_top,signed off (release),23.5,0.0,14.9,0,0,84201,release_1_6.rst
+release-1.7,sge_tile,signed off (release),49.9,0.0,15.2,0,0,9205,release_1_7.rst
+release-1.7,sge_merge,signed off (release),57.8,0.0,15.2,0,0,2202,release_1_7.rst
+release-1.7,sge_top,signed off (release),23.1,0.0,15.1,0,0,84201,release_1_7.rst

@@ -36,19 +36,19 @@ sge_top,bench_cycles,24873
 sge_top,bench_macs_per_tile,16
 sge_top,bench_utilization_pct,40.5
 sge_top,busy_throughput_vs_peak,0.9718
-sge_top,cell_area_um2,5220.81
+sge_top,cell_area_um2,5293.91
 sge_top,core_area_um2,104022
 sge_top,die_area_um2,104022
 sge_top,excepted_endpoints,2488
 sge_top,exceptions,12
-sge_top,hold_slack_ns,0.014903
+sge_top,hold_slack_ns,0.015082
 sge_top,max_delays_ns,10.8
 sge_top,period_ns,0.8
-sge_top,power_mw,124.416
-sge_top,setup_slack_ns,0.023451
+sge_top,power_mw,124.716
+sge_top,setup_slack_ns,0.023081
 sge_top,synth_cells,21873
 sge_top,timed_endpoints,40224
-sge_top,wire_length_um,416253
+sge_top,wire_length_um,425320
 sge_top_eco,bench_busy_pairs_per_cycle,0.9718
 sge_top_eco,bench_cycles,24571
 sge_top_eco,bench_macs_per_tile,16
